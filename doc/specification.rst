@@ -1,0 +1,284 @@
+Glenboro-TEX specification
+==========================
+
+Glenboro-TEX is the YCbCr sampler of a GPU texture unit. It takes pixel requests for two-plane 10-bit 4:2:0 and 4:2:2 textures, reconstructs Cb and Cr at every luma texel of the pixel's 2x2 footprint, converts each texel to RGB and blends the four texels into one RGB pixel. The block is hardened once in ASAP7 and placed unchanged in each of the 48 texture units. Its core clock is 1.125 GHz (888.9 ps) at the SS corner (0.63 V, 100 C). The ports, registers and result arithmetic are given in the interface document.
+
+The block is one flat level named ``glenboro_tex``. It holds about 50,000 standard cells and ten SRAM macros. The parameter ``LANES`` sets the number of conversion lanes, 2 or 4, and the peak rate is ``LANES / 4`` pixels per cycle. Three lanes are not offered, because a pixel's four texels would then take two cycles and give no more than two lanes.
+
+Data flow
+---------
+
+A request is registered, its footprint is formed, and its tiles are looked up in the tag arrays. Missing tiles are allocated and fetched. The pixel then waits in the pixel queue until every tile it uses is resident. The sequencer reads the banks for the pixel at the head of the queue, and from there on the datapath never stalls. The bank words pass through the crossbar, the chroma filter, the conversion lanes and the RGB filter into the result buffer.
+
+Back-pressure from ``res_ready`` is met with credits. The result buffer has 16 entries, and the sequencer issues a pixel only while the pixels issued but not yet delivered number fewer than 16. No stall signal crosses the datapath behind the sequencer. Ahead of the queue, a stall in the tag lookup holds the footprint pipeline and lowers ``req_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Cycles
+   * - request port
+     - ``request_port``
+     - input register and skid buffer, request hold
+     - 1
+   * - footprint unit
+     - ``footprint``
+     - wrap or clamp, scale by the texture size, luma footprint and weights, chroma columns and rows, collision and three-row flags
+     - 3 to 4
+   * - tag lookup
+     - ``tile_tags``
+     - tags in flops, hit or allocate, reference counts, queue entry
+     - 1 or more
+   * - fill engine
+     - ``fill_engine``
+     - AXI4 bursts for allocated tiles, fill buffer, bank writes
+     -
+   * - pixel queue
+     - ``pixel_queue``
+     - 64 entries of 128 bits in two 64x64 two-port macros, head registers, bypass when empty
+     - 1 to 2
+   * - sequencer
+     - ``footprint_sequencer``
+     - residency check, read plan, credits, issue decision in one cycle
+     - 1
+   * - banks
+     - ``luma_banks``, ``chroma_banks``
+     - address register, BIST mux, macro, read register
+     - 3
+   * - crossbar
+     - ``texel_crossbar``
+     - bank words to texels and their chroma neighbours, merge of a plan's cycles
+     - 1
+   * - chroma filter
+     - ``chroma_filter``
+     - Cb and Cr of each texel
+     - 1 to 2
+   * - conversion lanes
+     - ``convert_lane``
+     - range expansion, 3x3 matrix with offsets, clamp
+     - 3 to 4
+   * - RGB filter
+     - ``rgb_filter``
+     - bilinear blend by the luma weights
+     - 2 to 3
+   * - result port
+     - ``result_port``
+     - 16-entry result buffer, output register, credits
+     - 1
+   * - register port
+     - ``register_port``, ``config_registers``
+     - four-phase handshake in the ``cfg_clk`` domain, descriptors and profiles in the core domain
+     -
+   * - memory BIST
+     - ``memory_bist``
+     - March C- over all ten macros
+     -
+   * - TAP
+     - ``jtag_tap``
+     - IEEE 1149.1 controller, IDCODE, BYPASS and the BIST registers
+     -
+
+A resident footprint that spans two chroma rows takes about 20 cycles from its request handshake to its result handshake on an idle block, against the limit of 24. The specification's bound is checked by the testbench figure ``resident_latency_cycles``.
+
+Memories and cache organisation
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Instances
+     - Use
+   * - ``fakeram_256x64``
+     - 4
+     - ``u_luma_banks.u_luma_bank_0`` to ``_3``
+     - luma cache, 64 tiles
+   * - ``fakeram7_128x64``
+     - 4
+     - ``u_chroma_banks.u_chroma_bank_0`` to ``_3``
+     - chroma cache, 16 tiles
+   * - ``fakeregfile_64x64``
+     - 2
+     - ``u_pixel_queue.u_queue_ram_0`` and ``_1``
+     - pixel queue, low and high halves of each entry
+
+Each macro stands behind a wrapper (``sram_luma``, ``sram_chroma``, ``sram_queue``) whose macro instance is ``u_macro``. The project keeps its own behavioural model of each macro in ``models/``, because the kit's models are missing or have other ports. All macro views are typical only, so macro timing and power figures are estimates.
+
+A 64-bit bank word holds four luma samples or two CbCr pairs, each sample in its 16-bit memory form. The four banks of a plane are selected by the parity of the word column (``x >> 2`` for luma, ``x >> 1`` for chroma) and of the row. A luma tile has 16 words, four in each bank, at bank address ``{slot, row[2:1]}``. A chroma tile has 32 words, eight in each bank, at ``{slot, row[2:1], x[2]}``. A fill beat is one tile row of luma or half a tile row of chroma, that is two words of adjacent word columns, so it writes two banks of one plane.
+
+The luma tags form 16 sets of 4 ways indexed by ``{ty[1:0], tx[1:0]}`` of the wrapped tile coordinates, and the chroma tags 4 sets of 4 ways indexed by ``{ty[0], tx[0]}``. A slot number is ``set * 4 + way``. A tag holds the descriptor index and the tile coordinates above the set bits, with a valid bit (the tag is assigned), a ready bit (the fill has been written), an error bit and a 7-bit reference count.
+
+Because the set comes from wrapped coordinates, a tile can only be held once. Away from a seam, the up to four tiles of a footprint in one plane fall in different sets. At a wrap seam inside a tile, or on a texture one or three tiles wide, several tiles of one footprint can fall in one set, and a chroma footprint can touch up to nine tiles, at most four in one set.
+
+Lookup
+------
+
+The lookup holds one pixel at a time. In each cycle every tile of the pixel that is not yet resolved is compared with the four ways of its set. All hits resolve at once. Of the tiles that miss, the first in the order luma texels 0 to 3, then chroma tiles in row-major order, is allocated. The victim is a way of its set with a zero reference count, chosen round-robin from a per-set pointer. Its tag is written with valid set and ready clear, and a fill request is queued. The pixel leaves the lookup in the cycle in which its last tile resolves. If no way of the set has a zero count, or the fill request queue is full, the lookup waits.
+
+A pixel adds one to the count of each distinct way it uses, in the cycle in which that way resolves, so a way allocated for a pixel can never be the victim for another tile of the same pixel. The sequencer subtracts one from each of those ways in the cycle in which it issues the pixel's last read. A way is therefore never replaced while a queued pixel uses it, and a fill never writes words that a queued pixel still has to read.
+
+A descriptor write invalidates every tag of that descriptor once the block has drained. The end of a BIST run invalidates every tag and clears the counts, pointers and the queue.
+
+Fills
+-----
+
+The fill engine takes allocated tiles in order and issues one burst for each on a free AXI ID, computing the address from the descriptor as the interface document gives. Each ID keeps the plane, slot and beat count of its burst. R beats enter a four-entry fill buffer and are written to their two banks in a cycle in which the sequencer does not read those banks. When the buffer is full, its oldest beat is written and the sequencer issues nothing in that cycle. When the last beat of a burst has been written, the way's ready bit is set, together with its error bit if any beat had an error response. ``axi_rready`` is high while the buffer has room and the block is out of reset.
+
+The head of the queue waits only for fills, so the banks are idle whenever it waits, and fills cannot deadlock. The lookup waits only for the head to issue, which needs only fills.
+
+Read plans
+----------
+
+The footprint unit lists the distinct luma columns ``x0``, ``x1`` and rows ``y0``, ``y1`` and up to three distinct chroma columns and rows, and gives each texel the indices of its lower and upper chroma neighbours in those lists. The first list entry along each axis is texel 0's lower neighbour.
+
+The normal plan reads all four luma texels in one cycle and the chroma rows in one cycle (two rows) or two cycles (three rows, the first two rows in the first cycle and the third in the second). It is possible when no bank has to supply two different words in one cycle, that is when the two luma columns lie in one word or in words of different parity, the two luma rows are equal or of different parity, the chroma columns lie in at most two words of different parity, and the first two chroma rows are of different parity. Otherwise the footprint unit sets ``collision`` and the pixel uses the seam plan. The seam plan takes nine cycles. In cycle k it reads luma texel k (k below 4) and chroma cell k of the 3x3 grid in row-major order where that cell exists. The crossbar keeps every word it receives and passes the pixel on after its last cycle.
+
+With two lanes, the lanes take texels 0 and 1 in one cycle and 2 and 3 in the next, and the sequencer issues at most every second cycle.
+
+The sequencer issues the head pixel when all of its ways are ready, a credit is free, and the fill buffer is not full. A normal two-row pixel takes one cycle, a three-row pixel two and a seam pixel nine, so the peak is one pixel per cycle with two-row footprints and one every two cycles with three-row footprints (with four lanes).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 888.9 ps
+     - everything but the register port's handshake and the TAP
+   * - ``cfg_clk``
+     - 5 ns
+     - ``register_port``, asynchronous to ``clk``
+   * - ``tap_tck``
+     - 20 ns
+     - ``jtag_tap``, asynchronous to both
+
+``rst_n`` and ``cfg_rst_n`` each pass through a two-stage synchroniser on both edges, so every flop of the domain sees a synchronous reset. The ready outputs and ``cfg_ack`` are cleared by the synchronised reset and are registered, so no neighbour sees them change between its clock edges. ``axi_arvalid`` alone is gated by the raw ``rst_n``, because AXI4 requires ARVALID low throughout ARESETn and the L1 is reset by the same pin. ``tap_trst_n`` resets the TAP directly, as IEEE 1149.1 requires. Datapath registers have no reset. In test mode each reset synchroniser passes its pin straight through, so that scan controls every synchronous reset.
+
+Crossings use two-stage synchronisers behind the wrapper ``synchronizer``. The register port forwards an access to the core by a four-phase request and acknowledge, with address and data held in the ``cfg_clk`` domain and sampled by the core only while the synchronised request is high. Read data returns the same way. The TAP's ``start`` reaches the BIST engine through a synchroniser, and the BIST status returns to the TAP qualified by its synchronised ``done``. After ``cfg_rst_n`` alone, the register port forwards no new access until the synchronised core acknowledge and the synchronised core busy flag are both low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``cfg_clk``
+     - ``tap_tck``
+     - Timed
+   * - ``func``
+     - 0
+     - 0
+     - 888.9 ps
+     - 5 ns
+     - 20 ns
+     - everything, clocks asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+     - 20 ns
+     - scan chains, ``clk`` and ``cfg_clk`` in phase
+   * - ``capture``
+     - 1
+     - 0
+     - 888.9 ps
+     - 5 ns
+     - 20 ns
+     - launch-on-capture at speed
+   * - ``bist``
+     - 0
+     - 0
+     - 888.9 ps
+     - 5 ns
+     - 20 ns
+     - BIST paths at speed with the macro inputs on the BIST side
+
+Every mode is closed at SS and FF with 5% on-chip variation, 27 ps of setup and 8 ps of hold uncertainty.
+
+Unit boundaries
+---------------
+
+The package ``glenboro_pkg`` holds the shared sizes and records: ``descriptor_t``, ``profile_t``, ``footprint_t`` (footprint unit to lookup) and ``texel_set_t`` (crossbar to chroma filter). Every unit in the core domain takes ``clk`` and the active-high synchronous ``reset``. The signals between units are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``descriptors[16]``, ``profiles[4]``
+     - ``config_registers``
+     - ``footprint``, ``fill_engine``, ``convert_lane``
+     - register contents
+   * - ``config_hold``, ``bist_hold``
+     - ``config_registers``, ``memory_bist``
+     - ``request_port``
+     - stop accepting requests
+   * - ``pixels_idle``
+     - ``result_port``
+     - ``config_registers``, ``memory_bist``
+     - every accepted request has reached the result buffer
+   * - ``fills_idle``
+     - ``fill_engine``
+     - ``config_registers``, ``memory_bist``
+     - no fill requested, outstanding or buffered
+   * - ``invalidate_valid``, ``invalidate_descriptor``
+     - ``config_registers``
+     - ``tile_tags``
+     - invalidate the tags of one descriptor
+   * - ``cache_clear``
+     - ``memory_bist``
+     - ``tile_tags``, ``pixel_queue``, ``footprint_sequencer``
+     - invalidate every tag, clear counts and empty the queue
+   * - ``footprint_valid``, ``footprint_ready``, ``footprint``
+     - ``footprint``
+     - ``tile_tags``
+     - footprint record
+   * - ``texel_valid``, ``texel_set``
+     - ``texel_crossbar``
+     - ``chroma_filter``
+     - one pixel's texels and chroma neighbours
+   * - ``result_credit``
+     - ``result_port``
+     - ``footprint_sequencer``
+     - one result delivered
+   * - ``bist_active``
+     - ``memory_bist``
+     - bank and queue wrappers
+     - static select of the BIST side
+   * - ``bist_enable[10]``, ``bist_write``, ``bist_address[7:0]``, ``bist_data[63:0]``
+     - ``memory_bist``
+     - bank and queue wrappers
+     - BIST access to macro k
+   * - ``bist_read_data[10]``
+     - bank and queue wrappers
+     - ``memory_bist``
+     - read register of macro k, ``BANK_READ_LATENCY`` edges after the access
+
+The BIST mux is the last gate before each macro input, fed from registers at the macro, and its select is a register that copies ``bist_active``. Macro k is numbered as in ``BIST_STATUS``.
+
+Test
+----
+
+Scan uses 16 chains stitched in placement order after global placement. The die is cut into 16 vertical strips of equal flop count, and each chain runs up its strip and back to its pins on the south edge. A lockup latch (``DLLx1``) is placed wherever a chain passes from one clock to another. The TAP and the reset synchronisers stay off the chains. Clock gates (``ICGx1`` behind the wrapper ``clock_gate``) take ``scan_en`` on their test enable. The scan ports are declared in the RTL, with ``scan_out`` driven low until the chains are stitched.
+
+March C- runs on all ten macros at once at the core clock, sweeping 256 addresses (a smaller macro ignores the addresses beyond its depth), so a run takes about 2,600 cycles against the limit of 30,000.
+
+Floorplan
+---------
+
+The die is a rectangle 1.4 times wider than tall. Utilisation is 53%, counted as standard cells (taps included, fill and decap excluded) plus macros over the core, which sits inside the die at a margin of a few rows. The macros take 4,722 um2.
+
+The luma banks stand in two columns from the south core edge, flush with the west and east core edges, 84 um high. The west column (L0 below L1) holds the even word columns in MY, so its pins face east, and the east column (L2 below L3) the odd word columns in R0 with its pins facing west. The chroma banks sit along the south edge between the columns in face-to-face pairs (C0 MY, C1 R0, C2 MY, C3 R0), and the queue pair (Q0 MY, Q1 R0) stands above them at the centre. Each pair's pins face a channel that holds its address registers, BIST muxes and read registers. The north-centre band carries the fill data south and the results east, so it is kept free of macros.
+
+All wide interfaces are on the north edge, from west to east the request, AXI read address, AXI read data and result interfaces, each with bit 0 at its west end. The register port, TAP, clock and reset pins are on the west edge and the test pins on the south edge. Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the macros to reach their M4 pins, and M8 and M9 straps under a 48 um bump array with VDD and VSS in a checkerboard.

@@ -1,0 +1,79 @@
+package glenboro_pkg;
+
+  // sizes
+  localparam int DESCRIPTORS = 16;
+  localparam int PROFILES = 4;
+  localparam int RESULT_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 64;
+  localparam int LUMA_SETS = 16;
+  localparam int CHROMA_SETS = 4;
+  localparam int WAYS = 4;
+  localparam int FILL_IDS = 16;
+  localparam int MACROS = 10;
+
+  // edges from a bank command to its data at the read register output
+  localparam int BANK_READ_LATENCY = 3;
+
+  typedef struct packed {
+    logic [39:7]  luma_base;
+    logic [39:8]  chroma_base;
+    logic [11:0]  width_m1;
+    logic [11:0]  height_m1;
+    logic         format_422;
+    logic         siting_x_mid;
+    logic         siting_y_mid;
+    logic         wrap_u;
+    logic         wrap_v;
+    logic         chroma_nearest;
+    logic [1:0]   profile;
+  } descriptor_t;
+
+  // coefficient order: ry rcb rcr gy gcb gcr by bcb bcr, offsets r g b
+  typedef struct packed {
+    logic [9:0]         y_offset;
+    logic [8:0][13:0]   coefficient;
+    logic [2:0][10:0]   offset;
+  } profile_t;
+
+  typedef struct packed {
+    logic [1:0] low;
+    logic [1:0] high;
+    logic [1:0] weight;
+  } chroma_select_t;
+
+  // footprint unit to tag lookup
+  typedef struct packed {
+    logic [15:0]             tag;
+    logic [3:0]              descriptor;
+    logic [1:0]              profile;
+    logic                    chroma_nearest;
+    logic [1:0][11:0]        luma_x;
+    logic [1:0][11:0]        luma_y;
+    logic [7:0]              weight_x;
+    logic [7:0]              weight_y;
+    logic [2:0][11:0]        chroma_x;
+    logic [1:0]              chroma_x_count;
+    logic [2:0][11:0]        chroma_y;
+    logic [1:0]              chroma_y_count;
+    chroma_select_t [1:0]    select_x;
+    chroma_select_t [1:0]    select_y;
+    logic                    collision;
+    logic                    three_row;
+  } footprint_t;
+
+  // crossbar to chroma filter; texel t = 2 * row + column
+  typedef struct packed {
+    logic [15:0]             tag;
+    logic [1:0]              profile;
+    logic                    chroma_nearest;
+    logic                    fill_error;
+    logic [7:0]              weight_x;
+    logic [7:0]              weight_y;
+    logic [3:0][9:0]         luma;
+    logic [3:0][3:0][9:0]    cb;
+    logic [3:0][3:0][9:0]    cr;
+    logic [3:0][1:0]         chroma_weight_x;
+    logic [3:0][1:0]         chroma_weight_y;
+  } texel_set_t;
+
+endpackage
