@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reading concrete cases through it, and again after the first version of the specification. Each row gives the failing case, its severity, the fix that the specification now carries and the test or run that covers it. Runs named ``+test=...`` are testbench runs. Rows R1 to R11 come from the review of the plan, rows R12 to R14 from the second review, and later rows from the project's own work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Quads in plain raster order over a frame wider than 128 texels give each tag set more tiles per quad row than it has ways, so tiles are fetched again for every quad row and a 256x256 frame reaches only 44.7% of peak.
+     - serious
+     - The sustained workload is 512x64 in 2x2 quads within 16x16-pixel screen tiles, the order the texture pipe sends. Fill beats are buffered and written in idle bank cycles.
+     - ``+test=workload``, figure ``workload_peak_pct``
+   * - R2
+     - At a wrap seam, tiles of one footprint can share a tag set and both take the same victim, and two words of one footprint row can fall in one bank.
+     - serious
+     - Tags are indexed by wrapped tile coordinates and every distinct tile is looked up (R12). The footprint unit flags a bank collision and the pixel takes the seam plan (R13).
+     - ``+test=seams``
+   * - R3
+     - With three lanes a pixel's texels take two cycles, so the peak is 0.5 and not 0.75 pixels per cycle.
+     - minor
+     - ``LANES`` is 2 or 4.
+     - the specification's parameter range
+   * - R4
+     - A core reset alone in mid-burst leaves the L1 with its burst, whose old beats then fill a newly allocated way.
+     - serious
+     - ``rst_n`` is the ARESETn of the AXI interface, shared with the L1 as AXI4 requires. The integration notes say so and the testbench's L1 drops its bursts on ``rst_n``.
+     - ``+test=reset_core``
+   * - R5
+     - A BIST start with pixels queued switches the macros under them, and afterwards tags still point at tiles that March C- overwrote.
+     - serious
+     - A BIST start drains like a register write and waits for outstanding fills. At its end every tag is invalid and the queue and counts are clear.
+     - ``+test=bist``
+   * - R6
+     - ``cfg_rst_n`` alone during a draining write lets the next access take the old write's acknowledge.
+     - serious
+     - After ``cfg_rst_n`` the register port forwards nothing until the synchronised acknowledge and busy flag are both low. An interrupted write may still be applied.
+     - ``+test=reset_cfg``
+   * - R7
+     - A reset arriving between clock edges leaves a registered ready high for one edge, so a request is accepted and lost.
+     - minor
+     - Superseded by R14. The ready outputs and ``cfg_ack`` are registered and cleared by the synchronised reset, and the interface document states which accepted requests a reset discards.
+     - ``+test=reset_core``, ``+test=reset_cfg``
+   * - R8
+     - The kit's macro Liberty charges 1.345 pJ a clock edge, so the grid would carry 56.5 mW of macro current where 20.2 mW is specified.
+     - serious
+     - The flow and sign-off read a run-time copy of each macro's Liberty without internal power.
+     - sign-off power run (macro power 20.2 mW)
+   * - R9
+     - The bumps that land on a copy depend on its offset against the bump array, so one analysis at one offset bounds nothing.
+     - serious
+     - The integration notes fix the block's origin at one phase of the 96 um pattern, and the IR analysis feeds the grid at those bumps.
+     - sign-off IR run with those feed points
+   * - R10
+     - The core was sized at 53% and the same outline was called the die, so a core margin moved both utilisation and ratio.
+     - minor
+     - The die carries the 1.4 ratio and utilisation is counted over the core inside it.
+     - the floorplan check in CI
+   * - R11
+     - The chroma row stacked below the luma columns left 17 um for the north logic, and pairs were called back to back where their pins face each other.
+     - minor
+     - The luma columns run from the south edge beside the chroma row. Pairs are face to face and each macro's orientation is listed.
+     - the floorplan check in CI and the layout picture
+   * - R12
+     - At a wrap seam inside a tile (1920x1080 4:2:0 with vertical wrap and midpoint siting needs chroma rows 539 and 0), two different tiles have the same unwrapped tile coordinates and set, so one is missed or both take one victim. At chroma width 17 a footprint spans three tile columns.
+     - serious
+     - The set comes from wrapped tile coordinates. The lookup resolves every distinct tile of the footprint (up to nine chroma tiles, four in one set), allocating one a cycle and counting each way as it resolves, so no tile of the footprint evicts another.
+     - ``+test=seams``
+   * - R13
+     - A 20x20 4:2:0 texture with wrap needs four different words from one chroma bank at its corner, and a 12x9 4:2:2 texture four luma words from one bank, where the plan allowed at most three cycles.
+     - serious
+     - A footprint that any bank cannot serve in the normal plan takes the seam plan, nine cycles that read one luma texel and one chroma cell each. Seam pixels are rare enough that the throughput does not move.
+     - ``+test=seams``
+   * - R14
+     - An asynchronous reset assertion reaches ``req_ready``, ``res_valid`` and ``cfg_ack`` between the neighbour's clock edges, so a running neighbour can see a request both taken and not taken, or a metastable valid.
+     - serious
+     - Both edges of ``rst_n`` and ``cfg_rst_n`` are synchronised, and the handshake outputs and every synchronous reset are driven from the result. ``axi_arvalid`` alone is gated by the raw pin, because its neighbour is reset by the same pin. The reset's start and its minimum length are specified.
+     - ``+test=reset_core``, ``+test=reset_cfg``
+   * - R15
+     - A BIST ``start`` bit left high across a core reset would restart the run as soon as the reset ends.
+     - minor
+     - The BIST engine remembers the start bit as high on reset, so a run needs a new rising edge.
+     - ``+test=bist``
+   * - R16
+     - A tile filled with an error response stays resident, so later pixels on it report the error without a new fetch.
+     - minor
+     - The interface states that the flag describes the address and lasts until the tile is replaced or its descriptor rewritten.
+     - ``+test=axi``
