@@ -1,0 +1,172 @@
+module jtag_tap (
+  input  logic        tap_tck,
+  input  logic        tap_trst_n,
+  input  logic        tap_tms,
+  input  logic        tap_tdi,
+  output logic        tap_tdo,
+  output logic        bist_start,
+  input  logic        status_done,
+  input  logic        status_running,
+  input  logic        status_fail,
+  input  logic [3:0]  status_macro,
+  input  logic [16:0] status_cycles
+);
+
+  localparam logic [31:0] IDCODE_VALUE = 32'h1A7E_0A5B;
+  localparam logic [3:0] IR_CAPTURE = 4'b0001;
+  localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
+  localparam logic [3:0] INSTRUCTION_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] INSTRUCTION_BIST_STATUS = 4'b1001;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR_SCAN,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR_SCAN,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t  state;
+  tap_state_t  next_state;
+  logic [3:0]  instruction;
+  logic [3:0]  instruction_shift;
+  logic [31:0] data_shift;
+  logic        bypass_shift;
+  logic        control_shift;
+  logic        select_word;
+  logic        select_control;
+  logic        done_sync;
+  logic        running_sync;
+  logic [31:0] status_word;
+
+  // controller
+  always_comb begin
+    next_state = state;
+    case (state)
+      TEST_LOGIC_RESET: next_state = tap_tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    next_state = tap_tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_DR_SCAN:   next_state = tap_tms ? SELECT_IR_SCAN : CAPTURE_DR;
+      CAPTURE_DR:       next_state = tap_tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         next_state = tap_tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         next_state = tap_tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         next_state = tap_tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         next_state = tap_tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        next_state = tap_tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      SELECT_IR_SCAN:   next_state = tap_tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       next_state = tap_tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         next_state = tap_tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         next_state = tap_tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         next_state = tap_tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         next_state = tap_tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        next_state = tap_tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      default:          next_state = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= next_state;
+    end
+  end
+
+  // instruction register
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      instruction <= INSTRUCTION_IDCODE;
+      instruction_shift <= IR_CAPTURE;
+    end else begin
+      if (state == TEST_LOGIC_RESET) begin
+        instruction <= INSTRUCTION_IDCODE;
+      end else if (state == UPDATE_IR) begin
+        instruction <= instruction_shift;
+      end
+      if (state == CAPTURE_IR) begin
+        instruction_shift <= IR_CAPTURE;
+      end else if (state == SHIFT_IR) begin
+        instruction_shift <= {tap_tdi, instruction_shift[3:1]};
+      end
+    end
+  end
+
+  assign select_word = instruction == INSTRUCTION_IDCODE || instruction == INSTRUCTION_BIST_STATUS;
+  assign select_control = instruction == INSTRUCTION_BIST_CTRL;
+
+  // bist status from the core domain; the held fields are taken only while
+  // the synchronised done is high
+  synchronizer u_done_sync (
+    .clk      (tap_tck),
+    .data_in  (status_done),
+    .data_out (done_sync)
+  );
+
+  synchronizer u_running_sync (
+    .clk      (tap_tck),
+    .data_in  (status_running),
+    .data_out (running_sync)
+  );
+
+  always_comb begin
+    status_word = '0;
+    status_word[0] = done_sync;
+    status_word[2] = running_sync;
+    if (done_sync) begin
+      status_word[1] = status_fail;
+      status_word[6:3] = status_macro;
+      status_word[24:8] = status_cycles;
+    end
+  end
+
+  // data registers
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      data_shift <= '0;
+      bypass_shift <= 1'b0;
+      control_shift <= 1'b0;
+    end else if (state == CAPTURE_DR) begin
+      data_shift <= instruction == INSTRUCTION_IDCODE ? IDCODE_VALUE : status_word;
+      bypass_shift <= 1'b0;
+      control_shift <= bist_start;
+    end else if (state == SHIFT_DR) begin
+      data_shift <= {tap_tdi, data_shift[31:1]};
+      bypass_shift <= tap_tdi;
+      control_shift <= tap_tdi;
+    end
+  end
+
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      bist_start <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      bist_start <= 1'b0;
+    end else if (state == UPDATE_DR && select_control) begin
+      bist_start <= control_shift;
+    end
+  end
+
+  // test data out, on the falling edge
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      tap_tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
+      tap_tdo <= instruction_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tap_tdo <= select_word ? data_shift[0] : select_control ? control_shift : bypass_shift;
+    end else begin
+      tap_tdo <= 1'b0;
+    end
+  end
+
+endmodule
