@@ -17,8 +17,8 @@ module config_registers
   output logic                            config_hold,
   output logic                            invalidate_valid,
   output logic [3:0]                      invalidate_descriptor,
-  output descriptor_t [DESCRIPTORS-1:0]   descriptors,
-  output profile_t [PROFILES-1:0]         profiles
+  output descriptor_t                     descriptors [DESCRIPTORS],
+  output profile_t                        profiles [PROFILES]
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4754_5801;
