@@ -25,9 +25,10 @@ module config_registers
   localparam int DESCRIPTOR_REGISTERS = 6;
   localparam int PROFILE_REGISTERS = 13;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     STATE_START,
     STATE_IDLE,
+    STATE_DECODE,
     STATE_READ_SELECT,
     STATE_READ_RETURN,
     STATE_HOLD,
@@ -41,6 +42,7 @@ module config_registers
   logic [3:0]  wait_count;
   logic        pipeline_idle;
 
+  logic        access_write;
   logic [9:0]  access_address;
   logic [31:0] access_data;
   logic [31:0] write_value;
@@ -90,8 +92,11 @@ module config_registers
       end
       STATE_IDLE: begin
         if (request_sync) begin
-          next_state = request_write ? STATE_HOLD : STATE_READ_SELECT;
+          next_state = STATE_DECODE;
         end
+      end
+      STATE_DECODE: begin
+        next_state = access_write ? STATE_HOLD : STATE_READ_SELECT;
       end
       STATE_READ_SELECT: begin
         next_state = STATE_READ_RETURN;
@@ -153,6 +158,7 @@ module config_registers
   // access capture
   always_ff @(posedge clk) begin
     if (state == STATE_IDLE && request_sync) begin
+      access_write <= request_write;
       access_address <= request_address;
       access_data <= request_data;
     end
