@@ -1,0 +1,360 @@
+module footprint
+  import glenboro_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  descriptor_t descriptors [DESCRIPTORS],
+  input  logic        request_valid,
+  output logic        request_ready,
+  input  logic [63:0] request_data,
+  output logic        footprint_valid,
+  input  logic        footprint_ready,
+  output footprint_t  footprint
+);
+
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [3:0]  descriptor;
+    logic [11:0] width_m1;
+    logic [11:0] height_m1;
+    logic        format_422;
+    logic        siting_x_mid;
+    logic        siting_y_mid;
+    logic        wrap_u;
+    logic        wrap_v;
+    logic        chroma_nearest;
+    logic [1:0]  profile;
+  } texture_t;
+
+  typedef struct packed {
+    logic [11:0] lower;
+    logic [11:0] upper;
+    logic [1:0]  weight;
+  } neighbours_t;
+
+  typedef struct packed {
+    logic [2:0][11:0] entry;
+    logic [1:0]       count;
+    logic [3:0][1:0]  index;
+  } chroma_list_t;
+
+  function automatic logic [20:0] wrap_or_clamp(input logic [21:0] coordinate, input logic wrap);
+    if (wrap || (!coordinate[21] && !coordinate[20])) begin
+      return {1'b0, coordinate[19:0]};
+    end
+    return coordinate[21] ? 21'd0 : 21'h100000;
+  endfunction
+
+  // x = s >> 20 lies in -1 to size - 1, so -1 is the only negative value and
+  // x + 1 taken in 12 bits is already 0 there
+  function automatic logic [23:0] texel_pair(input logic [33:0] scaled, input logic [11:0] size_m1, input logic wrap);
+    logic [12:0] position;
+    logic [11:0] next;
+    logic [11:0] first;
+    logic [11:0] second;
+    position = scaled[32:20];
+    next = position[11:0] + 12'd1;
+    if (position[12]) begin
+      first = wrap ? size_m1 : 12'd0;
+    end else begin
+      first = position[11:0];
+    end
+    if (position == {1'b0, size_m1}) begin
+      second = wrap ? 12'd0 : size_m1;
+    end else begin
+      second = next;
+    end
+    return {second, first};
+  endfunction
+
+  // neighbours of a luma column or row among chroma samples; last is the
+  // chroma size minus one, which for a halved axis is size_m1 >> 1
+  function automatic neighbours_t chroma_neighbours(input logic [11:0] position, input logic halved, input logic midpoint, input logic wrap, input logic [11:0] last);
+    neighbours_t result;
+    logic [11:0] half;
+    half = {1'b0, position[11:1]};
+    result.lower = position;
+    result.upper = position;
+    result.weight = 2'd0;
+    if (halved) begin
+      result.weight = {position[0] ^ midpoint, midpoint};
+      result.lower = half;
+      result.upper = half;
+      if (midpoint && !position[0]) begin
+        if (half == 12'd0) begin
+          result.lower = wrap ? last : 12'd0;
+        end else begin
+          result.lower = half - 12'd1;
+        end
+      end
+      if (position[0]) begin
+        if (half == last) begin
+          result.upper = wrap ? 12'd0 : last;
+        end else begin
+          result.upper = half + 12'd1;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // candidates in list order: texel 0 lower, texel 0 upper, texel 1 lower,
+  // texel 1 upper; a footprint never has more than three distinct ones
+  function automatic chroma_list_t distinct(input logic [3:0][11:0] candidate);
+    chroma_list_t list;
+    logic equal_01;
+    logic equal_02;
+    logic equal_12;
+    logic equal_03;
+    logic equal_13;
+    logic equal_23;
+    logic new_1;
+    logic new_2;
+    logic new_3;
+    equal_01 = candidate[1] == candidate[0];
+    equal_02 = candidate[2] == candidate[0];
+    equal_12 = candidate[2] == candidate[1];
+    equal_03 = candidate[3] == candidate[0];
+    equal_13 = candidate[3] == candidate[1];
+    equal_23 = candidate[3] == candidate[2];
+    new_1 = !equal_01;
+    new_2 = !equal_02 && !equal_12;
+    new_3 = !equal_03 && !equal_13 && !equal_23;
+
+    list.count = 2'd1 + 2'(new_1) + 2'(new_2) + 2'(new_3);
+
+    list.index[0] = 2'd0;
+    list.index[1] = new_1 ? 2'd1 : 2'd0;
+    if (equal_02) begin
+      list.index[2] = 2'd0;
+    end else if (equal_12) begin
+      list.index[2] = list.index[1];
+    end else begin
+      list.index[2] = 2'd1 + 2'(new_1);
+    end
+    if (equal_03) begin
+      list.index[3] = 2'd0;
+    end else if (equal_13) begin
+      list.index[3] = list.index[1];
+    end else if (equal_23) begin
+      list.index[3] = list.index[2];
+    end else begin
+      list.index[3] = 2'd1 + 2'(new_1) + 2'(new_2);
+    end
+
+    // entries beyond the count repeat entry 0
+    list.entry[0] = candidate[0];
+    if (new_1) begin
+      list.entry[1] = candidate[1];
+    end else if (new_2) begin
+      list.entry[1] = candidate[2];
+    end else if (new_3) begin
+      list.entry[1] = candidate[3];
+    end else begin
+      list.entry[1] = candidate[0];
+    end
+    if (new_1 && new_2) begin
+      list.entry[2] = candidate[2];
+    end else if ((new_1 || new_2) && new_3) begin
+      list.entry[2] = candidate[3];
+    end else begin
+      list.entry[2] = candidate[0];
+    end
+    return list;
+  endfunction
+
+  // two distinct chroma words of equal parity share a bank
+  function automatic logic column_conflict(input logic [3:0][11:0] candidate);
+    logic conflict;
+    conflict = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (candidate[i][11:1] != candidate[j][11:1] && candidate[i][1] == candidate[j][1]) begin
+          conflict = 1'b1;
+        end
+      end
+    end
+    return conflict;
+  endfunction
+
+  logic advance;
+  logic skid_valid;
+
+  descriptor_t selected;
+  texture_t    request_texture;
+
+  logic        clamped_valid;
+  texture_t    clamped_texture;
+  logic [20:0] clamped_u;
+  logic [20:0] clamped_v;
+  logic [12:0] width;
+  logic [12:0] height;
+
+  logic        product_valid;
+  texture_t    product_texture;
+  logic [27:0] product_u_high;
+  logic [26:0] product_u_low;
+  logic [27:0] product_v_high;
+  logic [26:0] product_v_low;
+
+  logic [33:0] scaled_u;
+  logic [33:0] scaled_v;
+
+  logic             luma_valid;
+  texture_t         luma_texture;
+  logic [1:0][11:0] luma_x;
+  logic [1:0][11:0] luma_y;
+  logic [7:0]       weight_x;
+  logic [7:0]       weight_y;
+
+  neighbours_t      column_0;
+  neighbours_t      column_1;
+  neighbours_t      row_0;
+  neighbours_t      row_1;
+  logic [3:0][11:0] column_candidate;
+  logic [3:0][11:0] row_candidate;
+  chroma_list_t     columns;
+  chroma_list_t     rows;
+  logic             luma_collision;
+  logic             chroma_collision;
+  footprint_t       computed;
+  footprint_t       skid;
+
+  // stages 1 to 3 stall together while the output skid register is full
+  assign advance = !skid_valid;
+  assign request_ready = advance;
+
+  // descriptor, wrap or clamp
+  assign selected = descriptors[request_data[47:44]];
+
+  always_comb begin
+    request_texture.tag = request_data[63:48];
+    request_texture.descriptor = request_data[47:44];
+    request_texture.width_m1 = selected.width_m1;
+    request_texture.height_m1 = selected.height_m1;
+    request_texture.format_422 = selected.format_422;
+    request_texture.siting_x_mid = selected.siting_x_mid;
+    request_texture.siting_y_mid = selected.siting_y_mid;
+    request_texture.wrap_u = selected.wrap_u;
+    request_texture.wrap_v = selected.wrap_v;
+    request_texture.chroma_nearest = selected.chroma_nearest;
+    request_texture.profile = selected.profile;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && request_valid) begin
+      clamped_texture <= request_texture;
+      clamped_u <= wrap_or_clamp(request_data[21:0], selected.wrap_u);
+      clamped_v <= wrap_or_clamp(request_data[43:22], selected.wrap_v);
+      width <= {1'b0, selected.width_m1} + 13'd1;
+      height <= {1'b0, selected.height_m1} + 13'd1;
+    end
+  end
+
+  // scale by the texture size, each product split in two halves of the size
+  always_ff @(posedge clk) begin
+    if (advance && clamped_valid) begin
+      product_texture <= clamped_texture;
+      product_u_high <= clamped_u * width[12:6];
+      product_u_low <= clamped_u * width[5:0];
+      product_v_high <= clamped_v * height[12:6];
+      product_v_low <= clamped_v * height[5:0];
+    end
+  end
+
+  // luma texels and weights
+  assign scaled_u = {product_u_high, 6'd0} + {7'd0, product_u_low} - 34'h80000;
+  assign scaled_v = {product_v_high, 6'd0} + {7'd0, product_v_low} - 34'h80000;
+
+  always_ff @(posedge clk) begin
+    if (advance && product_valid) begin
+      luma_texture <= product_texture;
+      luma_x <= texel_pair(scaled_u, product_texture.width_m1, product_texture.wrap_u);
+      luma_y <= texel_pair(scaled_v, product_texture.height_m1, product_texture.wrap_v);
+      weight_x <= scaled_u[19:12];
+      weight_y <= scaled_v[19:12];
+    end
+  end
+
+  // chroma neighbours and lists
+  assign column_0 = chroma_neighbours(luma_x[0], 1'b1, luma_texture.siting_x_mid, luma_texture.wrap_u, {1'b0, luma_texture.width_m1[11:1]});
+  assign column_1 = chroma_neighbours(luma_x[1], 1'b1, luma_texture.siting_x_mid, luma_texture.wrap_u, {1'b0, luma_texture.width_m1[11:1]});
+  assign row_0 = chroma_neighbours(luma_y[0], !luma_texture.format_422, luma_texture.siting_y_mid, luma_texture.wrap_v, {1'b0, luma_texture.height_m1[11:1]});
+  assign row_1 = chroma_neighbours(luma_y[1], !luma_texture.format_422, luma_texture.siting_y_mid, luma_texture.wrap_v, {1'b0, luma_texture.height_m1[11:1]});
+
+  assign column_candidate = {column_1.upper, column_1.lower, column_0.upper, column_0.lower};
+  assign row_candidate = {row_1.upper, row_1.lower, row_0.upper, row_0.lower};
+  assign columns = distinct(column_candidate);
+  assign rows = distinct(row_candidate);
+
+  // collision against the normal read plan
+  always_comb begin
+    luma_collision = 1'b0;
+    if (luma_x[0][11:2] != luma_x[1][11:2] && luma_x[0][2] == luma_x[1][2]) begin
+      luma_collision = 1'b1;
+    end
+    if (luma_y[0] != luma_y[1] && luma_y[0][0] == luma_y[1][0]) begin
+      luma_collision = 1'b1;
+    end
+  end
+
+  always_comb begin
+    chroma_collision = column_conflict(column_candidate);
+    if (rows.count != 2'd1 && rows.entry[0][0] == rows.entry[1][0]) begin
+      chroma_collision = 1'b1;
+    end
+  end
+
+  always_comb begin
+    computed.tag = luma_texture.tag;
+    computed.descriptor = luma_texture.descriptor;
+    computed.profile = luma_texture.profile;
+    computed.chroma_nearest = luma_texture.chroma_nearest;
+    computed.luma_x = luma_x;
+    computed.luma_y = luma_y;
+    computed.weight_x = weight_x;
+    computed.weight_y = weight_y;
+    computed.chroma_x = columns.entry;
+    computed.chroma_x_count = columns.count;
+    computed.chroma_y = rows.entry;
+    computed.chroma_y_count = rows.count;
+    computed.select_x[0] = '{low: columns.index[0], high: columns.index[1], weight: column_0.weight};
+    computed.select_x[1] = '{low: columns.index[2], high: columns.index[3], weight: column_1.weight};
+    computed.select_y[0] = '{low: rows.index[0], high: rows.index[1], weight: row_0.weight};
+    computed.select_y[1] = '{low: rows.index[2], high: rows.index[3], weight: row_1.weight};
+    computed.collision = luma_collision || chroma_collision;
+    computed.three_row = rows.count == 2'd3;
+  end
+
+  // output register and skid register
+  always_ff @(posedge clk) begin
+    if ((footprint_ready || !footprint_valid) && (skid_valid || luma_valid)) begin
+      footprint <= skid_valid ? skid : computed;
+    end
+    if (advance && luma_valid) begin
+      skid <= computed;
+    end
+  end
+
+  // pipeline control
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clamped_valid <= 1'b0;
+      product_valid <= 1'b0;
+      luma_valid <= 1'b0;
+      footprint_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (advance) begin
+        clamped_valid <= request_valid;
+        product_valid <= clamped_valid;
+        luma_valid <= product_valid;
+      end
+      if (footprint_ready || !footprint_valid) begin
+        footprint_valid <= skid_valid || luma_valid;
+      end
+      skid_valid <= footprint_valid && !footprint_ready && (skid_valid || luma_valid);
+    end
+  end
+
+endmodule
