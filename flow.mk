@@ -1,0 +1,57 @@
+FLOW_DIR := $(CURDIR)/flow
+FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/glenboro_tex/base
+FLOW_THREADS := 8
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add
+# to it. DFFHQx4 has no scan twin, so the flops map to DFFHQN and become SDFH.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	WORK_HOME=$(FLOW_BUILD) \
+	FLOW_DIR=$(FLOW_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+.PHONY: synth floorplan place check-flow check-floorplan early flow-clean
+
+$(FLOW_BUILD)/setup.mk: flow/setup.tcl $(wildcard design.json)
+	tclsh flow/setup.tcl . $(FLOW_BUILD)
+
+$(FLOW_BUILD)/glenboro_tex.sdc: constraints/flow.sdc constraints/glenboro_tex.sdc
+	mkdir -p $(FLOW_BUILD)
+	cat $^ > $@
+
+synth: $(FLOW_BUILD)/setup.mk $(FLOW_BUILD)/glenboro_tex.sdc
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory check-flow
+
+$(FLOW_RESULTS)/vars.tcl: $(FLOW_BUILD)/setup.mk flow/config.mk
+	$(ORFS) vars >/dev/null
+	cp $(FLOW_BUILD)/objects/asap7/glenboro_tex/base/vars.tcl $@
+
+FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+FLOW_CHECK_SDC ?= $(FLOW_BUILD)/glenboro_tex.sdc
+
+check-flow: $(FLOW_RESULTS)/vars.tcl
+	FLOW_VARS=$(FLOW_RESULTS)/vars.tcl CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_SDC=$(FLOW_CHECK_SDC) \
+	$(OPENROAD_CHECK) scripts/check_flow.tcl
+
+check-floorplan: $(FLOW_RESULTS)/vars.tcl
+	FLOW_VARS=$(FLOW_RESULTS)/vars.tcl CHECK_ODB=$(FLOW_CHECK_ODB) \
+	$(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/glenboro_tex.toml -j $(FLOW_THREADS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/glenboro_tex.early
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports
