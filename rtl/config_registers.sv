@@ -71,6 +71,8 @@ module config_registers
   descriptor_t selected_descriptor;
   profile_t    selected_profile;
   logic [9:0]  mode_word;
+  logic [8:0][13:0] selected_coefficient;
+  logic [2:0][10:0] selected_offset;
 
   // request from the register port
   synchronizer u_request_sync (
@@ -96,7 +98,11 @@ module config_registers
         end
       end
       STATE_DECODE: begin
-        next_state = access_write ? STATE_HOLD : STATE_READ_SELECT;
+        if (access_write) begin
+          next_state = STATE_HOLD;
+        end else begin
+          next_state = STATE_READ_SELECT;
+        end
       end
       STATE_READ_SELECT: begin
         next_state = STATE_READ_RETURN;
@@ -177,26 +183,14 @@ module config_registers
   assign descriptor_write = state == STATE_APPLY && descriptor_hit;
   assign profile_write = state == STATE_APPLY && profile_hit;
 
-  // register clock enables; the reset opens every gate so that a
-  // synchronous reset reaches the gated registers
-  always_comb begin
-    for (int d = 0; d < DESCRIPTORS; d++) begin
-      for (int r = 0; r < DESCRIPTOR_REGISTERS; r++) begin
-        descriptor_enable[d][r] = reset || (descriptor_write && descriptor_index == 4'(d) && descriptor_register == 3'(r));
-      end
-    end
-    for (int p = 0; p < PROFILES; p++) begin
-      for (int r = 0; r < PROFILE_REGISTERS; r++) begin
-        profile_enable[p][r] = reset || (profile_write && profile_index == 2'(p) && profile_register == 4'(r));
-      end
-    end
-  end
-
   assign write_value = access_data & {32{!reset}};
 
-  // descriptor registers
+  // descriptor registers; every gate opens during reset, so that the
+  // synchronous reset reaches the gated registers
   for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_descriptor
     for (genvar r = 0; r < DESCRIPTOR_REGISTERS; r++) begin : g_gate
+      assign descriptor_enable[d][r] = reset || (descriptor_write && descriptor_index == 4'(d) && descriptor_register == 3'(r));
+
       clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (descriptor_enable[d][r]),
@@ -212,6 +206,7 @@ module config_registers
     logic [11:0]  width_m1;
     logic [11:0]  height_m1;
     logic [7:0]   mode;
+    descriptor_t  descriptor_value;
 
     always_ff @(posedge descriptor_clock[d][0]) begin
       luma_base_low <= write_value[31:7];
@@ -238,22 +233,25 @@ module config_registers
       mode <= {write_value[9:8], write_value[5:0]};
     end
 
-    assign descriptors[d].luma_base = {luma_base_high, luma_base_low};
-    assign descriptors[d].chroma_base = {chroma_base_high, chroma_base_low};
-    assign descriptors[d].width_m1 = width_m1;
-    assign descriptors[d].height_m1 = height_m1;
-    assign descriptors[d].format_422 = mode[0];
-    assign descriptors[d].siting_x_mid = mode[1];
-    assign descriptors[d].siting_y_mid = mode[2];
-    assign descriptors[d].wrap_u = mode[3];
-    assign descriptors[d].wrap_v = mode[4];
-    assign descriptors[d].chroma_nearest = mode[5];
-    assign descriptors[d].profile = mode[7:6];
+    assign descriptor_value.luma_base = {luma_base_high, luma_base_low};
+    assign descriptor_value.chroma_base = {chroma_base_high, chroma_base_low};
+    assign descriptor_value.width_m1 = width_m1;
+    assign descriptor_value.height_m1 = height_m1;
+    assign descriptor_value.format_422 = mode[0];
+    assign descriptor_value.siting_x_mid = mode[1];
+    assign descriptor_value.siting_y_mid = mode[2];
+    assign descriptor_value.wrap_u = mode[3];
+    assign descriptor_value.wrap_v = mode[4];
+    assign descriptor_value.chroma_nearest = mode[5];
+    assign descriptor_value.profile = mode[7:6];
+    assign descriptors[d] = descriptor_value;
   end
 
   // profile registers
   for (genvar p = 0; p < PROFILES; p++) begin : g_profile
     for (genvar r = 0; r < PROFILE_REGISTERS; r++) begin : g_gate
+      assign profile_enable[p][r] = reset || (profile_write && profile_index == 2'(p) && profile_register == 4'(r));
+
       clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (profile_enable[p][r]),
@@ -265,6 +263,7 @@ module config_registers
     logic [9:0]        y_offset;
     logic [8:0][13:0]  coefficient;
     logic [2:0][10:0]  offset;
+    profile_t          profile_value;
 
     always_ff @(posedge profile_clock[p][0]) begin
       y_offset <= write_value[9:0];
@@ -290,14 +289,17 @@ module config_registers
       assign offset[k] = value;
     end
 
-    assign profiles[p].y_offset = y_offset;
-    assign profiles[p].coefficient = coefficient;
-    assign profiles[p].offset = offset;
+    assign profile_value.y_offset = y_offset;
+    assign profile_value.coefficient = coefficient;
+    assign profile_value.offset = offset;
+    assign profiles[p] = profile_value;
   end
 
   // read word selection
   assign selected_descriptor = descriptors[descriptor_index];
   assign selected_profile = profiles[profile_index];
+  assign selected_coefficient = selected_profile.coefficient;
+  assign selected_offset = selected_profile.offset;
   assign mode_word = {selected_descriptor.profile, 2'd0, selected_descriptor.chroma_nearest, selected_descriptor.wrap_v, selected_descriptor.wrap_u, selected_descriptor.siting_y_mid, selected_descriptor.siting_x_mid, selected_descriptor.format_422};
 
   always_comb begin
@@ -317,9 +319,9 @@ module config_registers
     if (profile_register == 4'd0) begin
       profile_word = {22'd0, selected_profile.y_offset};
     end else if (profile_register < 4'd10) begin
-      profile_word = {18'd0, selected_profile.coefficient[profile_register - 4'd1]};
+      profile_word = {18'd0, selected_coefficient[profile_register - 4'd1]};
     end else if (profile_register < 4'd13) begin
-      profile_word = {21'd0, selected_profile.offset[profile_register - 4'd10]};
+      profile_word = {21'd0, selected_offset[profile_register - 4'd10]};
     end
   end
 
