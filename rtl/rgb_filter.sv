@@ -24,22 +24,20 @@ module rgb_filter (
     return left * complement + left + right * weight;
   endfunction
 
-  function automatic logic [14:0] blend_y(input logic [17:0] top, input logic [17:0] bottom, input logic [7:0] weight);
-    logic [7:0]  complement;
-    logic [25:0] sum;
-    complement = ~weight;
-    sum = top * complement + top + bottom * weight + 26'd1024;
-    return sum[25:11];
-  endfunction
-
   logic [2:0][3:0][9:0] texel;
   logic [2:0][17:0]     top;
   logic [2:0][17:0]     bottom;
-  logic [2:0][14:0]     channel;
   logic                 row_valid;
   logic [15:0]          row_tag;
   logic                 row_fill_error;
   logic [7:0]           row_weight_y;
+  logic [2:0][25:0]     upper_part;
+  logic [2:0][25:0]     lower_part;
+  logic [2:0][25:0]     sum;
+  logic [7:0]           complement_y;
+  logic                 part_valid;
+  logic [15:0]          part_tag;
+  logic                 part_fill_error;
 
   assign texel = {rgb_blue, rgb_green, rgb_red};
 
@@ -56,30 +54,46 @@ module rgb_filter (
     end
   end
 
-  // blend along y and round
+  // blend along y, each row weighted on its own
+  assign complement_y = ~row_weight_y;
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      part_tag <= row_tag;
+      part_fill_error <= row_fill_error;
+      for (int k = 0; k < 3; k++) begin
+        upper_part[k] <= top[k] * complement_y + top[k];
+        lower_part[k] <= bottom[k] * row_weight_y + 26'd1024;
+      end
+    end
+  end
+
+  // round
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      channel[k] = blend_y(top[k], bottom[k], row_weight_y);
+      sum[k] = upper_part[k] + lower_part[k];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid) begin
-      result_tag <= row_tag;
-      result_fill_error <= row_fill_error;
-      result_red <= channel[0];
-      result_green <= channel[1];
-      result_blue <= channel[2];
+    if (part_valid) begin
+      result_tag <= part_tag;
+      result_fill_error <= part_fill_error;
+      result_red <= sum[0][25:11];
+      result_green <= sum[1][25:11];
+      result_blue <= sum[2][25:11];
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       row_valid <= 1'b0;
+      part_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       row_valid <= rgb_valid;
-      result_valid <= row_valid;
+      part_valid <= row_valid;
+      result_valid <= part_valid;
     end
   end
 
