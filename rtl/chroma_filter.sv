@@ -29,9 +29,6 @@ module chroma_filter
     return lower * (3'd4 - weight) + upper * weight;
   endfunction
 
-  logic [3:0][2:0]  weight_x;
-  logic [3:0][2:0]  weight_y;
-
   logic             row_valid;
   logic [15:0]      row_tag;
   logic [1:0]       row_profile;
@@ -39,21 +36,8 @@ module chroma_filter
   logic [7:0]       row_weight_x;
   logic [7:0]       row_weight_y;
   logic [3:0][9:0]  row_luma;
-  logic [3:0][2:0]  row_weight;
-  logic [3:0][11:0] cb_top;
-  logic [3:0][11:0] cb_bottom;
-  logic [3:0][11:0] cr_top;
-  logic [3:0][11:0] cr_bottom;
 
-  // neighbours of texel t: a, b, c, d = cb[t][0] to cb[t][3]
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      weight_x[t] = filter_weight(texel_set.chroma_weight_x[t], texel_set.chroma_nearest);
-      weight_y[t] = filter_weight(texel_set.chroma_weight_y[t], texel_set.chroma_nearest);
-    end
-  end
-
-  // blend along x
+  // side information
   always_ff @(posedge clk) begin
     if (texel_valid) begin
       row_tag <= texel_set.tag;
@@ -62,17 +46,9 @@ module chroma_filter
       row_weight_x <= texel_set.weight_x;
       row_weight_y <= texel_set.weight_y;
       row_luma <= texel_set.luma;
-      row_weight <= weight_y;
-      for (int t = 0; t < 4; t++) begin
-        cb_top[t] <= blend(texel_set.cb[t][0], texel_set.cb[t][1], weight_x[t]);
-        cb_bottom[t] <= blend(texel_set.cb[t][2], texel_set.cb[t][3], weight_x[t]);
-        cr_top[t] <= blend(texel_set.cr[t][0], texel_set.cr[t][1], weight_x[t]);
-        cr_bottom[t] <= blend(texel_set.cr[t][2], texel_set.cr[t][3], weight_x[t]);
-      end
     end
   end
 
-  // blend along y and round
   always_ff @(posedge clk) begin
     if (row_valid) begin
       ycbcr_tag <= row_tag;
@@ -81,11 +57,52 @@ module chroma_filter
       ycbcr_weight_x <= row_weight_x;
       ycbcr_weight_y <= row_weight_y;
       ycbcr_luma <= row_luma;
-      for (int t = 0; t < 4; t++) begin
-        ycbcr_cb[t] <= 10'((14'(cb_top[t]) * (3'd4 - row_weight[t]) + 14'(cb_bottom[t]) * row_weight[t] + 14'd8) >> 4);
-        ycbcr_cr[t] <= 10'((14'(cr_top[t]) * (3'd4 - row_weight[t]) + 14'(cr_bottom[t]) * row_weight[t] + 14'd8) >> 4);
+    end
+  end
+
+  // neighbours of texel t: a, b, c, d = cb[t][0] to cb[t][3]
+  genvar t;
+
+  for (t = 0; t < 4; t++) begin : texels
+    logic [2:0]  weight_x;
+    logic [2:0]  weight_y;
+    logic [2:0]  row_weight;
+    logic [11:0] cb_top;
+    logic [11:0] cb_bottom;
+    logic [11:0] cr_top;
+    logic [11:0] cr_bottom;
+    logic [13:0] cb_sum;
+    logic [13:0] cr_sum;
+    logic [9:0]  cb_value;
+    logic [9:0]  cr_value;
+
+    assign weight_x = filter_weight(texel_set.chroma_weight_x[t], texel_set.chroma_nearest);
+    assign weight_y = filter_weight(texel_set.chroma_weight_y[t], texel_set.chroma_nearest);
+
+    // blend along x
+    always_ff @(posedge clk) begin
+      if (texel_valid) begin
+        row_weight <= weight_y;
+        cb_top <= blend(texel_set.cb[t][0], texel_set.cb[t][1], weight_x);
+        cb_bottom <= blend(texel_set.cb[t][2], texel_set.cb[t][3], weight_x);
+        cr_top <= blend(texel_set.cr[t][0], texel_set.cr[t][1], weight_x);
+        cr_bottom <= blend(texel_set.cr[t][2], texel_set.cr[t][3], weight_x);
       end
     end
+
+    // blend along y and round
+    assign cb_sum = cb_top * (3'd4 - row_weight) + cb_bottom * row_weight + 14'd8;
+    assign cr_sum = cr_top * (3'd4 - row_weight) + cr_bottom * row_weight + 14'd8;
+
+    always_ff @(posedge clk) begin
+      if (row_valid) begin
+        cb_value <= cb_sum[13:4];
+        cr_value <= cr_sum[13:4];
+      end
+    end
+
+    assign ycbcr_cb[t] = cb_value;
+    assign ycbcr_cr[t] = cr_value;
   end
 
   always_ff @(posedge clk) begin

@@ -43,9 +43,13 @@ module conversion_lanes
   logic [LANES-1:0][9:0] lane_blue;
 
   logic [1:0]            product_profile;
+  profile_t              lane_setting;
+  profile_t              product_setting;
   logic [1:0]            sum_profile;
+  profile_t              sum_setting;
   logic [DELAY-1:0]      valid_delay;
   pixel_info_t           info_delay [DELAY];
+  pixel_info_t           info_out;
 
   // lane inputs
   if (LANES == 4) begin : four_lanes
@@ -116,15 +120,19 @@ module conversion_lanes
     sum_profile <= product_profile;
   end
 
+  assign lane_setting = profiles[lane_profile];
+  assign product_setting = profiles[product_profile];
+  assign sum_setting = profiles[sum_profile];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     convert_lane u_convert_lane (
       .clk         (clk),
       .luma        (lane_luma[lane]),
       .cb          (lane_cb[lane]),
       .cr          (lane_cr[lane]),
-      .y_offset    (profiles[lane_profile].y_offset),
-      .coefficient (profiles[product_profile].coefficient),
-      .offset      (profiles[sum_profile].offset),
+      .y_offset    (lane_setting.y_offset),
+      .coefficient (product_setting.coefficient),
+      .offset      (sum_setting.offset),
       .red         (lane_red[lane]),
       .green       (lane_green[lane]),
       .blue        (lane_blue[lane])
@@ -142,7 +150,7 @@ module conversion_lanes
 
   always_ff @(posedge clk) begin
     if (ycbcr_valid) begin
-      info_delay[0] <= '{tag: ycbcr_tag, fill_error: ycbcr_fill_error, weight_x: ycbcr_weight_x, weight_y: ycbcr_weight_y};
+      info_delay[0] <= {ycbcr_tag, ycbcr_fill_error, ycbcr_weight_x, ycbcr_weight_y};
     end
     for (int stage = 1; stage < DELAY; stage++) begin
       if (valid_delay[stage-1]) begin
@@ -152,9 +160,10 @@ module conversion_lanes
   end
 
   assign rgb_valid = valid_delay[DELAY-1];
-  assign rgb_tag = info_delay[DELAY-1].tag;
-  assign rgb_fill_error = info_delay[DELAY-1].fill_error;
-  assign rgb_weight_x = info_delay[DELAY-1].weight_x;
-  assign rgb_weight_y = info_delay[DELAY-1].weight_y;
+  assign info_out = info_delay[DELAY-1];
+  assign rgb_tag = info_out.tag;
+  assign rgb_fill_error = info_out.fill_error;
+  assign rgb_weight_x = info_out.weight_x;
+  assign rgb_weight_y = info_out.weight_y;
 
 endmodule

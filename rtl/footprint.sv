@@ -164,17 +164,8 @@ module footprint
   endfunction
 
   // two distinct chroma words of equal parity share a bank
-  function automatic logic column_conflict(input logic [3:0][11:0] candidate);
-    logic conflict;
-    conflict = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        if (candidate[i][11:1] != candidate[j][11:1] && candidate[i][1] == candidate[j][1]) begin
-          conflict = 1'b1;
-        end
-      end
-    end
-    return conflict;
+  function automatic logic word_conflict(input logic [11:0] first, input logic [11:0] second);
+    return first[11:1] != second[11:1] && first[1] == second[1];
   endfunction
 
   logic advance;
@@ -299,7 +290,7 @@ module footprint
   end
 
   always_comb begin
-    chroma_collision = column_conflict(column_candidate);
+    chroma_collision = word_conflict(column_candidate[0], column_candidate[1]) || word_conflict(column_candidate[0], column_candidate[2]) || word_conflict(column_candidate[0], column_candidate[3]) || word_conflict(column_candidate[1], column_candidate[2]) || word_conflict(column_candidate[1], column_candidate[3]) || word_conflict(column_candidate[2], column_candidate[3]);
     if (rows.count != 2'd1 && rows.entry[0][0] == rows.entry[1][0]) begin
       chroma_collision = 1'b1;
     end
@@ -318,10 +309,10 @@ module footprint
     computed.chroma_x_count = columns.count;
     computed.chroma_y = rows.entry;
     computed.chroma_y_count = rows.count;
-    computed.select_x[0] = '{low: columns.index[0], high: columns.index[1], weight: column_0.weight};
-    computed.select_x[1] = '{low: columns.index[2], high: columns.index[3], weight: column_1.weight};
-    computed.select_y[0] = '{low: rows.index[0], high: rows.index[1], weight: row_0.weight};
-    computed.select_y[1] = '{low: rows.index[2], high: rows.index[3], weight: row_1.weight};
+    computed.select_x[0] = {columns.index[0], columns.index[1], column_0.weight};
+    computed.select_x[1] = {columns.index[2], columns.index[3], column_1.weight};
+    computed.select_y[0] = {rows.index[0], rows.index[1], row_0.weight};
+    computed.select_y[1] = {rows.index[2], rows.index[3], row_1.weight};
     computed.collision = luma_collision || chroma_collision;
     computed.three_row = rows.count == 2'd3;
   end

@@ -57,8 +57,10 @@ module result_port
   assign load_direct = output_free && stored == '0 && result_valid;
   assign write_buffer = result_valid && !load_direct;
 
+  genvar i;
+
   // result buffer, one clock gate per entry
-  for (genvar i = 0; i < RESULT_DEPTH; i++) begin : entries
+  for (i = 0; i < RESULT_DEPTH; i++) begin : entries
     clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (write_buffer && write_pointer == i),

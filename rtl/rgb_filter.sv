@@ -25,63 +25,72 @@ module rgb_filter (
   endfunction
 
   logic [2:0][3:0][9:0] texel;
-  logic [2:0][17:0]     top;
-  logic [2:0][17:0]     bottom;
+  logic [2:0][14:0]     channel;
   logic                 row_valid;
   logic [15:0]          row_tag;
   logic                 row_fill_error;
   logic [7:0]           row_weight_y;
-  logic [2:0][25:0]     upper_part;
-  logic [2:0][25:0]     lower_part;
-  logic [2:0][25:0]     sum;
   logic [7:0]           complement_y;
   logic                 part_valid;
   logic [15:0]          part_tag;
   logic                 part_fill_error;
 
   assign texel = {rgb_blue, rgb_green, rgb_red};
+  assign complement_y = ~row_weight_y;
 
-  // blend along x
+  // side information
   always_ff @(posedge clk) begin
     if (rgb_valid) begin
       row_tag <= rgb_tag;
       row_fill_error <= rgb_fill_error;
       row_weight_y <= rgb_weight_y;
-      for (int k = 0; k < 3; k++) begin
-        top[k] <= blend_x(texel[k][0], texel[k][1], rgb_weight_x);
-        bottom[k] <= blend_x(texel[k][2], texel[k][3], rgb_weight_x);
-      end
     end
   end
-
-  // blend along y, each row weighted on its own
-  assign complement_y = ~row_weight_y;
 
   always_ff @(posedge clk) begin
     if (row_valid) begin
       part_tag <= row_tag;
       part_fill_error <= row_fill_error;
-      for (int k = 0; k < 3; k++) begin
-        upper_part[k] <= top[k] * complement_y + top[k];
-        lower_part[k] <= bottom[k] * row_weight_y + 26'd1024;
-      end
     end
   end
 
-  // round
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      sum[k] = upper_part[k] + lower_part[k];
+  genvar k;
+
+  for (k = 0; k < 3; k++) begin : channels
+    logic [17:0] top;
+    logic [17:0] bottom;
+    logic [25:0] upper_part;
+    logic [25:0] lower_part;
+    logic [25:0] sum;
+
+    // blend along x
+    always_ff @(posedge clk) begin
+      if (rgb_valid) begin
+        top <= blend_x(texel[k][0], texel[k][1], rgb_weight_x);
+        bottom <= blend_x(texel[k][2], texel[k][3], rgb_weight_x);
+      end
     end
+
+    // blend along y, each row weighted on its own
+    always_ff @(posedge clk) begin
+      if (row_valid) begin
+        upper_part <= top * complement_y + top;
+        lower_part <= bottom * row_weight_y + 26'd1024;
+      end
+    end
+
+    // round
+    assign sum = upper_part + lower_part;
+    assign channel[k] = sum[25:11];
   end
 
   always_ff @(posedge clk) begin
     if (part_valid) begin
       result_tag <= part_tag;
       result_fill_error <= part_fill_error;
-      result_red <= sum[0][25:11];
-      result_green <= sum[1][25:11];
-      result_blue <= sum[2][25:11];
+      result_red <= channel[0];
+      result_green <= channel[1];
+      result_blue <= channel[2];
     end
   end
 
