@@ -4,4 +4,12 @@ set core_period 888.9
 set register_period 5000.0
 set tap_period 20000.0
 set core_clocks_in_phase 0
-set resets_are_data 0
+
+# The resets are timed as data, as in capture mode, since with test_mode free
+# they also reach the ports through the reset synchronizers' bypass.
+set resets_are_data 1
+
+# test_mode is set before the clocks start and holds in every mode, where each
+# mode's constraints fix it by case analysis. It stays in the graph here only
+# so that the reset bypass it selects is placed and repaired.
+set_false_path -from [get_ports test_mode]
