@@ -1,7 +1,7 @@
 module glenboro_tex
   import glenboro_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
