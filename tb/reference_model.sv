@@ -74,6 +74,7 @@ package reference_model;
   error_range_t error_ranges [MAX_ERROR_RANGES];
 
   function automatic logic [63:0] mix(logic [63:0] value);
+    /* verilator no_inline_task */
     logic [63:0] h;
     h = value * 64'h9E37_79B9_7F4A_7C15;
     h = h ^ (h >> 29);
@@ -89,6 +90,7 @@ package reference_model;
   endfunction
 
   function automatic logic [127:0] memory_beat(logic [39:0] address);
+    /* verilator no_inline_task */
     logic [127:0] beat;
     for (int j = 0; j < 8; j++) begin
       beat[16*j +: 16] = memory_halfword({address[39:4], 4'd0} + 40'(2 * j));
@@ -126,6 +128,7 @@ package reference_model;
   // registers
 
   function automatic logic [31:0] register_mask(logic [11:0] address);
+    /* verilator no_inline_task */
     int byte_address;
     int offset;
     byte_address = int'({address[11:2], 2'b00});
@@ -157,17 +160,20 @@ package reference_model;
   endfunction
 
   function automatic void register_reset(ref register_file_t file);
+    /* verilator no_inline_task */
     for (int i = 0; i < REGISTER_WORDS; i++) begin
       file[i] = 32'h0;
     end
   endfunction
 
   function automatic void register_write(ref register_file_t file, input logic [11:0] address, input logic [31:0] data);
+    /* verilator no_inline_task */
     file[address[11:2]] = data & register_mask(address);
   endfunction
 
   // STATUS is not modelled here, the bench judges it on its own
   function automatic logic [31:0] register_read(const ref register_file_t file, input logic [11:0] address);
+    /* verilator no_inline_task */
     if (address[11:2] == 10'd0) begin
       return ID_VALUE;
     end
@@ -175,6 +181,7 @@ package reference_model;
   endfunction
 
   function automatic int signed_field(logic [31:0] value, int bits);
+    /* verilator no_inline_task */
     int magnitude;
     magnitude = int'(value & ((32'd1 << bits) - 1));
     if (value[bits-1]) begin
@@ -184,6 +191,7 @@ package reference_model;
   endfunction
 
   function automatic descriptor_t descriptor_from_registers(const ref register_file_t file, input int index);
+    /* verilator no_inline_task */
     descriptor_t descriptor;
     int word;
     logic [31:0] size;
@@ -206,6 +214,7 @@ package reference_model;
   endfunction
 
   function automatic profile_t profile_from_registers(const ref register_file_t file, input int index);
+    /* verilator no_inline_task */
     profile_t profile;
     int word;
     word = ('h400 + 'h40 * index) / 4;
@@ -222,14 +231,17 @@ package reference_model;
   // register writes that load a descriptor or a profile
 
   function automatic logic [11:0] descriptor_address(int index, int offset);
+    /* verilator no_inline_task */
     return 12'('h100 + 'h20 * index + offset);
   endfunction
 
   function automatic logic [11:0] profile_address(int index, int offset);
+    /* verilator no_inline_task */
     return 12'('h400 + 'h40 * index + offset);
   endfunction
 
   function automatic logic [31:0] descriptor_word(descriptor_t descriptor, int offset);
+    /* verilator no_inline_task */
     case (offset)
       'h00: return descriptor.luma_base[31:0];
       'h04: return {24'd0, descriptor.luma_base[39:32]};
@@ -241,6 +253,7 @@ package reference_model;
   endfunction
 
   function automatic logic [31:0] profile_word(profile_t profile, int offset);
+    /* verilator no_inline_task */
     if (offset == 0) begin
       return 32'(profile.y_offset) & 32'h3FF;
     end
@@ -253,14 +266,17 @@ package reference_model;
   // texture layout
 
   function automatic int chroma_width(descriptor_t descriptor);
+    /* verilator no_inline_task */
     return (descriptor.width + 1) / 2;
   endfunction
 
   function automatic int chroma_height(descriptor_t descriptor);
+    /* verilator no_inline_task */
     return descriptor.format_422 ? descriptor.height : (descriptor.height + 1) / 2;
   endfunction
 
   function automatic tile_key_t luma_tile(descriptor_t descriptor, int x, int y);
+    /* verilator no_inline_task */
     longint tiles_across;
     longint index;
     tiles_across = (descriptor.width + 7) / 8;
@@ -269,6 +285,7 @@ package reference_model;
   endfunction
 
   function automatic tile_key_t chroma_tile(descriptor_t descriptor, int x, int y);
+    /* verilator no_inline_task */
     longint tiles_across;
     longint index;
     tiles_across = (chroma_width(descriptor) + 7) / 8;
@@ -277,6 +294,7 @@ package reference_model;
   endfunction
 
   function automatic int luma_sample(descriptor_t descriptor, int x, int y);
+    /* verilator no_inline_task */
     tile_key_t tile;
     logic [15:0] word;
     tile = luma_tile(descriptor, x, y);
@@ -285,6 +303,7 @@ package reference_model;
   endfunction
 
   function automatic void chroma_sample(descriptor_t descriptor, int x, int y, output int cb, output int cr);
+    /* verilator no_inline_task */
     tile_key_t tile;
     logic [39:0] address;
     logic [15:0] word;
@@ -299,6 +318,7 @@ package reference_model;
   // result computation
 
   function automatic void luma_axis(logic [21:0] coordinate, int size, bit wrap, output int first, output int second, output int fraction);
+    /* verilator no_inline_task */
     longint value;
     longint clipped;
     longint scaled;
@@ -329,6 +349,7 @@ package reference_model;
   endfunction
 
   function automatic int fold(int index, int size, bit wrap);
+    /* verilator no_inline_task */
     if (wrap) begin
       if (index < 0) begin
         return size - 1;
@@ -348,6 +369,7 @@ package reference_model;
   endfunction
 
   function automatic void chroma_axis(int luma_index, int quarter_scale, bit midpoint, int size, bit wrap, output int lower, output int upper, output int weight);
+    /* verilator no_inline_task */
     int q;
     if (quarter_scale == 4) begin
       q = 4 * luma_index;
@@ -362,6 +384,7 @@ package reference_model;
   endfunction
 
   function automatic void add_distinct(ref int list [3], ref int count, input int value);
+    /* verilator no_inline_task */
     for (int i = 0; i < count; i++) begin
       if (list[i] == value) begin
         return;
@@ -372,6 +395,7 @@ package reference_model;
   endfunction
 
   function automatic void add_tile(ref expectation_t expectation, input tile_key_t tile);
+    /* verilator no_inline_task */
     for (int i = 0; i < expectation.tile_count; i++) begin
       if (expectation.tiles[i] == tile) begin
         return;
@@ -382,6 +406,7 @@ package reference_model;
   endfunction
 
   function automatic footprint_t footprint_of(descriptor_t descriptor, logic [63:0] request);
+    /* verilator no_inline_task */
     footprint_t footprint;
     int columns [3];
     int rows [3];
@@ -411,6 +436,7 @@ package reference_model;
   endfunction
 
   function automatic int filter_chroma(int a, int b, int c, int d, int wx, int wy, bit nearest);
+    /* verilator no_inline_task */
     int top;
     int bottom;
     if (nearest) begin
@@ -425,6 +451,7 @@ package reference_model;
   endfunction
 
   function automatic int convert_channel(profile_t profile, int channel, int luma, int cb, int cr);
+    /* verilator no_inline_task */
     int sum;
     int value;
     sum = profile.coefficient[3 * channel] * (luma - profile.y_offset)
@@ -442,6 +469,7 @@ package reference_model;
   endfunction
 
   function automatic int blend(int c0, int c1, int c2, int c3, int fx, int fy);
+    /* verilator no_inline_task */
     int top;
     int bottom;
     top = c0 * (256 - fx) + c1 * fx;
@@ -511,12 +539,21 @@ package reference_model;
     return expectation;
   endfunction
 
+  // a class method is compiled once for every caller
+  class calculator;
+    static function expectation_t compute(descriptor_t descriptor, profile_t profile, logic [63:0] request);
+      return expected_result(descriptor, profile, request);
+    endfunction
+  endclass
+
   function automatic logic [63:0] make_request(int u, int v, int descriptor, int tag);
+    /* verilator no_inline_task */
     return {16'(tag), 4'(descriptor), 22'(v), 22'(u)};
   endfunction
 
   // u or v that puts sample position "texel + offset / 256" at the luma footprint's start
   function automatic int coordinate_at(int texel, int offset, int size);
+    /* verilator no_inline_task */
     longint numerator;
     numerator = (longint'(texel) * 256 + 128 + longint'(offset)) * 4096;
     if (numerator >= 0) begin

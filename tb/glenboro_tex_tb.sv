@@ -1,0 +1,1878 @@
+module glenboro_tex_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import reference_model::*;
+  import bench_traffic::*;
+
+  localparam int LANES = 4;
+  localparam int L1_LATENCY = 24;
+  localparam int MAX_ERRORS = 10;
+  localparam int STALL_LIMIT = 40000;
+  localparam int RESOLUTION_MARGIN_NS = 30;
+  localparam logic [31:0] IDCODE = 32'h1A7E_0A5B;
+  localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
+  localparam logic [3:0] INSTRUCTION_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] INSTRUCTION_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] INSTRUCTION_BYPASS = 4'b1111;
+  localparam int MARCH_CYCLES = 2560;
+
+  typedef struct {
+    logic [63:0] request;
+    expectation_t old_expectation;
+    expectation_t new_expectation;
+    bit ambiguous;
+    int serial;
+    longint accept_cycle;
+  } pending_t;
+
+  // clocks and resets
+
+  real clk_period;
+  real cfg_period;
+  real tck_period;
+  real drive_delay;
+  real cfg_drive_delay;
+  logic clk;
+  logic cfg_clk;
+  logic tap_tck;
+  logic rst_n;
+  logic cfg_rst_n;
+  logic tap_trst_n;
+
+  // block ports
+
+  logic         req_valid;
+  logic         req_ready;
+  logic [63:0]  req_data;
+  logic         res_valid;
+  logic         res_ready;
+  logic [63:0]  res_data;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [3:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [127:0] axi_rdata;
+  logic [3:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         cfg_req;
+  logic         cfg_write;
+  logic [11:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         tap_tms;
+  logic         tap_tdi;
+  logic         tap_tdo;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  glenboro_tex dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_data    (req_data),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arid    (axi_arid),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rid     (axi_rid),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .cfg_req     (cfg_req),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_ack     (cfg_ack),
+    .cfg_rdata   (cfg_rdata),
+    .tap_tck     (tap_tck),
+    .tap_tms     (tap_tms),
+    .tap_tdi     (tap_tdi),
+    .tap_tdo     (tap_tdo),
+    .tap_trst_n  (tap_trst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // L1 model
+
+  int          l1_latency;
+  int          l1_arready_stall;
+  int          l1_rvalid_stall;
+  bit          l1_interleave;
+  logic [63:0] l1_seed;
+  bit          core_checks;
+  int          l1_errors;
+  int          l1_bursts;
+  int          l1_luma_bursts;
+  int          l1_chroma_bursts;
+  int          l1_beats;
+  int          l1_outstanding;
+  int          l1_outstanding_peak;
+
+  l1_memory u_l1 (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .axi_arvalid           (axi_arvalid),
+    .axi_arready           (axi_arready),
+    .axi_araddr            (axi_araddr),
+    .axi_arid              (axi_arid),
+    .axi_arlen             (axi_arlen),
+    .axi_arsize            (axi_arsize),
+    .axi_arburst           (axi_arburst),
+    .axi_rvalid            (axi_rvalid),
+    .axi_rready            (axi_rready),
+    .axi_rdata             (axi_rdata),
+    .axi_rid               (axi_rid),
+    .axi_rresp             (axi_rresp),
+    .axi_rlast             (axi_rlast),
+    .latency               (l1_latency),
+    .arready_stall_percent (l1_arready_stall),
+    .rvalid_stall_percent  (l1_rvalid_stall),
+    .interleave            (l1_interleave),
+    .seed                  (l1_seed),
+    .checks_enabled        (core_checks),
+    .error_count           (l1_errors),
+    .burst_count           (l1_bursts),
+    .luma_burst_count      (l1_luma_bursts),
+    .chroma_burst_count    (l1_chroma_bursts),
+    .beat_count            (l1_beats),
+    .outstanding           (l1_outstanding),
+    .outstanding_peak      (l1_outstanding_peak)
+  );
+
+  // bench state
+
+  string       test_name;
+  bit          trace;
+  int          seed;
+  traffic_source traffic;
+  int          error_count;
+  int          error_limit;
+  longint      cycle;
+  longint      cycle_limit;
+
+  register_file_t config_now;
+  register_file_t config_old;
+  register_file_t config_new;
+  bit             window_open;
+  int             window_serial;
+  logic [11:0]    window_address;
+  logic [31:0]    window_data;
+  bit             window_switched [int];
+
+  pending_t    pending [$];
+  int          needed_tiles [tile_key_t];
+  int          request_gap_percent;
+  bit          request_paused;
+  int          res_ready_percent;
+  bit          res_ready_low;
+
+  logic        core_sync_first;
+  logic        core_sync_second;
+  logic        cfg_sync_first;
+  logic        cfg_sync_second;
+  bit          cfg_checks;
+  bit          result_waiting;
+  logic [63:0] result_held;
+  bit          cfg_ack_previous;
+  logic [31:0] cfg_rdata_previous;
+
+  longint      accepted_count;
+  longint      result_count;
+  longint      first_accept_cycle;
+  longint      last_accept_cycle;
+  longint      first_result_cycle;
+  longint      last_result_cycle;
+  longint      last_progress_cycle;
+  longint      request_stall_cycles;
+  longint      result_idle_cycles;
+  longint      flush_count;
+  longint      last_fill_cycle;
+  int          fill_error_results;
+  int          latency_max;
+  int          latency_min;
+  int          ambiguous_results;
+
+  // register port state
+  bit          access_active;
+  bit          access_write;
+  logic [11:0] access_address;
+  logic [31:0] access_data;
+  bit          access_acknowledged;
+  bit          access_cut;
+  bit          access_crossed_core_reset;
+  realtime     core_reset_fall_time;
+  realtime     cfg_req_rise_time;
+  bit          resolve_by_read;
+  register_file_t config_at_access;
+
+  // BIST observation
+  bit          bist_watch;
+  longint      bist_start_cycle;
+  longint      bist_accepts [$];
+  longint      bist_results [$];
+
+
+  // clocks
+
+  initial begin
+    clk = 1'b0;
+    clk_period = 0.8889;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    cfg_period = 5.0;
+    #1.3;
+    forever begin
+      #(cfg_period / 2.0);
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  initial begin
+    tap_tck = 1'b0;
+    tck_period = 20.0;
+    #3.7;
+    forever begin
+      #(tck_period / 2.0);
+      tap_tck = ~tap_tck;
+    end
+  end
+
+  // reporting
+
+  function automatic void fail(string message);
+    $display("ERROR %0t cycle %0d: %s", $realtime, cycle, message);
+    error_count++;
+    if (error_count >= error_limit) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic string describe(logic [63:0] data);
+    return $sformatf("r %0d g %0d b %0d err %0d tag %h", data[14:0], data[29:15], data[44:30], data[45], data[63:48]);
+  endfunction
+
+  function automatic string describe_request(logic [63:0] request, expectation_t expectation, const ref register_file_t file);
+    footprint_t f;
+    descriptor_t d;
+    f = expectation.footprint;
+    d = descriptor_from_registers(file, int'(request[47:44]));
+    return $sformatf("u %h v %h desc %0d (%0dx%0d %s mode %h luma %h chroma %h) tag %h: x %0d,%0d y %0d,%0d fx %0d fy %0d chroma columns %0d,%0d,%0d rows %0d,%0d,%0d",
+                     request[21:0], request[43:22], request[47:44], d.width, d.height, d.format_422 ? "4:2:2" : "4:2:0",
+                     file[('h114 + 'h20 * request[47:44]) / 4], d.luma_base, d.chroma_base, request[63:48],
+                     f.x[0], f.x[1], f.y[0], f.y[1], f.fx, f.fy,
+                     f.chroma_columns[0], f.chroma_column_count > 1 ? f.chroma_columns[1] : -1, f.chroma_column_count > 2 ? f.chroma_columns[2] : -1,
+                     f.chroma_rows[0], f.chroma_row_count > 1 ? f.chroma_rows[1] : -1, f.chroma_row_count > 2 ? f.chroma_rows[2] : -1);
+  endfunction
+
+  task automatic finish_bench();
+    int total;
+    total = error_count + l1_errors;
+    $display("SUMMARY test %s: %0d requests, %0d results, %0d fills, %0d beats, %0d resets of the core, %0d cycles",
+             test_name, accepted_count, result_count, l1_bursts, l1_beats, flush_count, cycle);
+    if (total != 0) begin
+      $display("%0d errors", total);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // expected results
+
+  function automatic expectation_t expect_from(const ref register_file_t file, input logic [63:0] request);
+    descriptor_t descriptor;
+    profile_t profile;
+    descriptor = descriptor_from_registers(file, int'(request[47:44]));
+    profile = profile_from_registers(file, descriptor.profile);
+    return calculator::compute(descriptor, profile, request);
+  endfunction
+
+  function automatic void count_tiles(expectation_t expectation, int delta);
+    for (int i = 0; i < expectation.tile_count; i++) begin
+      if (needed_tiles.exists(expectation.tiles[i])) begin
+        needed_tiles[expectation.tiles[i]] += delta;
+        if (needed_tiles[expectation.tiles[i]] <= 0) begin
+          needed_tiles.delete(expectation.tiles[i]);
+        end
+      end else if (delta > 0) begin
+        needed_tiles[expectation.tiles[i]] = delta;
+      end
+    end
+  endfunction
+
+  function automatic void release_entry(pending_t entry);
+    count_tiles(entry.old_expectation, -1);
+    if (entry.ambiguous) begin
+      count_tiles(entry.new_expectation, -1);
+    end
+  endfunction
+
+  function automatic void accept_request(logic [63:0] request);
+    pending_t entry;
+    entry.request = request;
+    entry.accept_cycle = cycle;
+    entry.ambiguous = window_open;
+    entry.serial = window_serial;
+    if (window_open) begin
+      entry.old_expectation = expect_from(config_old, request);
+      entry.new_expectation = expect_from(config_new, request);
+      count_tiles(entry.new_expectation, 1);
+    end else begin
+      entry.old_expectation = expect_from(config_now, request);
+      entry.new_expectation = entry.old_expectation;
+    end
+    count_tiles(entry.old_expectation, 1);
+    pending.push_back(entry);
+    accepted_count++;
+    if (first_accept_cycle < 0) begin
+      first_accept_cycle = cycle;
+    end
+    last_accept_cycle = cycle;
+    last_progress_cycle = cycle;
+    if (bist_watch) begin
+      bist_accepts.push_back(cycle);
+    end
+  endfunction
+
+  // on a mismatch, name the profile whose settings would give the result
+  function automatic string other_profiles(logic [63:0] request, logic [63:0] actual);
+    descriptor_t descriptor;
+    string text;
+    text = "";
+    descriptor = descriptor_from_registers(config_now, int'(request[47:44]));
+    for (int p = 0; p < PROFILES; p++) begin
+      if (calculator::compute(descriptor, profile_from_registers(config_now, p), request).data == actual) begin
+        text = {text, $sformatf(" (the result of profile %0d)", p)};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic void check_result(logic [63:0] actual);
+    pending_t entry;
+    bit match_old;
+    bit match_new;
+    int latency;
+    if (pending.size() == 0) begin
+      fail($sformatf("result with no request outstanding: %s", describe(actual)));
+      return;
+    end
+    entry = pending.pop_front();
+    release_entry(entry);
+    latency = int'(cycle - entry.accept_cycle);
+    if (latency > latency_max) begin
+      latency_max = latency;
+    end
+    if (latency < latency_min) begin
+      latency_min = latency;
+    end
+    if (actual[47:46] != 2'b00) begin
+      fail($sformatf("reserved result bits %b", actual[47:46]));
+    end
+    if (actual[63:48] != entry.request[63:48]) begin
+      fail($sformatf("result tag %h, expected %h (results out of order or lost)", actual[63:48], entry.request[63:48]));
+      return;
+    end
+    if (actual[45] && actual[44:0] != '0) begin
+      fail($sformatf("fill_error with nonzero colour: %s", describe(actual)));
+    end
+    if (actual[45]) begin
+      fill_error_results++;
+    end
+    match_old = (actual == entry.old_expectation.data);
+    match_new = (actual == entry.new_expectation.data);
+    if (!entry.ambiguous) begin
+      if (!match_old) begin
+        fail($sformatf("result %s, expected %s for %s%s", describe(actual), describe(entry.old_expectation.data),
+                       describe_request(entry.request, entry.old_expectation, config_now), other_profiles(entry.request, actual)));
+      end
+      return;
+    end
+    ambiguous_results++;
+    if (match_old && match_new) begin
+      return;
+    end
+    if (match_new) begin
+      window_switched[entry.serial] = 1;
+      return;
+    end
+    if (match_old) begin
+      if (window_switched.exists(entry.serial)) begin
+        fail($sformatf("result %s uses the old settings after an earlier request used the new ones", describe(actual)));
+      end
+      return;
+    end
+    fail($sformatf("result %s matches neither the old settings %s nor the new %s for %s", describe(actual),
+                   describe(entry.old_expectation.data), describe(entry.new_expectation.data),
+                   describe_request(entry.request, entry.old_expectation, config_now)));
+  endfunction
+
+  function automatic void check_fill(logic [39:0] address, logic [7:0] length);
+    tile_key_t tile;
+    tile = {length == 8'd15, address};
+    last_fill_cycle = cycle;
+    if (!needed_tiles.exists(tile)) begin
+      fail($sformatf("fill of %s tile %h that no outstanding request uses", length == 8'd15 ? "chroma" : "luma", address));
+    end
+  endfunction
+
+  // the block's reset begins at its second edge: every accepted request is dropped
+  function automatic void flush_core();
+    while (pending.size() > 0) begin
+      release_entry(pending.pop_front());
+    end
+    result_waiting = 0;
+    flush_count++;
+    last_progress_cycle = cycle;
+    register_reset(config_now);
+    if (window_open) begin
+      register_reset(config_old);
+      register_reset(config_new);
+      register_write(config_new, window_address, window_data);
+    end
+    bist_watch = 0;
+  endfunction
+
+  // core monitor
+
+  always @(posedge clk) begin
+    logic first;
+    logic second;
+    first = core_sync_first;
+    second = core_sync_second;
+    cycle++;
+
+    if (core_checks && !second) begin
+      if (req_ready !== 1'b0) begin
+        fail("req_ready high while the block is in reset");
+      end
+      if (res_valid !== 1'b0) begin
+        fail("res_valid high while the block is in reset");
+      end
+      if (axi_rready !== 1'b0) begin
+        fail("axi_rready high while the block is in reset");
+      end
+    end
+
+    if (core_checks && second) begin
+      if (axi_arvalid && axi_arready) begin
+        check_fill(axi_araddr, axi_arlen);
+      end
+      if (req_valid && req_ready) begin
+        accept_request(req_data);
+      end
+      if (req_valid && !req_ready) begin
+        request_stall_cycles++;
+      end
+      if (result_waiting) begin
+        if (res_valid !== 1'b1) begin
+          fail("res_valid withdrawn before its handshake");
+        end else if (res_data !== result_held) begin
+          fail($sformatf("res_data changed while waiting: %s, then %s", describe(result_held), describe(res_data)));
+        end
+      end
+      if (res_valid && res_ready) begin
+        check_result(res_data);
+        result_count++;
+        if (first_result_cycle < 0) begin
+          first_result_cycle = cycle;
+        end
+        last_result_cycle = cycle;
+        last_progress_cycle = cycle;
+        if (bist_watch) begin
+          bist_results.push_back(cycle);
+        end
+      end else if (pending.size() > 0) begin
+        result_idle_cycles++;
+      end
+      result_waiting = res_valid && !res_ready;
+      result_held = res_data;
+      if ((res_valid !== 1'b0 && res_valid !== 1'b1) || (req_ready !== 1'b0 && req_ready !== 1'b1)) begin
+        fail("handshake output unknown out of reset");
+      end
+    end
+
+    if (core_checks && second && !first) begin
+      flush_core();
+    end
+    if (!second && first && rst_n) begin
+      core_checks = 1;
+    end
+
+    core_sync_second = first;
+    core_sync_first = rst_n;
+
+    // watchdogs
+    if (core_checks && (pending.size() > 0 || req_valid) && cycle - last_progress_cycle > STALL_LIMIT) begin
+      fail($sformatf("no progress for %0d cycles with %0d results outstanding", STALL_LIMIT, pending.size()));
+      finish_bench();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      finish_bench();
+    end
+  end
+
+  // outputs change only at the clock edge, so none depends on an input in the same cycle
+  realtime last_clk_edge;
+  realtime last_cfg_edge;
+  realtime last_tck_fall;
+
+  always @(posedge clk) last_clk_edge = $realtime;
+  always @(posedge cfg_clk) last_cfg_edge = $realtime;
+  always @(negedge tap_tck) last_tck_fall = $realtime;
+
+  always @(req_ready or res_valid or res_data or axi_rready or axi_araddr or axi_arlen or axi_arid) begin
+    if (core_checks && $realtime != last_clk_edge) begin
+      fail("a core output changed between clock edges");
+    end
+  end
+
+  always @(axi_arvalid) begin
+    if (core_checks && rst_n && $realtime != last_clk_edge) begin
+      fail("axi_arvalid changed between clock edges");
+    end
+  end
+
+  always @(cfg_ack or cfg_rdata) begin
+    if (cfg_checks && cfg_rst_n && $realtime != last_cfg_edge) begin
+      fail("a register port output changed between cfg_clk edges");
+    end
+  end
+
+  always @(tap_tdo) begin
+    if (cfg_checks && tap_trst_n && $realtime != last_tck_fall) begin
+      fail("tap_tdo changed away from a falling tap_tck");
+    end
+  end
+
+  // request and result drivers
+
+  initial begin
+    bit taken;
+    forever begin
+      @(posedge clk);
+      taken = req_valid && req_ready;
+      #(drive_delay);
+      if (taken) begin
+        req_valid = 1'b0;
+      end
+      if (!req_valid && !request_paused && traffic.requests.size() > 0 && !traffic.chance(request_gap_percent)) begin
+        req_data = traffic.requests.pop_front();
+        req_valid = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(drive_delay);
+      res_ready = !res_ready_low && traffic.chance(res_ready_percent);
+    end
+  end
+
+  // register port monitor
+
+  always @(posedge cfg_clk) begin
+    logic first;
+    logic second;
+    first = cfg_sync_first;
+    second = cfg_sync_second;
+    if (cfg_checks && !second && cfg_ack !== 1'b0) begin
+      fail("cfg_ack high while the register port is in reset");
+    end
+    if (cfg_checks && second) begin
+      if (!cfg_ack && cfg_rdata !== 32'd0) begin
+        fail($sformatf("cfg_rdata %h while cfg_ack is low", cfg_rdata));
+      end
+      if (cfg_ack && cfg_ack_previous && !access_write && cfg_rdata !== cfg_rdata_previous) begin
+        fail("cfg_rdata changed while cfg_ack is high");
+      end
+    end
+    if (!second && first && cfg_rst_n) begin
+      cfg_checks = 1;
+    end
+    cfg_ack_previous = cfg_ack;
+    cfg_rdata_previous = cfg_rdata;
+    cfg_sync_second = first;
+    cfg_sync_first = cfg_rst_n;
+  end
+
+  // the write takes effect for requests accepted after its acknowledge
+  always @(posedge cfg_ack) begin
+    if (cfg_checks && cfg_rst_n && !access_active) begin
+      fail("cfg_ack rose with no access in progress");
+    end
+    if (cfg_checks && access_active && !access_cut && !access_acknowledged) begin
+      access_acknowledged = 1;
+      if (access_write && window_open && !resolve_by_read) begin
+        if (access_crossed_core_reset && $realtime - core_reset_fall_time < RESOLUTION_MARGIN_NS) begin
+          resolve_by_read = 1;
+        end else begin
+          config_now = config_new;
+          window_open = 0;
+        end
+      end
+    end
+  end
+
+  task automatic raw_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit completed);
+    int waited;
+    completed = 0;
+    read_data = 32'd0;
+    waited = 0;
+    while (!(cfg_rst_n && cfg_ack === 1'b0)) begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("register port never returned to idle");
+        finish_bench();
+      end
+    end
+    if (waited > 0) begin
+      #(cfg_drive_delay);
+    end
+    cfg_addr = address;
+    cfg_write = write;
+    cfg_wdata = data;
+    @(posedge cfg_clk);
+    #(cfg_drive_delay);
+    if (!cfg_rst_n) begin
+      return;
+    end
+    config_at_access = config_now;
+    access_active = 1;
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_acknowledged = 0;
+    access_cut = 0;
+    access_crossed_core_reset = 0;
+    if (write) begin
+      if (!window_open) begin
+        config_old = config_now;
+        config_new = config_now;
+        register_write(config_new, address, data);
+        window_serial++;
+        window_address = address;
+        window_data = data;
+        window_open = 1;
+      end
+    end
+    cfg_req = 1'b1;
+    cfg_req_rise_time = $realtime;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > 40000) begin
+        fail($sformatf("no cfg_ack for the access to %h", address));
+        finish_bench();
+      end
+    end while (cfg_ack !== 1'b1 && !access_cut);
+    if (access_cut) begin
+      return;
+    end
+    read_data = cfg_rdata;
+    #(cfg_drive_delay);
+    if (access_cut) begin
+      completed = 1;
+      return;
+    end
+    cfg_req = 1'b0;
+    do begin
+      @(posedge cfg_clk);
+    end while (cfg_ack !== 1'b0 && !access_cut);
+    access_active = 0;
+    completed = 1;
+  endtask
+
+  // a write that a reset cut off is judged by reading its register back
+  task automatic resolve_write();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit completed;
+    raw_access(0, window_address, 32'd0, value, completed);
+    old_value = register_read(config_old, window_address);
+    new_value = register_read(config_new, window_address);
+    if (value == new_value) begin
+      config_now = config_new;
+    end else if (value == old_value) begin
+      config_now = config_old;
+    end else begin
+      fail($sformatf("register %h reads %h after an interrupted write, expected %h or %h", window_address, value, old_value, new_value));
+      config_now = config_new;
+    end
+    window_open = 0;
+    resolve_by_read = 0;
+  endtask
+
+  // one process carries out every access, so that its code is compiled once
+  bit          call_pending;
+  bit          call_write;
+  logic [11:0] call_address;
+  logic [31:0] call_data;
+  logic [31:0] call_result;
+  bit          call_completed;
+
+  initial begin
+    call_pending = 0;
+    forever begin
+      wait (call_pending);
+      serve_access(call_write, call_address, call_data, call_result, call_completed);
+      call_pending = 0;
+    end
+  end
+
+  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit completed);
+    call_write = write;
+    call_address = address;
+    call_data = data;
+    call_pending = 1;
+    wait (!call_pending);
+    read_data = call_result;
+    completed = call_completed;
+  endtask
+
+  task automatic serve_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit completed);
+    logic [31:0] expected;
+    logic [31:0] previous_value;
+    if (resolve_by_read) begin
+      resolve_write();
+    end
+    raw_access(write, address, data, read_data, completed);
+    if (trace) begin
+      $display("trace %0t cycle %0d: %s %h %h%s", $realtime, cycle, write ? "write" : "read", address, write ? data : read_data,
+               completed ? "" : " cut off");
+    end
+    if (!completed || write || !cfg_checks) begin
+      return;
+    end
+    if (address[11:2] == 10'd1) begin
+      if (read_data[31:2] != 0) begin
+        fail($sformatf("STATUS reads %h", read_data));
+      end
+      return;
+    end
+    expected = register_read(config_now, address);
+    previous_value = register_read(config_at_access, address);
+    if (read_data == expected) begin
+      return;
+    end
+    if (access_crossed_core_reset && $realtime - core_reset_fall_time < 2 * RESOLUTION_MARGIN_NS && read_data == previous_value) begin
+      return;
+    end
+    fail($sformatf("register %h reads %h, expected %h", address, read_data, expected));
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit completed;
+    register_access(1, address, data, ignored, completed);
+    if (!completed) begin
+      fail($sformatf("write to %h did not complete", address));
+    end
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    bit completed;
+    register_access(0, address, 32'd0, data, completed);
+    if (!completed) begin
+      fail($sformatf("read of %h did not complete", address));
+    end
+  endtask
+
+  task automatic load_descriptor(int index, descriptor_t descriptor);
+    traffic.descriptors[index] = descriptor;
+    for (int offset = 0; offset < 'h18; offset += 4) begin
+      write_register(descriptor_address(index, offset), descriptor_word(descriptor, offset));
+    end
+  endtask
+
+  task automatic load_profile(int index, profile_t profile);
+    for (int offset = 0; offset < 'h34; offset += 4) begin
+      write_register(profile_address(index, offset), profile_word(profile, offset));
+    end
+  endtask
+
+  // TAP
+
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tap_tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+  endtask
+
+  // TAP operations run in one process: 1 logic reset, 2 idle, 3 instruction, 4 data
+  int          tap_operation;
+  logic [31:0] tap_operand;
+  int          tap_length;
+  logic [31:0] tap_captured;
+  realtime     tap_update_time;
+  longint      tap_update_cycle;
+
+  initial begin
+    bit ignored;
+    tap_operation = 0;
+    forever begin
+      wait (tap_operation != 0);
+      tap_captured = 32'd0;
+      case (tap_operation)
+        1: begin
+          for (int i = 0; i < 5; i++) begin
+            tap_step(1, 0, ignored);
+          end
+          tap_step(0, 0, ignored);
+        end
+        2: begin
+          for (int i = 0; i < tap_length; i++) begin
+            tap_step(0, 0, ignored);
+          end
+        end
+        default: begin
+          tap_step(1, 0, ignored);
+          if (tap_operation == 3) begin
+            tap_step(1, 0, ignored);
+          end
+          tap_step(0, 0, ignored);
+          tap_step(0, 0, ignored);
+          for (int i = 0; i < tap_length; i++) begin
+            tap_step(i == tap_length - 1, tap_operand[i], tap_captured[i]);
+          end
+          tap_step(1, 0, ignored);
+          @(negedge tap_tck);
+          tap_update_time = $realtime;
+          tap_update_cycle = cycle;
+          tap_tms = 1'b0;
+          @(posedge tap_tck);
+        end
+      endcase
+      tap_operation = 0;
+    end
+  end
+
+  task automatic tap_call(int operation, logic [31:0] operand, int length, output logic [31:0] captured);
+    tap_operand = operand;
+    tap_length = length;
+    tap_operation = operation;
+    wait (tap_operation == 0);
+    captured = tap_captured;
+  endtask
+
+  task automatic tap_idle(int steps);
+    logic [31:0] ignored;
+    tap_call(2, 32'd0, steps, ignored);
+  endtask
+
+  task automatic tap_logic_reset();
+    logic [31:0] ignored;
+    tap_call(1, 32'd0, 0, ignored);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code, output logic [3:0] captured);
+    logic [31:0] data;
+    tap_call(3, {28'd0, code}, 4, data);
+    captured = data[3:0];
+  endtask
+
+  task automatic tap_data(input logic [31:0] data, input int length, output logic [31:0] captured);
+    tap_call(4, data, length, captured);
+  endtask
+
+  task automatic check_instruction_capture(logic [3:0] captured);
+    if (captured != 4'b0001) begin
+      fail($sformatf("instruction register captured %b, expected 0001", captured));
+    end
+  endtask
+
+  task automatic check_idcode();
+    logic [31:0] captured;
+    logic [3:0] instruction;
+    tap_data(32'hFFFF_FFFF, 32, captured);
+    if (captured != IDCODE) begin
+      fail($sformatf("IDCODE %h, expected %h", captured, IDCODE));
+    end
+  endtask
+
+  task automatic read_bist_status(output logic [31:0] status);
+    logic [3:0] captured;
+    tap_instruction(INSTRUCTION_BIST_STATUS, captured);
+    check_instruction_capture(captured);
+    tap_data(32'd0, 32, status);
+    if (status[31:25] != 0) begin
+      fail($sformatf("BIST_STATUS %h has bits above 24 set", status));
+    end
+  endtask
+
+  task automatic write_bist_start(bit value, output bit previous);
+    logic [3:0] captured;
+    logic [31:0] data;
+    tap_instruction(INSTRUCTION_BIST_CTRL, captured);
+    check_instruction_capture(captured);
+    tap_data({31'd0, value}, 1, data);
+    previous = data[0];
+  endtask
+
+  // starts a run, waits for done and returns the cycle count
+  task automatic run_bist(output int cycles);
+    logic [31:0] status;
+    bit previous;
+    int polls;
+    longint start_cycle;
+    write_bist_start(0, previous);
+    write_bist_start(1, previous);
+    start_cycle = tap_update_cycle;
+    bist_start_cycle = tap_update_cycle;
+    polls = 0;
+    read_bist_status(status);
+    if (status[0]) begin
+      fail("BIST_STATUS done still set just after a start");
+    end
+    while (!status[0]) begin
+      polls++;
+      if (polls > 100) begin
+        fail("BIST never reported done");
+        finish_bench();
+      end
+      read_bist_status(status);
+    end
+    cycles = int'(status[24:8]);
+    if (status[1]) begin
+      fail($sformatf("BIST reports a failure, first failing memory %0d", status[6:3]));
+    end
+    if (status[2]) begin
+      fail("BIST_STATUS running still set with done");
+    end
+    if (cycles < MARCH_CYCLES) begin
+      fail($sformatf("BIST took %0d cycles, fewer than March C- needs over 256 addresses", cycles));
+    end
+    if (longint'(cycles) > cycle - start_cycle + 4) begin
+      fail($sformatf("BIST reports %0d cycles, but only %0d passed since its start", cycles, cycle - start_cycle));
+    end
+  endtask
+
+  // resets
+
+  task automatic pulse_core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_fall_time = $realtime;
+    if (access_active && !access_acknowledged) begin
+      access_crossed_core_reset = 1;
+    end
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_cfg_reset(int cycles);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    if (access_active) begin
+      access_cut = 1;
+      access_active = 0;
+      if (access_write && window_open && !access_acknowledged) begin
+        resolve_by_read = 1;
+      end
+    end
+    repeat (cycles) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_tap_reset(int cycles);
+    @(negedge tap_tck);
+    tap_trst_n = 1'b0;
+    repeat (cycles) @(negedge tap_tck);
+    tap_trst_n = 1'b1;
+  endtask
+
+  // traffic helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(int extra);
+    while (traffic.requests.size() > 0 || req_valid || pending.size() > 0) begin
+      @(posedge clk);
+    end
+    repeat (extra) @(posedge clk);
+  endtask
+
+  function automatic void set_stalls(int arready, int rvalid, bit interleave, int ready_percent);
+    l1_arready_stall = arready;
+    l1_rvalid_stall = rvalid;
+    l1_interleave = interleave;
+    res_ready_percent = ready_percent;
+  endfunction
+
+  task automatic load_random_setup(int descriptor_count, int max_size);
+    for (int p = 0; p < PROFILES; p++) begin
+      load_profile(p, p == 0 ? mixing_profile() : traffic.random_profile(p == 3));
+    end
+    for (int d = 0; d < descriptor_count; d++) begin
+      load_descriptor(d, traffic.make_descriptor(d, traffic.range(1, max_size), traffic.range(1, max_size / 2), traffic.below(2),
+                                         traffic.below(2), traffic.below(2), traffic.below(2), traffic.below(2),
+                                         traffic.below(2), traffic.below(PROFILES)));
+    end
+  endtask
+
+  // after a core reset every register is zero, so load a small working set
+  task automatic minimal_program();
+    descriptor_t d;
+    d = traffic.descriptors[0];
+    write_register(descriptor_address(0, 'h00), descriptor_word(d, 'h00));
+    write_register(descriptor_address(0, 'h08), descriptor_word(d, 'h08));
+    write_register(descriptor_address(0, 'h04), descriptor_word(d, 'h04));
+    write_register(descriptor_address(0, 'h0C), descriptor_word(d, 'h0C));
+    write_register(descriptor_address(0, 'h10), descriptor_word(d, 'h10));
+    write_register(descriptor_address(0, 'h14), descriptor_word(d, 'h14) & ~32'h300);
+    write_register(profile_address(0, 'h04), 32'd1024);
+    write_register(profile_address(0, 'h14), 32'd1024);
+    write_register(profile_address(0, 'h24), 32'd1024);
+    write_register(profile_address(0, 'h2C), 32'd512);
+    write_register(profile_address(0, 'h30), 32'd512);
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    descriptor_t texture;
+    longint cycles;
+    longint bursts;
+    longint luma_bursts;
+    longint chroma_bursts;
+    longint stalls;
+    longint idles;
+    longint three_row;
+    real rate;
+    int px;
+    int py;
+    texture = traffic.make_descriptor(0, 512, 64, 0, 0, 1, 0, 0, 0, 0);
+    load_profile(0, video_profile());
+    load_descriptor(0, texture);
+    wait_idle(10);
+    set_stalls(0, 0, 0, 100);
+    request_gap_percent = 0;
+    three_row = 0;
+    for (int tile_y = 0; tile_y < 64 / 16; tile_y++) begin
+      for (int tile_x = 0; tile_x < 512 / 16; tile_x++) begin
+        for (int quad_y = 0; quad_y < 8; quad_y++) begin
+          for (int quad_x = 0; quad_x < 8; quad_x++) begin
+            for (int i = 0; i < 4; i++) begin
+              px = tile_x * 16 + quad_x * 2 + i % 2;
+              py = tile_y * 16 + quad_y * 2 + i / 2;
+              traffic.send((4 * px + 3) * 512, (4 * py + 3) * 4096, 0);
+              if (footprint_of(texture, traffic.requests[$]).chroma_row_count == 3) begin
+                three_row++;
+              end
+            end
+          end
+        end
+      end
+    end
+    first_accept_cycle = -1;
+    bursts = l1_bursts;
+    luma_bursts = l1_luma_bursts;
+    chroma_bursts = l1_chroma_bursts;
+    stalls = request_stall_cycles;
+    idles = result_idle_cycles;
+    wait_idle(10);
+    cycles = last_result_cycle - first_accept_cycle;
+    rate = real'(512 * 64) / real'(cycles);
+    $display("workload: %0d pixels (%0d with three chroma rows) in %0d cycles, %0.4f pixels per cycle",
+             512 * 64, three_row, cycles, rate);
+    $display("workload: %0d fills (%0d luma, %0d chroma), %0d request stall cycles, %0d cycles without a result",
+             l1_bursts - bursts, l1_luma_bursts - luma_bursts, l1_chroma_bursts - chroma_bursts,
+             request_stall_cycles - stalls, result_idle_cycles - idles);
+    $display("FIGURE workload_peak_pct %0d", $rtoi(100.0 * rate / (real'(LANES) / 4.0)));
+  endtask
+
+  task automatic measure_stream(string name, int descriptor, int rows, int count, output real percent);
+    longint results;
+    longint stalls;
+    traffic.send_rows(descriptor, rows, count);
+    results = result_count;
+    stalls = request_stall_cycles;
+    first_result_cycle = -1;
+    wait_idle(10);
+    percent = 100.0 * real'(result_count - results - 1) / real'(last_result_cycle - first_result_cycle) / (real'(LANES) / 4.0);
+    $display("%s: %0d resident pixels at %0.2f%% of the peak rate, %0d request stall cycles",
+             name, count, percent, request_stall_cycles - stalls);
+  endtask
+
+  task automatic warm_texture(int descriptor);
+    traffic.send_every_texel(descriptor);
+    wait_idle(20);
+  endtask
+
+  task automatic test_latency();
+    real two_row;
+    real three_row;
+    int fills;
+    int worst;
+    load_profile(0, mixing_profile());
+    load_descriptor(1, traffic.make_descriptor(1, 32, 32, 0, 0, 0, 0, 0, 0, 0));
+    load_descriptor(2, traffic.make_descriptor(2, 32, 32, 0, 1, 1, 0, 0, 0, 0));
+    set_stalls(0, 0, 0, 100);
+    warm_texture(1);
+    warm_texture(2);
+    fills = l1_bursts;
+
+    // one request at a time on an idle block
+    worst = 0;
+    for (int i = 0; i < 64; i++) begin
+      latency_max = 0;
+      latency_min = 1 << 30;
+      traffic.send(coordinate_at(traffic.range(1, 29), traffic.below(256), 32), coordinate_at(traffic.range(1, 29), traffic.below(256), 32), 1);
+      wait_idle(30);
+      if (latency_max > worst) begin
+        worst = latency_max;
+      end
+    end
+    $display("FIGURE resident_latency_cycles %0d", worst);
+    if (worst > 24) begin
+      fail($sformatf("a resident two-row footprint took %0d cycles from request to result, more than 24", worst));
+    end
+    measure_stream("two chroma rows", 1, 2, 1024, two_row);
+    measure_stream("three chroma rows", 2, 3, 1024, three_row);
+    $display("FIGURE peak_two_row_pct %0d", $rtoi(two_row));
+    $display("FIGURE peak_three_row_pct %0d", $rtoi(three_row));
+    if (l1_bursts != fills) begin
+      fail($sformatf("%0d fills for footprints that were resident", l1_bursts - fills));
+    end
+    if (two_row < 98.0) begin
+      fail($sformatf("two-row footprints ran at %0.2f%% of one pixel per cycle", two_row));
+    end
+    if (three_row < 49.0) begin
+      fail($sformatf("three-row footprints ran at %0.2f%% of one pixel per cycle, below one every two cycles", three_row));
+    end
+  endtask
+
+  task automatic test_formats();
+    int sizes [16][2] = '{'{37, 21}, '{40, 24}, '{64, 32}, '{19, 11}, '{100, 30}, '{23, 9}, '{8, 8}, '{50, 17},
+                          '{33, 34}, '{16, 5}, '{70, 40}, '{9, 3}, '{45, 45}, '{2, 2}, '{130, 20}, '{11, 13}};
+    int index;
+    load_profile(0, mixing_profile());
+    load_profile(1, video_profile());
+    load_profile(2, traffic.random_profile(0));
+    load_profile(3, traffic.random_profile(1));
+    index = 0;
+    for (int format = 0; format < 2; format++) begin
+      for (int siting = 0; siting < 4; siting++) begin
+        for (int nearest = 0; nearest < 2; nearest++) begin
+          load_descriptor(index, traffic.make_descriptor(index, sizes[index][0], sizes[index][1], format, siting % 2, siting / 2,
+                                                 traffic.below(2), traffic.below(2), nearest, index % 4));
+          index++;
+        end
+      end
+    end
+    set_stalls(10, 10, 0, 85);
+    request_gap_percent = 10;
+    traffic.send_mixed(16, 5000);
+    wait_idle(10);
+  endtask
+
+  task automatic test_seams();
+    int sizes [16][3] = '{'{100, 100, 0}, '{852, 480, 0}, '{1280, 720, 0}, '{1920, 1080, 0}, '{20, 20, 0}, '{12, 9, 1},
+                          '{33, 33, 0}, '{34, 34, 0}, '{33, 34, 1}, '{17, 13, 0}, '{18, 11, 1}, '{19, 7, 0},
+                          '{21, 5, 1}, '{22, 3, 0}, '{23, 15, 1}, '{1, 1, 0}};
+    bit siting_x;
+    bit siting_y;
+    load_profile(0, mixing_profile());
+    load_profile(1, video_profile());
+    load_profile(2, traffic.random_profile(0));
+    load_profile(3, mixing_profile());
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int d = 0; d < 16; d++) begin
+        siting_x = (phase == 0) ? (d != 4 && d != 5 && d != 9) : traffic.below(2);
+        siting_y = (phase == 0) ? (d != 1) : traffic.below(2);
+        load_descriptor(d, traffic.make_descriptor(d, sizes[d][0], sizes[d][1], sizes[d][2], siting_x, siting_y,
+                                           phase == 0 ? 1 : (d % 3 == 0), phase == 0 ? 1 : (d % 3 == 1),
+                                           phase == 1 && d % 4 == 3, d % 4));
+      end
+      set_stalls(0, 0, 0, 100);
+      request_gap_percent = 0;
+      for (int d = 0; d < 16; d++) begin
+        traffic.send_seams(d);
+      end
+      wait_idle(10);
+      set_stalls(20, 20, 1, 70);
+      for (int d = 0; d < 16; d++) begin
+        traffic.send_seams(d);
+      end
+      wait_idle(10);
+    end
+  endtask
+
+  task automatic test_axi();
+    load_random_setup(8, 160);
+    error_range_count = 3;
+    error_ranges[0] = '{traffic.descriptors[1].luma_base, traffic.descriptors[1].luma_base + 40'h2000, RESPONSE_SLVERR, 1};
+    error_ranges[1] = '{traffic.descriptors[2].chroma_base, traffic.descriptors[2].chroma_base + 40'h10_0000, RESPONSE_DECERR, 5};
+    error_ranges[2] = '{traffic.descriptors[3].luma_base + 40'h800, traffic.descriptors[3].luma_base + 40'h10_0000, RESPONSE_SLVERR, 3};
+    set_stalls(30, 40, 1, 60);
+    request_gap_percent = 5;
+    traffic.send_mixed(8, 2500);
+    wait_idle(10);
+    l1_latency = 2;
+    set_stalls(0, 10, 1, 90);
+    traffic.send_mixed(8, 1500);
+    wait_idle(10);
+    l1_latency = 90;
+    set_stalls(50, 50, 1, 30);
+    traffic.send_mixed(8, 1500);
+    wait_idle(10);
+    l1_latency = L1_LATENCY;
+    $display("axi: %0d results with fill_error, %0d fills, at most %0d outstanding", fill_error_results, l1_bursts, l1_outstanding_peak);
+    if (fill_error_results == 0) begin
+      fail("no result carried fill_error");
+    end
+    if (l1_outstanding_peak < 4) begin
+      fail($sformatf("at most %0d fills were outstanding", l1_outstanding_peak));
+    end
+  endtask
+
+  function automatic bit register_mapped(logic [11:0] address);
+    return address[11:2] == 0 || register_mask(address) != 0;
+  endfunction
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [11:0] addresses [$];
+    int descriptor_list [4] = '{0, 1, 7, 15};
+    int profile_list [2] = '{0, 3};
+    int writes_done;
+    bit completed;
+    longint ack_cycle;
+    longint release_cycle;
+    int held;
+
+    // reset values
+    for (int a = 0; a < 'h500; a += 4) begin
+      read_register(12'(a), value);
+      if (a == 4 && value != 0) begin
+        fail($sformatf("STATUS reads %h on an idle block", value));
+      end
+    end
+    read_register(12'h7FC, value);
+    read_register(12'hFFC, value);
+    read_register(12'h003, value);
+
+    // write and read back, masks included
+    addresses = '{12'h000, 12'h004, 12'h008, 12'h0FC, 12'h300, 12'h3FC, 12'h500, 12'h800, 12'hFFC, 12'h11B};
+    foreach (descriptor_list[i]) begin
+      for (int offset = 0; offset < 'h20; offset += 4) begin
+        addresses.push_back(descriptor_address(descriptor_list[i], offset));
+      end
+    end
+    foreach (profile_list[i]) begin
+      for (int offset = 0; offset < 'h40; offset += 4) begin
+        addresses.push_back(profile_address(profile_list[i], offset));
+      end
+    end
+    foreach (addresses[i]) begin
+      write_register(addresses[i], traffic.word());
+    end
+    foreach (addresses[i]) begin
+      read_register(addresses[i], value);
+    end
+
+    // writes and reads in mid-traffic
+    load_random_setup(4, 120);
+    set_stalls(10, 10, 0, 70);
+    request_gap_percent = 20;
+    traffic.send_mixed(4, 6000);
+    writes_done = 0;
+    while (traffic.requests.size() > 0) begin
+      case (traffic.below(6))
+        0: write_register(descriptor_address(traffic.below(4), 'h14), 32'(traffic.word()) & 32'h33F);
+        1: write_register(descriptor_address(traffic.below(4), 'h10),
+                          {4'd0, 12'(traffic.range(0, 60)), 4'd0, 12'(traffic.range(0, 120))});
+        2: write_register(descriptor_address(traffic.below(4), 4 * traffic.below(4)), traffic.word());
+        3: write_register(profile_address(traffic.below(4), 4 * traffic.below(13)), traffic.word());
+        4: read_register(descriptor_address(traffic.below(4), 4 * traffic.below(6)), value);
+        default: read_register(12'h004, value);
+      endcase
+      writes_done++;
+      wait_cycles(traffic.below(200));
+    end
+    wait_idle(20);
+    $display("registers: %0d accesses in mid-traffic, %0d results under a write in progress", writes_done, ambiguous_results);
+    read_register(12'h004, value);
+    if (value != 0) begin
+      fail($sformatf("STATUS reads %h on an idle block", value));
+    end
+
+    // a read does not wait for the pixel stream, a write does
+    res_ready_low = 1;
+    for (int i = 0; i < 40; i++) begin
+      traffic.send_walk(0);
+    end
+    wait_cycles(400);
+    wait_cycles(200);
+    ack_cycle = cycle;
+    read_register(descriptor_address(1, 'h10), value);
+    if (cycle - ack_cycle > 200) begin
+      fail($sformatf("a read took %0d cycles while results were held back", cycle - ack_cycle));
+    end
+    read_register(12'h004, value);
+    if (value[0] != 1'b1) begin
+      fail($sformatf("STATUS reads %h with pixels in flight", value));
+    end
+    held = pending.size();
+    release_cycle = cycle + 2000;
+    fork
+      begin
+        write_register(descriptor_address(1, 'h14), descriptor_word(traffic.descriptors[1], 'h14) ^ 32'h20);
+        ack_cycle = cycle;
+      end
+      begin
+        wait_cycles(2000);
+        res_ready_low = 0;
+      end
+    join
+    if (held > 16 && ack_cycle < release_cycle) begin
+      fail($sformatf("a write completed while %0d accepted requests were waiting for 16 result buffer entries", held));
+    end
+    wait_idle(20);
+  endtask
+
+  task automatic test_bist();
+    logic [3:0] captured;
+    logic [31:0] data;
+    logic [31:0] status;
+    int cycles;
+    int bist_cycles;
+    bit previous;
+    bit started;
+    bit completed;
+
+    // TAP registers
+    tap_logic_reset();
+    check_idcode();
+    tap_instruction(INSTRUCTION_BYPASS, captured);
+    check_instruction_capture(captured);
+    tap_data(32'h0000_00B5, 9, data);
+    if (data[8:0] != 9'h16A) begin
+      fail($sformatf("BYPASS returned %h for %h", data[8:0], 9'h0B5));
+    end
+    tap_instruction(4'b0101, captured);
+    tap_data(32'h0000_0006, 3, data);
+    if (data[2:0] != 3'b100) begin
+      fail($sformatf("code 0101 is not BYPASS: %b", data[2:0]));
+    end
+    tap_instruction(INSTRUCTION_IDCODE, captured);
+    check_idcode();
+    tap_instruction(INSTRUCTION_BIST_CTRL, captured);
+    tap_data(32'd0, 1, data);
+    if (data[0] != 0) begin
+      fail("BIST_CTRL start is set after reset");
+    end
+    read_bist_status(status);
+    if (status[2:0] != 3'b000) begin
+      fail($sformatf("BIST_STATUS %h before any run", status));
+    end
+
+    // a run on an idle block
+    load_profile(0, mixing_profile());
+    load_descriptor(0, traffic.make_descriptor(0, 64, 48, 0, 1, 1, 1, 0, 0, 0));
+    load_descriptor(1, traffic.make_descriptor(1, 40, 30, 1, 0, 0, 0, 1, 1, 0));
+    run_bist(bist_cycles);
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    wait_cycles(50);
+
+    // traffic after the run refetches every tile
+    set_stalls(10, 10, 0, 80);
+    traffic.send_mixed(2, 600);
+    wait_idle(10);
+
+    // a run started in mid-traffic while results are held back (R5)
+    res_ready_low = 1;
+    traffic.send_mixed(2, 400);
+    wait_cycles(600);
+    bist_accepts.delete();
+    bist_results.delete();
+    bist_watch = 1;
+    fork
+      run_bist(cycles);
+      begin
+        wait_cycles(900);
+        res_ready_low = 0;
+      end
+    join
+    bist_watch = 0;
+    $display("bist in mid-traffic: %0d cycles, %0d results delivered during the run", cycles, bist_results.size());
+    foreach (bist_accepts[i]) begin
+      if (bist_accepts[i] > bist_start_cycle + 8 && bist_accepts[i] <= bist_start_cycle + cycles) begin
+        fail($sformatf("request accepted at cycle %0d during the BIST run from %0d for %0d cycles", bist_accepts[i], bist_start_cycle, cycles));
+        break;
+      end
+    end
+    if (bist_results.size() == 0) begin
+      fail("no result was delivered during the BIST run");
+    end
+    wait_idle(10);
+
+    // TAP reset during a run: the run goes on
+    run_bist_start_only();
+    wait_cycles(400);
+    pulse_tap_reset(1);
+    tap_idle(1);
+    check_idcode();
+    wait_cycles(3500);
+    read_bist_status(status);
+    if (status[2:0] != 3'b001) begin
+      fail($sformatf("BIST_STATUS %h after a TAP reset during the run, expected done and pass", status));
+    end
+
+    // TAP reset over each TCK cycle of the start
+    for (int k = 0; k < 8; k++) begin
+      tap_logic_reset();
+      write_bist_start(0, previous);
+      tap_instruction(INSTRUCTION_BIST_CTRL, captured);
+      fork
+        tap_data(32'd1, 1, data);
+        begin
+          repeat (k) @(posedge tap_tck);
+          pulse_tap_reset(1);
+        end
+      join
+      tap_logic_reset();
+      read_bist_status(status);
+      started = status[2];
+      while (status[2]) begin
+        read_bist_status(status);
+      end
+      if (started && status[1:0] != 2'b01) begin
+        fail($sformatf("BIST_STATUS %h after a run cut by the TAP reset at step %0d", status, k));
+      end
+      tap_instruction(INSTRUCTION_BIST_CTRL, captured);
+      tap_data(32'd0, 1, data);
+      if (data[0] != 0) begin
+        fail($sformatf("start reads %0d after a TAP reset at step %0d", data[0], k));
+      end
+      traffic.send_mixed(2, 50);
+      wait_idle(10);
+    end
+
+    // a core reset aborts the run, which needs a new start (R15)
+    write_bist_start(0, previous);
+    write_bist_start(1, previous);
+    wait_cycles(1000);
+    pulse_core_reset(4);
+    wait_cycles(10);
+    traffic.descriptors[0] = traffic.make_descriptor(0, 64, 48, 0, 1, 1, 1, 0, 0, 0);
+    minimal_program();
+    traffic.send_mixed(1, 100);
+    wait_idle(10);
+    read_bist_status(status);
+    if (status[2] || status[0]) begin
+      fail($sformatf("BIST_STATUS %h after a core reset aborted the run", status));
+    end
+    read_register(12'h004, data);
+    if (data[1]) begin
+      fail("STATUS shows BIST running after a core reset");
+    end
+    run_bist(cycles);
+    traffic.send_mixed(1, 200);
+    wait_idle(10);
+  endtask
+
+  task automatic run_bist_start_only();
+    bit previous;
+    write_bist_start(0, previous);
+    write_bist_start(1, previous);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [31:0] written;
+    bit completed;
+    longint fill_cycle;
+    load_random_setup(2, 100);
+    load_descriptor(0, traffic.make_descriptor(0, 90, 50, 0, 1, 1, 1, 0, 0, 0));
+
+    // at random moments of random traffic
+    for (int i = 0; i < 8; i++) begin
+      set_stalls(traffic.below(40), traffic.below(40), traffic.below(2), traffic.range(30, 100));
+      traffic.send_mixed(1, traffic.range(50, 400));
+      wait_cycles(traffic.range(20, 800));
+      pulse_core_reset(i % 2 == 0 ? 4 : traffic.range(4, 30));
+      minimal_program();
+      wait_idle(10);
+    end
+
+    // over every cfg_clk cycle of a register write
+    set_stalls(0, 0, 0, 100);
+    for (int k = 0; k < 14; k++) begin
+      traffic.send_mixed(1, 100);
+      written = descriptor_word(traffic.descriptors[0], 'h14) ^ 32'h6;
+      fork
+        write_register(descriptor_address(0, 'h14), written);
+        begin
+          wait (cfg_req === 1'b1);
+          repeat (k) @(posedge cfg_clk);
+          pulse_core_reset(4);
+        end
+      join
+      read_register(descriptor_address(0, 'h14), value);
+      minimal_program();
+      traffic.send_mixed(1, 50);
+      wait_idle(10);
+    end
+
+    // over every cycle of a burst
+    for (int k = 0; k < L1_LATENCY + 20; k++) begin
+      set_stalls(k % 3 == 0 ? 30 : 0, k % 2 == 0 ? 20 : 0, k % 4 == 1, 100);
+      fill_cycle = last_fill_cycle;
+      traffic.send_mixed(1, 40);
+      while (last_fill_cycle == fill_cycle) begin
+        @(posedge clk);
+      end
+      wait_cycles(k);
+      pulse_core_reset(4);
+      minimal_program();
+      traffic.send_mixed(1, 40);
+      wait_idle(10);
+    end
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] value;
+    bit completed;
+    load_random_setup(2, 100);
+    set_stalls(10, 10, 0, 60);
+    request_gap_percent = 30;
+
+    // a write cut at each of its cfg_clk cycles, then an access in the first cycle after
+    for (int k = 0; k < 14; k++) begin
+      traffic.send_mixed(2, 200);
+      wait_cycles(50);
+      fork
+        register_access(1, descriptor_address(1, 'h14), descriptor_word(traffic.descriptors[1], 'h14) ^ 32'h22, value, completed);
+        begin
+          wait (cfg_req === 1'b1);
+          repeat (k) @(posedge cfg_clk);
+          pulse_cfg_reset(4);
+        end
+      join
+      read_register(profile_address(traffic.descriptors[1].profile, 'h04), value);
+      read_register(descriptor_address(1, 'h10), value);
+      wait_idle(10);
+    end
+
+    // a read cut at each of its cycles; the next read must get its own value (R6)
+    for (int k = 0; k < 12; k++) begin
+      traffic.send_mixed(2, 100);
+      fork
+        register_access(0, descriptor_address(0, 'h10), 32'd0, value, completed);
+        begin
+          wait (cfg_req === 1'b1);
+          repeat (k) @(posedge cfg_clk);
+          pulse_cfg_reset(4);
+        end
+      join
+      read_register(descriptor_address(1, 'h08), value);
+      wait_idle(10);
+    end
+
+    // a write cut while it waits for the drain
+    for (int k = 0; k < 4; k++) begin
+      res_ready_low = 1;
+      traffic.send_mixed(2, 60);
+      wait_cycles(300);
+      fork
+        register_access(1, descriptor_address(0, 'h14), descriptor_word(traffic.descriptors[0], 'h14) ^ 32'h8, value, completed);
+        begin
+          wait (cfg_req === 1'b1);
+          repeat (3 + 7 * k) @(posedge cfg_clk);
+          pulse_cfg_reset(4 + k);
+          wait_cycles(100 * k);
+          res_ready_low = 0;
+        end
+      join
+      read_register(descriptor_address(0, 'h14), value);
+      traffic.send_mixed(2, 100);
+      wait_idle(10);
+    end
+  endtask
+
+  task automatic test_reset_all();
+    logic [31:0] value;
+    logic [3:0] captured;
+    bit completed;
+    int point;
+    load_random_setup(1, 100);
+    load_descriptor(0, traffic.make_descriptor(0, 70, 40, 1, 1, 0, 1, 1, 0, 0));
+    tap_logic_reset();
+
+    // the TAP reset alone in mid-traffic, then IDCODE in the first TCK cycle after it
+    for (int i = 0; i < 3; i++) begin
+      set_stalls(20, 20, 1, 70);
+      traffic.send_mixed(1, 300);
+      wait_cycles(traffic.range(50, 300));
+      tap_instruction(INSTRUCTION_BYPASS, captured);
+      pulse_tap_reset(1 + i);
+      tap_idle(1);
+      check_idcode();
+      wait_idle(10);
+    end
+
+    // all three resets together, each at its minimum length, over the cycles of a register write
+    for (int k = 0; k < 12; k++) begin
+      set_stalls(traffic.below(30), traffic.below(30), traffic.below(2), traffic.range(40, 100));
+      traffic.send_mixed(1, 300);
+      wait_cycles(traffic.range(10, 200));
+      fork
+        register_access(1, descriptor_address(0, 'h10), descriptor_word(traffic.descriptors[0], 'h10) ^ 32'h0001_0002, value, completed);
+        begin
+          wait (cfg_req === 1'b1);
+          repeat (k) @(posedge cfg_clk);
+          fork
+            pulse_core_reset(4);
+            pulse_cfg_reset(4);
+            pulse_tap_reset(1);
+          join
+        end
+      join
+      read_register(descriptor_address(0, 'h10), value);
+      tap_logic_reset();
+      check_idcode();
+      minimal_program();
+      traffic.send_mixed(1, 100);
+      wait_idle(10);
+    end
+
+    // all together during a BIST run, then a new run
+    fork
+      run_bist_start_only();
+    join
+    wait_cycles(800);
+    fork
+      pulse_core_reset(4);
+      pulse_cfg_reset(4);
+      pulse_tap_reset(1);
+    join
+    tap_logic_reset();
+    check_idcode();
+    minimal_program();
+    traffic.send_mixed(1, 100);
+    wait_idle(10);
+    run_bist(point);
+    traffic.send_mixed(1, 100);
+    wait_idle(10);
+  endtask
+
+  task automatic test_random();
+    logic [31:0] value;
+    bit completed;
+    int phases;
+    int index;
+    load_random_setup(16, 400);
+    phases = 6;
+    for (int phase = 0; phase < phases; phase++) begin
+      set_stalls(traffic.below(50), traffic.below(50), traffic.below(2), traffic.range(20, 100));
+      l1_latency = traffic.range(1, 60);
+      request_gap_percent = traffic.below(40);
+      traffic.send_mixed(16, traffic.range(600, 1400));
+      for (int i = 0; i < 4; i++) begin
+        wait_cycles(traffic.range(100, 1500));
+        case (traffic.below(5))
+          0: begin
+            index = traffic.below(16);
+            load_descriptor(index, traffic.make_descriptor(index, traffic.range(1, 400), traffic.range(1, 200), traffic.below(2),
+                                                   traffic.below(2), traffic.below(2), traffic.below(2), traffic.below(2),
+                                                   traffic.below(2), traffic.below(4)));
+          end
+          1: load_profile(traffic.below(4), traffic.random_profile(traffic.below(2)));
+          2: read_register(12'(4 * traffic.below('h140)), value);
+          default: write_register(descriptor_address(traffic.below(16), 'h14), traffic.word() & 32'h33F);
+        endcase
+      end
+      if (phase == 2) begin
+        pulse_core_reset(traffic.range(4, 12));
+        load_random_setup(16, 400);
+      end
+      if (phase == 4) begin
+        fork
+          register_access(1, descriptor_address(3, 'h10), traffic.word(), value, completed);
+          begin
+            wait (cfg_req === 1'b1);
+            repeat (traffic.below(8)) @(posedge cfg_clk);
+            pulse_cfg_reset(4);
+          end
+        join
+      end
+      wait_idle(10);
+    end
+    l1_latency = L1_LATENCY;
+  endtask
+
+  // main
+
+  initial begin
+    error_count = 0;
+    error_limit = MAX_ERRORS;
+    void'($value$plusargs("max_errors=%d", error_limit));
+    cycle = 0;
+    cycle_limit = 2_000_000;
+    seed = 1;
+    test_name = "random";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    traffic = new(seed);
+    memory_salt = 64'h0123_4567_89AB_CDEF ^ (64'(seed) << 32);
+    error_range_count = 0;
+    drive_delay = 0.1;
+    cfg_drive_delay = 0.7;
+
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    req_valid = 1'b0;
+    req_data = '0;
+    res_ready = 1'b0;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    l1_latency = L1_LATENCY;
+    l1_arready_stall = 0;
+    l1_rvalid_stall = 0;
+    l1_interleave = 0;
+    l1_seed = 64'(seed) * 64'h2545_F491_4F6C_DD1D;
+    core_checks = 0;
+    cfg_checks = 0;
+    core_sync_first = 1'b0;
+    core_sync_second = 1'b0;
+    cfg_sync_first = 1'b0;
+    cfg_sync_second = 1'b0;
+    result_waiting = 0;
+    result_held = '0;
+    cfg_ack_previous = 0;
+    cfg_rdata_previous = '0;
+    window_open = 0;
+    window_serial = 0;
+    window_address = '0;
+    window_data = '0;
+    register_reset(config_now);
+    register_reset(config_old);
+    register_reset(config_new);
+    request_gap_percent = 0;
+    request_paused = 0;
+    res_ready_percent = 100;
+    res_ready_low = 0;
+    accepted_count = 0;
+    result_count = 0;
+    first_accept_cycle = -1;
+    last_accept_cycle = 0;
+    first_result_cycle = -1;
+    last_result_cycle = 0;
+    last_progress_cycle = 0;
+    request_stall_cycles = 0;
+    result_idle_cycles = 0;
+    flush_count = 0;
+    last_fill_cycle = 0;
+    fill_error_results = 0;
+    latency_max = 0;
+    latency_min = 1 << 30;
+    ambiguous_results = 0;
+    access_active = 0;
+    access_write = 0;
+    access_address = '0;
+    access_data = '0;
+    access_acknowledged = 0;
+    access_cut = 0;
+    access_crossed_core_reset = 0;
+    core_reset_fall_time = 0;
+    cfg_req_rise_time = 0;
+    resolve_by_read = 0;
+    bist_watch = 0;
+    bist_start_cycle = 0;
+    last_clk_edge = 0;
+    last_cfg_edge = 0;
+    last_tck_fall = 0;
+
+    // every domain in reset from a random start, then released
+    #50;
+    @(negedge tap_tck);
+    tap_trst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    wait (core_checks && cfg_checks);
+    tap_logic_reset();
+
+    $display("test %s seed %0d clk %0.4f ns", test_name, seed, clk_period);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "formats": test_formats();
+      "seams": test_seams();
+      "axi": test_axi();
+      "registers": test_registers();
+      "bist": test_bist();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_all": test_reset_all();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle(20);
+    if (needed_tiles.size() != 0) begin
+      fail($sformatf("%0d tiles still counted with no request outstanding", needed_tiles.size()));
+    end
+    finish_bench();
+  end
+
+endmodule
