@@ -5,7 +5,8 @@ module glenboro_tex_tb;
   import reference_model::*;
   import bench_traffic::*;
 
-  localparam int LANES = 4;
+  // the block's default number of conversion lanes
+  localparam int LANES = 2;
   localparam int L1_LATENCY = 24;
   localparam int MAX_ERRORS = 10;
   localparam int STALL_LIMIT = 40000;
@@ -124,6 +125,7 @@ module glenboro_tex_tb;
   bit          l1_interleave;
   logic [63:0] l1_seed;
   bit          core_checks;
+  bit          planes_overlap;
   int          l1_errors;
   int          l1_bursts;
   int          l1_luma_bursts;
@@ -154,6 +156,7 @@ module glenboro_tex_tb;
     .interleave            (l1_interleave),
     .seed                  (l1_seed),
     .checks_enabled        (core_checks),
+    .planes_overlap        (planes_overlap),
     .error_count           (l1_errors),
     .burst_count           (l1_bursts),
     .luma_burst_count      (l1_luma_bursts),
@@ -368,6 +371,30 @@ module glenboro_tex_tb;
     end
   endfunction
 
+  // fill history of every tile, for the messages of a mismatch
+  longint      fill_requested [tile_key_t];
+  longint      fill_completed [tile_key_t];
+  tile_key_t   fill_by_id [16];
+
+  function automatic string fill_history(expectation_t expectation, longint accepted);
+    string text;
+    tile_key_t tile;
+    text = "; tiles";
+    for (int i = 0; i < expectation.tile_count; i++) begin
+      tile = expectation.tiles[i];
+      text = {text, $sformatf(" %s %h", tile[40] ? "chroma" : "luma", tile[39:0])};
+      if (fill_requested.exists(tile)) begin
+        text = {text, $sformatf(" (fill requested %0d cycles from the acceptance", fill_requested[tile] - accepted)};
+        if (fill_completed.exists(tile)) begin
+          text = {text, $sformatf(", last beat at %0d)", fill_completed[tile] - accepted)};
+        end else begin
+          text = {text, ", last beat not yet)"};
+        end
+      end
+    end
+    return text;
+  endfunction
+
   // on a mismatch, name the profile whose settings would give the result
   function automatic string other_profiles(logic [63:0] request, logic [63:0] actual);
     descriptor_t descriptor;
@@ -417,8 +444,10 @@ module glenboro_tex_tb;
     match_new = (actual == entry.new_expectation.data);
     if (!entry.ambiguous) begin
       if (!match_old) begin
-        fail($sformatf("result %s, expected %s for %s%s", describe(actual), describe(entry.old_expectation.data),
-                       describe_request(entry.request, entry.old_expectation, config_now), other_profiles(entry.request, actual)));
+        fail($sformatf("result %s, expected %s (request accepted at cycle %0d) for %s%s%s", describe(actual),
+                       describe(entry.old_expectation.data), entry.accept_cycle,
+                       describe_request(entry.request, entry.old_expectation, config_now), other_profiles(entry.request, actual),
+                       fill_history(entry.old_expectation, entry.accept_cycle)));
       end
       return;
     end
@@ -436,9 +465,9 @@ module glenboro_tex_tb;
       end
       return;
     end
-    fail($sformatf("result %s matches neither the old settings %s nor the new %s for %s", describe(actual),
-                   describe(entry.old_expectation.data), describe(entry.new_expectation.data),
-                   describe_request(entry.request, entry.old_expectation, config_now)));
+    fail($sformatf("result %s matches neither the old settings %s nor the new %s (request accepted at cycle %0d during a write) for %s",
+                   describe(actual), describe(entry.old_expectation.data), describe(entry.new_expectation.data), entry.accept_cycle,
+                   describe_request(entry.request, entry.old_expectation, config_now), fill_history(entry.old_expectation, entry.accept_cycle)));
   endfunction
 
   function automatic void check_fill(logic [39:0] address, logic [7:0] length);
@@ -448,6 +477,35 @@ module glenboro_tex_tb;
     if (!needed_tiles.exists(tile)) begin
       fail($sformatf("fill of %s tile %h that no outstanding request uses", length == 8'd15 ? "chroma" : "luma", address));
     end
+  endfunction
+
+  // two descriptors whose planes share addresses may each fetch the same tile
+  function automatic bit overlap_in(const ref register_file_t file);
+    descriptor_t a;
+    descriptor_t b;
+    longint a_size;
+    longint b_size;
+    for (int i = 0; i < DESCRIPTORS; i++) begin
+      a = descriptor_from_registers(file, i);
+      for (int j = i + 1; j < DESCRIPTORS; j++) begin
+        b = descriptor_from_registers(file, j);
+        for (int plane = 0; plane < 2; plane++) begin
+          a_size = plane == 0 ? longint'((a.width + 7) / 8) * ((a.height + 7) / 8) * 128
+                              : longint'((chroma_width(a) + 7) / 8) * ((chroma_height(a) + 7) / 8) * 256;
+          b_size = plane == 0 ? longint'((b.width + 7) / 8) * ((b.height + 7) / 8) * 128
+                              : longint'((chroma_width(b) + 7) / 8) * ((chroma_height(b) + 7) / 8) * 256;
+          if (plane == 0 && longint'(b.luma_base - a.luma_base) < a_size) return 1;
+          if (plane == 0 && longint'(a.luma_base - b.luma_base) < b_size) return 1;
+          if (plane == 1 && longint'(b.chroma_base - a.chroma_base) < a_size) return 1;
+          if (plane == 1 && longint'(a.chroma_base - b.chroma_base) < b_size) return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void update_overlap();
+    planes_overlap = overlap_in(config_now) || (window_open && (overlap_in(config_old) || overlap_in(config_new)));
   endfunction
 
   // the block's reset begins at its second edge: every accepted request is dropped
@@ -464,6 +522,7 @@ module glenboro_tex_tb;
       register_reset(config_new);
       register_write(config_new, window_address, window_data);
     end
+    update_overlap();
     bist_watch = 0;
   endfunction
 
@@ -491,6 +550,12 @@ module glenboro_tex_tb;
     if (core_checks && second) begin
       if (axi_arvalid && axi_arready) begin
         check_fill(axi_araddr, axi_arlen);
+        fill_by_id[axi_arid] = {axi_arlen == 8'd15, axi_araddr};
+        fill_requested[fill_by_id[axi_arid]] = cycle;
+        fill_completed.delete(fill_by_id[axi_arid]);
+      end
+      if (axi_rvalid && axi_rready && axi_rlast) begin
+        fill_completed[fill_by_id[axi_rid]] = cycle;
       end
       if (req_valid && req_ready) begin
         accept_request(req_data);
@@ -646,6 +711,7 @@ module glenboro_tex_tb;
         end else begin
           config_now = config_new;
           window_open = 0;
+          update_overlap();
         end
       end
     end
@@ -693,6 +759,7 @@ module glenboro_tex_tb;
         window_address = address;
         window_data = data;
         window_open = 1;
+        update_overlap();
       end
     end
     cfg_req = 1'b1;
@@ -742,6 +809,7 @@ module glenboro_tex_tb;
     end
     window_open = 0;
     resolve_by_read = 0;
+    update_overlap();
   endtask
 
   // one process carries out every access, so that its code is compiled once
@@ -1150,6 +1218,7 @@ module glenboro_tex_tb;
   task automatic test_latency();
     real two_row;
     real three_row;
+    real three_row_peak;
     int fills;
     int worst;
     load_profile(0, mixing_profile());
@@ -1177,16 +1246,17 @@ module glenboro_tex_tb;
     end
     measure_stream("two chroma rows", 1, 2, 1024, two_row);
     measure_stream("three chroma rows", 2, 3, 1024, three_row);
+    three_row_peak = (LANES == 4) ? 0.5 : 1.0;
     $display("FIGURE peak_two_row_pct %0d", $rtoi(two_row));
     $display("FIGURE peak_three_row_pct %0d", $rtoi(three_row));
     if (l1_bursts != fills) begin
       fail($sformatf("%0d fills for footprints that were resident", l1_bursts - fills));
     end
     if (two_row < 98.0) begin
-      fail($sformatf("two-row footprints ran at %0.2f%% of one pixel per cycle", two_row));
+      fail($sformatf("two-row footprints ran at %0.2f%% of the peak of LANES/4 pixels per cycle", two_row));
     end
-    if (three_row < 49.0) begin
-      fail($sformatf("three-row footprints ran at %0.2f%% of one pixel per cycle, below one every two cycles", three_row));
+    if (three_row < 98.0 * three_row_peak) begin
+      fail($sformatf("three-row footprints ran at %0.2f%% of the peak, below one pixel every two cycles", three_row));
     end
   endtask
 
@@ -1280,6 +1350,8 @@ module glenboro_tex_tb;
 
   task automatic test_registers();
     logic [31:0] value;
+    logic [31:0] changed;
+    logic [63:0] batch [$];
     logic [11:0] addresses [$];
     int descriptor_list [4] = '{0, 1, 7, 15};
     int profile_list [2] = '{0, 3};
@@ -1317,6 +1389,30 @@ module glenboro_tex_tb;
     end
     foreach (addresses[i]) begin
       read_register(addresses[i], value);
+    end
+
+    // each descriptor register rewritten alone between two passes over the same pixels
+    load_profile(0, mixing_profile());
+    for (int offset = 0; offset < 'h18; offset += 4) begin
+      load_descriptor(0, traffic.make_descriptor(0, 40, 24, 0, 1, 1, 0, 0, 0, 0));
+      traffic.send_mixed(1, 150);
+      batch = traffic.requests;
+      wait_idle(10);
+      changed = descriptor_word(traffic.descriptors[0], offset);
+      case (offset)
+        'h00: changed = changed + 32'h1000;
+        'h08: changed = changed + 32'h2000;
+        'h10: changed = changed + 32'h8;
+        'h14: changed = changed ^ 32'h1;
+        default: changed = changed ^ 32'h1;
+      endcase
+      $display("registers: descriptor word %h rewritten from %h to %h between two passes", offset,
+               descriptor_word(traffic.descriptors[0], offset), changed);
+      write_register(descriptor_address(0, offset), changed);
+      foreach (batch[i]) begin
+        traffic.requests.push_back(batch[i]);
+      end
+      wait_idle(10);
     end
 
     // writes and reads in mid-traffic
@@ -1791,6 +1887,7 @@ module glenboro_tex_tb;
     l1_interleave = 0;
     l1_seed = 64'(seed) * 64'h2545_F491_4F6C_DD1D;
     core_checks = 0;
+    planes_overlap = 1;
     cfg_checks = 0;
     core_sync_first = 1'b0;
     core_sync_second = 1'b0;

@@ -20,6 +20,7 @@ module l1_memory (
   input  bit           interleave,
   input  logic [63:0]  seed,
   input  bit           checks_enabled,
+  input  bit           planes_overlap,
   output int           error_count,
   output int           burst_count,
   output int           luma_burst_count,
@@ -184,7 +185,7 @@ module l1_memory (
         if (active[axi_arid]) begin
           report($sformatf("id %0d reused while its burst is outstanding", axi_arid));
         end
-        for (int id = 0; id < 16; id++) begin
+        for (int id = 0; id < 16 && !planes_overlap; id++) begin
           if (active[id] && address[id] == axi_araddr && length[id] == int'(axi_arlen) && id != axi_arid) begin
             report($sformatf("tile %h fetched again while its fill on id %0d is outstanding", axi_araddr, id));
           end
