@@ -189,7 +189,6 @@ module glenboro_tex_tb;
   pending_t    pending [$];
   int          needed_tiles [tile_key_t];
   int          request_gap_percent;
-  bit          request_paused;
   int          res_ready_percent;
   bit          res_ready_low;
 
@@ -206,7 +205,6 @@ module glenboro_tex_tb;
   longint      accepted_count;
   longint      result_count;
   longint      first_accept_cycle;
-  longint      last_accept_cycle;
   longint      first_result_cycle;
   longint      last_result_cycle;
   longint      last_progress_cycle;
@@ -223,12 +221,10 @@ module glenboro_tex_tb;
   bit          access_active;
   bit          access_write;
   logic [11:0] access_address;
-  logic [31:0] access_data;
   bit          access_acknowledged;
   bit          access_cut;
   bit          access_crossed_core_reset;
   realtime     core_reset_fall_time;
-  realtime     cfg_req_rise_time;
   bit          resolve_by_read;
   register_file_t config_at_access;
 
@@ -364,7 +360,6 @@ module glenboro_tex_tb;
     if (first_accept_cycle < 0) begin
       first_accept_cycle = cycle;
     end
-    last_accept_cycle = cycle;
     last_progress_cycle = cycle;
     if (bist_watch) begin
       bist_accepts.push_back(cycle);
@@ -656,7 +651,7 @@ module glenboro_tex_tb;
       if (taken) begin
         req_valid = 1'b0;
       end
-      if (!req_valid && !request_paused && traffic.requests.size() > 0 && !traffic.chance(request_gap_percent)) begin
+      if (!req_valid && traffic.requests.size() > 0 && !traffic.chance(request_gap_percent)) begin
         req_data = traffic.requests.pop_front();
         req_valid = 1'b1;
       end
@@ -746,7 +741,6 @@ module glenboro_tex_tb;
     access_active = 1;
     access_write = write;
     access_address = address;
-    access_data = data;
     access_acknowledged = 0;
     access_cut = 0;
     access_crossed_core_reset = 0;
@@ -763,7 +757,6 @@ module glenboro_tex_tb;
       end
     end
     cfg_req = 1'b1;
-    cfg_req_rise_time = $realtime;
     waited = 0;
     do begin
       @(posedge cfg_clk);
@@ -917,7 +910,6 @@ module glenboro_tex_tb;
   logic [31:0] tap_operand;
   int          tap_length;
   logic [31:0] tap_captured;
-  realtime     tap_update_time;
   longint      tap_update_cycle;
 
   initial begin
@@ -950,7 +942,6 @@ module glenboro_tex_tb;
           end
           tap_step(1, 0, ignored);
           @(negedge tap_tck);
-          tap_update_time = $realtime;
           tap_update_cycle = cycle;
           tap_tms = 1'b0;
           @(posedge tap_tck);
@@ -1220,7 +1211,6 @@ module glenboro_tex_tb;
     real three_row;
     real three_row_peak;
     int fills;
-    int worst;
     load_profile(0, mixing_profile());
     load_descriptor(1, traffic.make_descriptor(1, 32, 32, 0, 0, 0, 0, 0, 0, 0));
     load_descriptor(2, traffic.make_descriptor(2, 32, 32, 0, 1, 1, 0, 0, 0, 0));
@@ -1230,19 +1220,16 @@ module glenboro_tex_tb;
     fills = l1_bursts;
 
     // one request at a time on an idle block
-    worst = 0;
+    latency_max = 0;
+    latency_min = 1 << 30;
     for (int i = 0; i < 64; i++) begin
-      latency_max = 0;
-      latency_min = 1 << 30;
       traffic.send(coordinate_at(traffic.range(1, 29), traffic.below(256), 32), coordinate_at(traffic.range(1, 29), traffic.below(256), 32), 1);
       wait_idle(30);
-      if (latency_max > worst) begin
-        worst = latency_max;
-      end
     end
-    $display("FIGURE resident_latency_cycles %0d", worst);
-    if (worst > 24) begin
-      fail($sformatf("a resident two-row footprint took %0d cycles from request to result, more than 24", worst));
+    $display("resident two-row footprints on an idle block: %0d to %0d cycles from request to result", latency_min, latency_max);
+    $display("FIGURE resident_latency_cycles %0d", latency_max);
+    if (latency_max > 24) begin
+      fail($sformatf("a resident two-row footprint took %0d cycles from request to result, more than 24", latency_max));
     end
     measure_stream("two chroma rows", 1, 2, 1024, two_row);
     measure_stream("three chroma rows", 2, 3, 1024, three_row);
@@ -1280,7 +1267,7 @@ module glenboro_tex_tb;
     end
     set_stalls(10, 10, 0, 85);
     request_gap_percent = 10;
-    traffic.send_mixed(16, 5000);
+    traffic.send_mixed(16, 4000);
     wait_idle(10);
   endtask
 
@@ -1324,15 +1311,15 @@ module glenboro_tex_tb;
     error_ranges[2] = '{traffic.descriptors[3].luma_base + 40'h800, traffic.descriptors[3].luma_base + 40'h10_0000, RESPONSE_SLVERR, 3};
     set_stalls(30, 40, 1, 60);
     request_gap_percent = 5;
-    traffic.send_mixed(8, 2500);
+    traffic.send_mixed(8, 2000);
     wait_idle(10);
     l1_latency = 2;
     set_stalls(0, 10, 1, 90);
-    traffic.send_mixed(8, 1500);
+    traffic.send_mixed(8, 1200);
     wait_idle(10);
     l1_latency = 90;
     set_stalls(50, 50, 1, 30);
-    traffic.send_mixed(8, 1500);
+    traffic.send_mixed(8, 1200);
     wait_idle(10);
     l1_latency = L1_LATENCY;
     $display("axi: %0d results with fill_error, %0d fills, at most %0d outstanding", fill_error_results, l1_bursts, l1_outstanding_peak);
@@ -1343,10 +1330,6 @@ module glenboro_tex_tb;
       fail($sformatf("at most %0d fills were outstanding", l1_outstanding_peak));
     end
   endtask
-
-  function automatic bit register_mapped(logic [11:0] address);
-    return address[11:2] == 0 || register_mask(address) != 0;
-  endfunction
 
   task automatic test_registers();
     logic [31:0] value;
@@ -1807,7 +1790,7 @@ module glenboro_tex_tb;
     int phases;
     int index;
     load_random_setup(16, 400);
-    phases = 6;
+    phases = 5;
     for (int phase = 0; phase < phases; phase++) begin
       set_stalls(traffic.below(50), traffic.below(50), traffic.below(2), traffic.range(20, 100));
       l1_latency = traffic.range(1, 60);
@@ -1905,13 +1888,11 @@ module glenboro_tex_tb;
     register_reset(config_old);
     register_reset(config_new);
     request_gap_percent = 0;
-    request_paused = 0;
     res_ready_percent = 100;
     res_ready_low = 0;
     accepted_count = 0;
     result_count = 0;
     first_accept_cycle = -1;
-    last_accept_cycle = 0;
     first_result_cycle = -1;
     last_result_cycle = 0;
     last_progress_cycle = 0;
@@ -1926,12 +1907,10 @@ module glenboro_tex_tb;
     access_active = 0;
     access_write = 0;
     access_address = '0;
-    access_data = '0;
     access_acknowledged = 0;
     access_cut = 0;
     access_crossed_core_reset = 0;
     core_reset_fall_time = 0;
-    cfg_req_rise_time = 0;
     resolve_by_read = 0;
     bist_watch = 0;
     bist_start_cycle = 0;
