@@ -220,7 +220,6 @@ module glenboro_tex_tb;
   // register port state
   bit          access_active;
   bit          access_write;
-  logic [11:0] access_address;
   bit          access_acknowledged;
   bit          access_cut;
   bit          access_crossed_core_reset;
@@ -480,6 +479,8 @@ module glenboro_tex_tb;
     descriptor_t b;
     longint a_size;
     longint b_size;
+    logic [39:0] ahead;
+    logic [39:0] behind;
     for (int i = 0; i < DESCRIPTORS; i++) begin
       a = descriptor_from_registers(file, i);
       for (int j = i + 1; j < DESCRIPTORS; j++) begin
@@ -489,10 +490,11 @@ module glenboro_tex_tb;
                               : longint'((chroma_width(a) + 7) / 8) * ((chroma_height(a) + 7) / 8) * 256;
           b_size = plane == 0 ? longint'((b.width + 7) / 8) * ((b.height + 7) / 8) * 128
                               : longint'((chroma_width(b) + 7) / 8) * ((chroma_height(b) + 7) / 8) * 256;
-          if (plane == 0 && longint'(b.luma_base - a.luma_base) < a_size) return 1;
-          if (plane == 0 && longint'(a.luma_base - b.luma_base) < b_size) return 1;
-          if (plane == 1 && longint'(b.chroma_base - a.chroma_base) < a_size) return 1;
-          if (plane == 1 && longint'(a.chroma_base - b.chroma_base) < b_size) return 1;
+          ahead = plane == 0 ? b.luma_base - a.luma_base : b.chroma_base - a.chroma_base;
+          behind = plane == 0 ? a.luma_base - b.luma_base : a.chroma_base - b.chroma_base;
+          if (longint'(ahead) < a_size || longint'(behind) < b_size) begin
+            return 1;
+          end
         end
       end
     end
@@ -740,7 +742,6 @@ module glenboro_tex_tb;
     config_at_access = config_now;
     access_active = 1;
     access_write = write;
-    access_address = address;
     access_acknowledged = 0;
     access_cut = 0;
     access_crossed_core_reset = 0;
@@ -905,6 +906,10 @@ module glenboro_tex_tb;
     tdo = tap_tdo;
   endtask
 
+  // start as last written, unknown after a logic reset by TMS
+  bit          start_known;
+  bit          start_value;
+
   // TAP operations run in one process: 1 logic reset, 2 idle, 3 instruction, 4 data
   int          tap_operation;
   logic [31:0] tap_operand;
@@ -920,6 +925,7 @@ module glenboro_tex_tb;
       tap_captured = 32'd0;
       case (tap_operation)
         1: begin
+          start_known = 0;
           for (int i = 0; i < 5; i++) begin
             tap_step(1, 0, ignored);
           end
@@ -987,7 +993,6 @@ module glenboro_tex_tb;
 
   task automatic check_idcode();
     logic [31:0] captured;
-    logic [3:0] instruction;
     tap_data(32'hFFFF_FFFF, 32, captured);
     if (captured != IDCODE) begin
       fail($sformatf("IDCODE %h, expected %h", captured, IDCODE));
@@ -1011,6 +1016,11 @@ module glenboro_tex_tb;
     check_instruction_capture(captured);
     tap_data({31'd0, value}, 1, data);
     previous = data[0];
+    if (start_known && previous != start_value) begin
+      fail($sformatf("BIST_CTRL captured %0d, but %0d was written last", previous, start_value));
+    end
+    start_known = 1;
+    start_value = value;
   endtask
 
   // starts a run, waits for done and returns the cycle count
@@ -1082,6 +1092,8 @@ module glenboro_tex_tb;
   task automatic pulse_tap_reset(int cycles);
     @(negedge tap_tck);
     tap_trst_n = 1'b0;
+    start_known = 1;
+    start_value = 0;
     repeat (cycles) @(negedge tap_tck);
     tap_trst_n = 1'b1;
   endtask
@@ -1339,7 +1351,6 @@ module glenboro_tex_tb;
     int descriptor_list [4] = '{0, 1, 7, 15};
     int profile_list [2] = '{0, 3};
     int writes_done;
-    bit completed;
     longint ack_cycle;
     longint release_cycle;
     int held;
@@ -1466,7 +1477,6 @@ module glenboro_tex_tb;
     int bist_cycles;
     bit previous;
     bit started;
-    bit completed;
 
     // TAP registers
     tap_logic_reset();
@@ -1498,7 +1508,16 @@ module glenboro_tex_tb;
     load_profile(0, mixing_profile());
     load_descriptor(0, traffic.make_descriptor(0, 64, 48, 0, 1, 1, 1, 0, 0, 0));
     load_descriptor(1, traffic.make_descriptor(1, 40, 30, 1, 0, 0, 0, 1, 1, 0));
-    run_bist(bist_cycles);
+    fork
+      run_bist(bist_cycles);
+      begin
+        wait_cycles(1400);
+        read_register(12'h004, data);
+        if (data != 32'h2) begin
+          fail($sformatf("STATUS reads %h during a BIST run on an idle block", data));
+        end
+      end
+    join
     $display("FIGURE bist_cycles %0d", bist_cycles);
     wait_cycles(50);
 
@@ -1551,6 +1570,7 @@ module glenboro_tex_tb;
       tap_logic_reset();
       write_bist_start(0, previous);
       tap_instruction(INSTRUCTION_BIST_CTRL, captured);
+      start_known = 0;
       fork
         tap_data(32'd1, 1, data);
         begin
@@ -1608,7 +1628,6 @@ module glenboro_tex_tb;
   task automatic test_reset_core();
     logic [31:0] value;
     logic [31:0] written;
-    bit completed;
     longint fill_cycle;
     load_random_setup(2, 100);
     load_descriptor(0, traffic.make_descriptor(0, 90, 50, 0, 1, 1, 1, 0, 0, 0));
@@ -1619,6 +1638,14 @@ module glenboro_tex_tb;
       traffic.send_mixed(1, traffic.range(50, 400));
       wait_cycles(traffic.range(20, 800));
       pulse_core_reset(i % 2 == 0 ? 4 : traffic.range(4, 30));
+      if (i == 0) begin
+        for (int offset = 0; offset < 'h34; offset += 4) begin
+          read_register(profile_address(1, offset), value);
+        end
+        for (int offset = 0; offset < 'h18; offset += 4) begin
+          read_register(descriptor_address(1, offset), value);
+        end
+      end
       minimal_program();
       wait_idle(10);
     end
@@ -1906,12 +1933,13 @@ module glenboro_tex_tb;
     ambiguous_results = 0;
     access_active = 0;
     access_write = 0;
-    access_address = '0;
     access_acknowledged = 0;
     access_cut = 0;
     access_crossed_core_reset = 0;
     core_reset_fall_time = 0;
     resolve_by_read = 0;
+    start_known = 0;
+    start_value = 0;
     bist_watch = 0;
     bist_start_cycle = 0;
     last_clk_edge = 0;
