@@ -1283,7 +1283,61 @@ module glenboro_tex_tb;
     wait_idle(10);
   endtask
 
+  // counts of the seam cases among the queued requests, from the specification's bank and set rules
+  function automatic void count_seam_cases(ref int nine_tiles, ref int four_in_set, ref int luma_one_bank, ref int chroma_one_bank);
+    descriptor_t d;
+    footprint_t f;
+    int words [4];
+    int set_tiles [4];
+    int tiles [9];
+    int tile_count;
+    int tile;
+    int word;
+    bit seen;
+    foreach (traffic.requests[i]) begin
+      d = descriptor_from_registers(config_now, int'(traffic.requests[i][47:44]));
+      f = footprint_of(d, traffic.requests[i]);
+      tile_count = 0;
+      set_tiles = '{0, 0, 0, 0};
+      for (int c = 0; c < f.chroma_column_count; c++) begin
+        for (int r = 0; r < f.chroma_row_count; r++) begin
+          tile = (f.chroma_rows[r] / 8) * 4096 + f.chroma_columns[c] / 8;
+          seen = 0;
+          for (int k = 0; k < tile_count; k++) begin
+            seen |= tiles[k] == tile;
+          end
+          if (!seen) begin
+            tiles[tile_count] = tile;
+            tile_count++;
+            set_tiles[2 * ((f.chroma_rows[r] / 8) % 2) + (f.chroma_columns[c] / 8) % 2]++;
+          end
+        end
+      end
+      nine_tiles += tile_count == 9;
+      four_in_set += set_tiles[0] == 4 || set_tiles[1] == 4 || set_tiles[2] == 4 || set_tiles[3] == 4;
+      luma_one_bank += f.x[0] / 4 != f.x[1] / 4 && (f.x[0] / 4) % 2 == (f.x[1] / 4) % 2 && f.y[0] != f.y[1] && f.y[0] % 2 == f.y[1] % 2;
+      words = '{0, 0, 0, 0};
+      for (int c = 0; c < f.chroma_column_count; c++) begin
+        for (int r = 0; r < f.chroma_row_count; r++) begin
+          seen = 0;
+          word = f.chroma_columns[c] / 2;
+          for (int c2 = 0; c2 < c; c2++) begin
+            seen |= f.chroma_columns[c2] / 2 == word;
+          end
+          if (!seen) begin
+            words[2 * (f.chroma_rows[r] % 2) + word % 2]++;
+          end
+        end
+      end
+      chroma_one_bank += words[0] >= 4 || words[1] >= 4 || words[2] >= 4 || words[3] >= 4;
+    end
+  endfunction
+
   task automatic test_seams();
+    int nine_tiles;
+    int four_in_set;
+    int luma_one_bank;
+    int chroma_one_bank;
     int sizes [16][3] = '{'{100, 100, 0}, '{852, 480, 0}, '{1280, 720, 0}, '{1920, 1080, 0}, '{20, 20, 0}, '{12, 9, 1},
                           '{33, 33, 0}, '{34, 34, 0}, '{33, 34, 1}, '{17, 13, 0}, '{18, 11, 1}, '{19, 7, 0},
                           '{21, 5, 1}, '{22, 3, 0}, '{23, 15, 1}, '{1, 1, 0}};
@@ -1305,6 +1359,16 @@ module glenboro_tex_tb;
       request_gap_percent = 0;
       for (int d = 0; d < 16; d++) begin
         traffic.send_seams(d);
+      end
+      nine_tiles = 0;
+      four_in_set = 0;
+      luma_one_bank = 0;
+      chroma_one_bank = 0;
+      count_seam_cases(nine_tiles, four_in_set, luma_one_bank, chroma_one_bank);
+      $display("seams: %0d pixels on nine chroma tiles, %0d with four chroma tiles in one set, %0d with four luma words and %0d with four chroma words in one bank",
+               nine_tiles, four_in_set, luma_one_bank, chroma_one_bank);
+      if (phase == 0 && (nine_tiles == 0 || four_in_set == 0 || luma_one_bank == 0 || chroma_one_bank == 0)) begin
+        fail("the wrapped seam pixels miss one of the specification's seam cases");
       end
       wait_idle(10);
       set_stalls(20, 20, 1, 70);

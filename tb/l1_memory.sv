@@ -78,7 +78,9 @@ module l1_memory (
 
   function automatic void report(string message);
     if (checks_enabled) begin
-      $display("ERROR %0t L1 cycle %0d: %s", $realtime, cycle, message);
+      if (error_count < 10) begin
+        $display("ERROR %0t L1 cycle %0d: %s", $realtime, cycle, message);
+      end
       error_count++;
     end
   endfunction
