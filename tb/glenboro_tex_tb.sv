@@ -724,7 +724,7 @@ module glenboro_tex_tb;
     while (!(cfg_rst_n && cfg_ack === 1'b0)) begin
       @(posedge cfg_clk);
       waited++;
-      if (waited > 20000) begin
+      if (waited > 4000) begin
         fail("register port never returned to idle");
         finish_bench();
       end
@@ -763,7 +763,7 @@ module glenboro_tex_tb;
     do begin
       @(posedge cfg_clk);
       waited++;
-      if (waited > 40000) begin
+      if (waited > 4000) begin
         fail($sformatf("no cfg_ack for the access to %h", address));
         finish_bench();
       end
@@ -1041,7 +1041,7 @@ module glenboro_tex_tb;
     end
     while (!status[0]) begin
       polls++;
-      if (polls > 100) begin
+      if (polls > 20) begin
         fail("BIST never reported done");
         finish_bench();
       end
@@ -1928,7 +1928,7 @@ module glenboro_tex_tb;
     error_limit = MAX_ERRORS;
     void'($value$plusargs("max_errors=%d", error_limit));
     cycle = 0;
-    cycle_limit = 2_000_000;
+    cycle_limit = 600_000;
     seed = 1;
     test_name = "random";
     void'($value$plusargs("test=%s", test_name));
