@@ -67,12 +67,28 @@
     "top": "glenboro_tex_tb",
     "files": [
       "tb/reference_model.sv",
+      "tb/traffic_source.sv",
+      "tb/l1_memory.sv",
       "tb/glenboro_tex_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=formats",
+      "+test=seams",
+      "+test=axi +seed=1",
+      "+test=registers",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_all",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",
