@@ -42,7 +42,7 @@ $(FLOW_RESULTS)/vars.tcl: $(FLOW_BUILD)/setup.mk flow/config.mk
 FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
 FLOW_CHECK_SDC ?= $(FLOW_BUILD)/glenboro_tex.sdc
 
-check-flow: $(FLOW_RESULTS)/vars.tcl
+check-flow: $(FLOW_RESULTS)/vars.tcl $(FLOW_BUILD)/glenboro_tex.sdc
 	FLOW_VARS=$(FLOW_RESULTS)/vars.tcl CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_SDC=$(FLOW_CHECK_SDC) \
 	$(OPENROAD_CHECK) scripts/check_flow.tcl
 

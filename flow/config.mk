@@ -32,8 +32,12 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # floorplan
-export DIE_AREA = 0 0 250.992 179.28
-export CORE_AREA = 2.16 2.16 248.832 177.12
+# The die is 1.4 times wider than tall and the core sits 8 rows (2.16 um) in
+# from it, so macro pins land on M4 tracks. The core holds the placed cells
+# with taps (19,162 um2 in the second pass) and the macros (4,722 um2) at 53%,
+# which gives 45,036 um2. runs/place_outline.rst has the derivation.
+export DIE_AREA = 0 0 256.284 183.06
+export CORE_AREA = 2.16 2.16 254.124 180.9
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -47,6 +51,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -1,3 +1,6 @@
 run,date,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,notes
 synth_first,2026-12-24,e5876b7,synthesis,,,,,,15741,127362,LANES=4; 20327 um2 with macros by Liberty area; 12992 flops; SLVT 14.9%
 synth_lanes2,2026-12-24,e5876b7,synthesis,,,,,,13754,111168,LANES=2 variant for the lane decision
+place_pass1,2026-12-24,b1dc10c,floorplan,,,,,,17459,,die 273.294 x 195.21; utilization 43.2% at floorplan; outline too large
+place_pass2,2026-12-24,b1dc10c,detailed placement,-377.9,-680615.6,-13.3,357 tiles 0.25%,,19162,,die 250.992 x 179.28; utilization 55.3%; 58618 supply pins unconnected after placement
+place_pass3,2026-12-24,b1dc10c,detailed placement,-389.6,-380228.9,-14.0,357 tiles 0.25%,,19205,161404,die 256.284 x 183.06; utilization 53.13%; timing after global placement at SS; check-flow and check-floorplan pass

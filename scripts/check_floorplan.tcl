@@ -39,6 +39,7 @@ foreach {side margin} [list \
 # Standard cells with taps, without fill and decap, plus macros, over the core.
 set cell_area 0.0
 set macro_area 0.0
+set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -46,8 +47,10 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
+        if {![regexp {^TAPCELL} [$master getName]]} { incr cells }
     }
 }
+puts "cells without taps: $cells"
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.2f%%" $cell_area $macro_area $core_area $utilization]

@@ -1,0 +1,2 @@
+# supplies of the buffers and ties that placement added
+global_connect
