@@ -76,4 +76,57 @@ package glenboro_pkg;
     logic [3:0][1:0]         chroma_weight_y;
   } texel_set_t;
 
+  // tag lookup to pixel queue and sequencer; chroma cell k = 3 * row + column,
+  // and the low select of column 0 and of row 0 is always list entry 0
+  typedef struct packed {
+    logic [15:0]             tag;
+    logic [1:0]              profile;
+    logic                    chroma_nearest;
+    logic                    collision;
+    logic [7:0]              weight_x;
+    logic [7:0]              weight_y;
+    logic [1:0][4:0]         luma_x;
+    logic [1:0][4:0]         luma_y;
+    logic [3:0][1:0]         luma_way;
+    logic [2:0][3:0]         chroma_x;
+    logic [2:0][3:0]         chroma_y;
+    logic [8:0][1:0]         chroma_way;
+    logic [1:0]              select_x0_high;
+    logic [1:0]              select_x0_weight;
+    chroma_select_t          select_x1;
+    logic [1:0]              select_y0_high;
+    logic [1:0]              select_y0_weight;
+    chroma_select_t          select_y1;
+  } queue_entry_t;
+
+  localparam int QUEUE_ENTRY_BITS = 128;
+
+  // tag lookup to fill engine; slot is set * 4 + way
+  typedef struct packed {
+    logic                    chroma;
+    logic [3:0]              descriptor;
+    logic [8:0]              tile_x;
+    logic [8:0]              tile_y;
+    logic [5:0]              slot;
+  } fill_request_t;
+
+  // sequencer to crossbar, one for each read cycle of a plan
+  typedef struct packed {
+    logic                    last;
+    logic [3:0]              luma_read;
+    logic [8:0]              chroma_read;
+    logic [1:0][2:0]         luma_x;
+    logic [1:0]              luma_y;
+    logic [2:0][1:0]         chroma_x;
+    logic [2:0]              chroma_y;
+    chroma_select_t [1:0]    select_x;
+    chroma_select_t [1:0]    select_y;
+    logic [15:0]             tag;
+    logic [1:0]              profile;
+    logic                    chroma_nearest;
+    logic                    fill_error;
+    logic [7:0]              weight_x;
+    logic [7:0]              weight_y;
+  } read_step_t;
+
 endpackage
