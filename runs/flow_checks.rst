@@ -34,3 +34,24 @@ constraint cases were run on a copy of the flow's constraints through
 
 Not covered by a case: the pin side of the west and south edges (the
 order case covers the north edge), the core margin alone, and the north band.
+
+Early sign-off
+--------------
+
+``signoff run --early`` on the placed database of pass 3, with each mode's
+constraints given as its mode file followed by ``constraints/glenboro_tex.sdc``,
+ended::
+
+   PASS  exceptions   3 of 3 items passed, 249 s
+   PASS  constrained  33 of 33 items passed, 249 s
+           note: timed by set_max_delay alone, with no port budget: tap_trst_n
+   PASS  sdc          44 of 44 items passed, 250 s
+   figures: timed_endpoints=56392 exceptions=22 excepted_endpoints=1164 max_delays_ns=0.8889
+   SIGNOFF PARTIAL glenboro_tex (not signed off): 5 passed
+
+In the BIST mode the only paths into the macros' inputs start at the BIST
+side's registers, and in the functional mode both sides are timed, so the
+case analysis on the select register's inverted output has the intended
+polarity. Synthesis merged the ten wrappers' equal BIST registers
+(``bist_select``, ``held_address``, ``held_data``) into one set in
+``u_chroma_bank_0``, which then drives all ten macros.
