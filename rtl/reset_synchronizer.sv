@@ -5,17 +5,21 @@ module reset_synchronizer (
   output logic reset
 );
 
-  logic reset_n_sync;
+  logic first_stage;
+  logic last_stage;
 
   // both edges pass through the synchronizer, so no flop downstream sees an
   // asynchronous assertion while a neighbouring block samples its outputs
-  synchronizer u_sync (
-    .clk      (clk),
-    .data_in  (reset_n_in),
-    .data_out (reset_n_sync)
-  );
+  always_ff @(posedge clk) begin
+    first_stage <= reset_n_in;
+  end
 
-  // dft bypass: in test mode the pin controls every synchronous reset
-  assign reset = test_mode ? !reset_n_in : !reset_n_sync;
+  // dft bypass into the last stage: in test mode the pin controls every
+  // synchronous reset one cycle later, and no port path runs through it
+  always_ff @(posedge clk) begin
+    last_stage <= test_mode ? reset_n_in : first_stage;
+  end
+
+  assign reset = !last_stage;
 
 endmodule
