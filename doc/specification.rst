@@ -116,7 +116,9 @@ Because the set comes from wrapped coordinates, a tile can only be held once. Aw
 Lookup
 ------
 
-The lookup holds one pixel at a time. In each cycle every tile of the pixel that is not yet resolved is compared with the four ways of its set. All hits resolve at once. Of the tiles that miss, the first in the order luma texels 0 to 3, then chroma tiles in row-major order, is allocated. The victim is a way of its set with a zero reference count, chosen round-robin from a per-set pointer. Its tag is written with valid set and ready clear, and a fill request is queued. The pixel leaves the lookup in the cycle in which its last tile resolves. If no way of the set has a zero count, or the fill request queue is full, the lookup waits.
+The lookup has a compare stage and a resolve stage and holds one pixel in each. In the compare stage every tile of the pixel is compared with the four ways of its set, and the pixel moves to the resolve stage with all of its hits resolved. A pixel whose tiles all hit leaves the resolve stage in its first cycle there.
+
+The tiles that miss are allocated one at a time in the order luma texels 0 to 3, then chroma tiles in row-major order. The next tile to allocate is picked one cycle ahead and held in a register, together with every tile of the pixel equal to it. The first pick of a pixel takes its first cycle in the resolve stage, so its first allocation is made in its second cycle, and later picks overlap the allocations before them, which gives one allocation a cycle. The victim is a way of the picked tile's set with a zero reference count, chosen round-robin from a per-set pointer, which then moves past the victim. The victim loses its ready bit in the cycle of the allocation, and its tag is written with valid set in the next cycle, when a fill request is queued. The pixel leaves the lookup in the cycle after its last tile resolves. If no way of the set has a zero count, or the fill request queue is full, the lookup waits. The compare stage takes its next pixel only once the last allocation is in the tags.
 
 A pixel adds one to the count of each distinct way it uses, in the cycle in which that way resolves, so a way allocated for a pixel can never be the victim for another tile of the same pixel. The sequencer subtracts one from each of those ways in the cycle in which it issues the pixel's last read. A way is therefore never replaced while a queued pixel uses it, and a fill never writes words that a queued pixel still has to read.
 

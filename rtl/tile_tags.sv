@@ -74,15 +74,27 @@ module tile_tags
   logic [LUMA_SLOTS-1:0]         luma_tag_valid;
   logic [LUMA_SLOTS-1:0][17:0]   luma_tag;
   logic [LUMA_SLOTS-1:0][6:0]    luma_count;
+  logic [LUMA_SLOTS-1:0][6:0]    luma_count_next;
+  logic [LUMA_SLOTS-1:0]         luma_count_zero;
   logic [LUMA_SETS-1:0][1:0]     luma_pointer;
   logic [CHROMA_SLOTS-1:0]       chroma_tag_valid;
   logic [CHROMA_SLOTS-1:0][19:0] chroma_tag;
   logic [CHROMA_SLOTS-1:0][6:0]  chroma_count;
+  logic [CHROMA_SLOTS-1:0][6:0]  chroma_count_next;
+  logic [CHROMA_SLOTS-1:0]       chroma_count_zero;
   logic [CHROMA_SETS-1:0][1:0]   chroma_pointer;
 
   // compare stage
   logic                          compare_valid;
   footprint_t                    compare_pixel;
+  logic [3:0][LUMA_SETS-1:0]     compare_luma_set;
+  logic [8:0][CHROMA_SETS-1:0]   compare_chroma_set;
+  logic [3:0][WAYS-1:0][17:0]    luma_way_tag;
+  logic [3:0][WAYS-1:0]          luma_way_valid;
+  logic [8:0][WAYS-1:0][19:0]    chroma_way_tag;
+  logic [8:0][WAYS-1:0]          chroma_way_valid;
+  logic [3:0][WAYS-1:0]          luma_match;
+  logic [8:0][WAYS-1:0]          chroma_match;
   logic                          compare_move;
   logic [TILES-1:0]              hit;
   logic [TILES-1:0][1:0]         hit_way;
@@ -103,6 +115,7 @@ module tile_tags
   logic [TILES-1:0]              unresolved;
   logic                          all_resolved;
   logic                          resolve_free;
+  logic [TILES-1:0]              candidates;
   logic [TILES-1:0]              first;
   logic [TILES-1:0]              first_same;
   logic                          first_chroma;
@@ -111,6 +124,19 @@ module tile_tags
   logic [19:0]                   first_key;
   logic [8:0]                    first_tile_x;
   logic [8:0]                    first_tile_y;
+
+  // pick stage: the tile that allocates next
+  logic                          pick_valid;
+  logic                          pick_load;
+  logic [TILES-1:0]              pick_same;
+  logic                          pick_chroma;
+  logic [3:0]                    pick_luma_set;
+  logic [1:0]                    pick_chroma_set;
+  logic [LUMA_SETS-1:0]          pick_luma_select;
+  logic [CHROMA_SETS-1:0]        pick_chroma_select;
+  logic [19:0]                   pick_key;
+  logic [8:0]                    pick_tile_x;
+  logic [8:0]                    pick_tile_y;
 
   // victim choice
   logic [LUMA_SLOTS-1:0]         luma_pending;
@@ -131,32 +157,49 @@ module tile_tags
   logic [3:0]                    allocated_descriptor;
   logic [8:0]                    allocated_tile_x;
   logic [8:0]                    allocated_tile_y;
-  logic [LUMA_SLOTS-1:0]         counted_luma;
-  logic [CHROMA_SLOTS-1:0]       counted_chroma;
 
   // compare stage: every tile against the four ways of its set
   assign compare_used = used_tiles(compare_pixel);
 
+  // sets are held one-hot so that the way select is a single and-or level
   always_comb begin
+    luma_way_tag = '0;
+    luma_way_valid = '0;
     for (int t = 0; t < 4; t++) begin
-      hit[t] = 1'b0;
-      hit_way[t] = '0;
       for (int w = 0; w < WAYS; w++) begin
-        if (luma_tag_valid[{luma_set(compare_pixel, t), 2'(w)}] && luma_tag[{luma_set(compare_pixel, t), 2'(w)}] == luma_key(compare_pixel, t)) begin
-          hit[t] = 1'b1;
-          hit_way[t] = 2'(w);
+        for (int s = 0; s < LUMA_SETS; s++) begin
+          luma_way_tag[t][w] = luma_way_tag[t][w] | ({18{compare_luma_set[t][s]}} & luma_tag[s * WAYS + w]);
+          luma_way_valid[t][w] = luma_way_valid[t][w] | (compare_luma_set[t][s] & luma_tag_valid[s * WAYS + w]);
         end
       end
     end
+    chroma_way_tag = '0;
+    chroma_way_valid = '0;
     for (int k = 0; k < 9; k++) begin
-      hit[4 + k] = 1'b0;
-      hit_way[4 + k] = '0;
       for (int w = 0; w < WAYS; w++) begin
-        if (chroma_tag_valid[{chroma_set(compare_pixel, k), 2'(w)}] && chroma_tag[{chroma_set(compare_pixel, k), 2'(w)}] == chroma_key(compare_pixel, k)) begin
-          hit[4 + k] = compare_used[4 + k];
-          hit_way[4 + k] = 2'(w);
+        for (int s = 0; s < CHROMA_SETS; s++) begin
+          chroma_way_tag[k][w] = chroma_way_tag[k][w] | ({20{compare_chroma_set[k][s]}} & chroma_tag[s * WAYS + w]);
+          chroma_way_valid[k][w] = chroma_way_valid[k][w] | (compare_chroma_set[k][s] & chroma_tag_valid[s * WAYS + w]);
         end
       end
+    end
+  end
+
+  // a tile is held at most once, so at most one way of a set matches
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        luma_match[t][w] = luma_way_valid[t][w] && luma_way_tag[t][w] == luma_key(compare_pixel, t);
+      end
+      hit[t] = luma_match[t] != '0;
+      hit_way[t] = {luma_match[t][2] || luma_match[t][3], luma_match[t][1] || luma_match[t][3]};
+    end
+    for (int k = 0; k < 9; k++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        chroma_match[k][w] = compare_used[4 + k] && chroma_way_valid[k][w] && chroma_way_tag[k][w] == chroma_key(compare_pixel, k);
+      end
+      hit[4 + k] = chroma_match[k] != '0;
+      hit_way[4 + k] = {chroma_match[k][2] || chroma_match[k][3], chroma_match[k][1] || chroma_match[k][3]};
     end
   end
 
@@ -165,13 +208,17 @@ module tile_tags
     hit_luma = '0;
     hit_chroma = '0;
     for (int t = 0; t < 4; t++) begin
-      if (hit[t]) begin
-        hit_luma[{luma_set(compare_pixel, t), hit_way[t]}] = 1'b1;
+      for (int s = 0; s < LUMA_SETS; s++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          hit_luma[s * WAYS + w] = hit_luma[s * WAYS + w] || (compare_luma_set[t][s] && luma_match[t][w]);
+        end
       end
     end
     for (int k = 0; k < 9; k++) begin
-      if (hit[4 + k]) begin
-        hit_chroma[{chroma_set(compare_pixel, k), hit_way[4 + k]}] = 1'b1;
+      for (int s = 0; s < CHROMA_SETS; s++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          hit_chroma[s * WAYS + w] = hit_chroma[s * WAYS + w] || (compare_chroma_set[k][s] && chroma_match[k][w]);
+        end
       end
     end
   end
@@ -184,12 +231,19 @@ module tile_tags
   always_ff @(posedge clk) begin
     if (footprint_valid && footprint_ready) begin
       compare_pixel <= footprint;
+      for (int t = 0; t < 4; t++) begin
+        compare_luma_set[t] <= LUMA_SETS'(1) << luma_set(footprint, t);
+      end
+      for (int k = 0; k < 9; k++) begin
+        compare_chroma_set[k] <= CHROMA_SETS'(1) << chroma_set(footprint, k);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (compare_move) begin
       resolve_pixel <= compare_pixel;
+      resolve_used <= compare_used;
       luma_same_column <= compare_pixel.luma_x[0][11:3] == compare_pixel.luma_x[1][11:3];
       luma_same_row <= compare_pixel.luma_y[0][11:3] == compare_pixel.luma_y[1][11:3];
       for (int i = 0; i < 3; i++) begin
@@ -201,11 +255,11 @@ module tile_tags
     end
   end
 
-  // resolve stage: the first unresolved tile takes a victim
-  assign resolve_used = used_tiles(resolve_pixel);
+  // resolve stage: the first unresolved tile not yet picked is picked next
   assign unresolved = resolve_used & ~resolved;
   assign all_resolved = unresolved == '0;
-  assign first = unresolved & -unresolved;
+  assign candidates = pick_valid ? unresolved & ~pick_same : unresolved;
+  assign first = candidates & -candidates;
   assign first_chroma = first[3:0] == '0;
 
   always_comb begin
@@ -251,38 +305,44 @@ module tile_tags
     end
   end
 
-  // counts not yet updated still keep their ways from replacement
-  always_comb begin
-    luma_pending = counted_luma;
-    chroma_pending = counted_chroma;
-    if (allocated && !allocated_chroma) begin
-      luma_pending[{allocated_set, allocated_way}] = 1'b1;
-    end
-    if (allocated && allocated_chroma) begin
-      chroma_pending[{allocated_set[1:0], allocated_way}] = 1'b1;
-    end
-    for (int s = 0; s < LUMA_SLOTS; s++) begin
-      luma_free[s] = luma_count[s] == '0 && !luma_pending[s];
-    end
-    for (int s = 0; s < CHROMA_SLOTS; s++) begin
-      chroma_free[s] = chroma_count[s] == '0 && !chroma_pending[s];
+  // a pick waits one cycle, so its victim comes from registered state
+  assign pick_load = compare_move || !pick_valid || allocate;
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_same <= first_same;
+      pick_chroma <= first_chroma;
+      pick_luma_set <= first_luma_set;
+      pick_chroma_set <= first_chroma_set;
+      pick_luma_select <= first_chroma ? '0 : LUMA_SETS'(1) << first_luma_set;
+      pick_chroma_select <= first_chroma ? CHROMA_SETS'(1) << first_chroma_set : '0;
+      pick_key <= first_key;
+      pick_tile_x <= first_tile_x;
+      pick_tile_y <= first_tile_y;
     end
   end
 
-  // round-robin victim from the set's pointer
+  // counts not yet updated still keep their ways from replacement
   always_comb begin
-    if (first_chroma) begin
-      victim_free = chroma_free[first_chroma_set * WAYS +: WAYS];
-      victim_start = chroma_pointer[first_chroma_set];
-      if (allocated && allocated_chroma && allocated_set[1:0] == first_chroma_set) begin
-        victim_start = allocated_way + 2'd1;
-      end
-    end else begin
-      victim_free = luma_free[first_luma_set * WAYS +: WAYS];
-      victim_start = luma_pointer[first_luma_set];
-      if (allocated && !allocated_chroma && allocated_set == first_luma_set) begin
-        victim_start = allocated_way + 2'd1;
-      end
+    for (int s = 0; s < LUMA_SLOTS; s++) begin
+      luma_free[s] = luma_count_zero[s] && !luma_pending[s];
+    end
+    for (int s = 0; s < CHROMA_SLOTS; s++) begin
+      chroma_free[s] = chroma_count_zero[s] && !chroma_pending[s];
+    end
+  end
+
+  // round-robin victim from the set's pointer, the set one-hot in its plane
+  always_comb begin
+    victim_free = '0;
+    victim_start = '0;
+    for (int s = 0; s < LUMA_SETS; s++) begin
+      victim_free = victim_free | ({WAYS{pick_luma_select[s]}} & luma_free[s * WAYS +: WAYS]);
+      victim_start = victim_start | ({2{pick_luma_select[s]}} & luma_pointer[s]);
+    end
+    for (int s = 0; s < CHROMA_SETS; s++) begin
+      victim_free = victim_free | ({WAYS{pick_chroma_select[s]}} & chroma_free[s * WAYS +: WAYS]);
+      victim_start = victim_start | ({2{pick_chroma_select[s]}} & chroma_pointer[s]);
     end
     victim = victim_start;
     for (int w = WAYS - 1; w >= 0; w--) begin
@@ -292,14 +352,14 @@ module tile_tags
     end
   end
 
-  assign allocate = resolve_valid && !all_resolved && victim_free != '0 && fill_request_room;
+  assign allocate = pick_valid && victim_free != '0 && fill_request_room;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
       if (compare_move) begin
         resolved[t] <= hit[t];
         way[t] <= hit_way[t];
-      end else if (allocate && first_same[t]) begin
+      end else if (allocate && pick_same[t]) begin
         resolved[t] <= 1'b1;
         way[t] <= victim;
       end
@@ -308,13 +368,13 @@ module tile_tags
 
   always_ff @(posedge clk) begin
     if (allocate) begin
-      allocated_chroma <= first_chroma;
-      allocated_set <= first_chroma ? {2'b00, first_chroma_set} : first_luma_set;
+      allocated_chroma <= pick_chroma;
+      allocated_set <= pick_chroma ? {2'b00, pick_chroma_set} : pick_luma_set;
       allocated_way <= victim;
-      allocated_key <= first_key;
+      allocated_key <= pick_key;
       allocated_descriptor <= resolve_pixel.descriptor;
-      allocated_tile_x <= first_tile_x;
-      allocated_tile_y <= first_tile_y;
+      allocated_tile_x <= pick_tile_x;
+      allocated_tile_y <= pick_tile_y;
     end
   end
 
@@ -324,8 +384,9 @@ module tile_tags
       compare_valid <= 1'b0;
       resolve_valid <= 1'b0;
       allocated <= 1'b0;
-      counted_luma <= '0;
-      counted_chroma <= '0;
+      pick_valid <= 1'b0;
+      luma_pending <= '0;
+      chroma_pending <= '0;
     end else begin
       if (footprint_ready) begin
         compare_valid <= footprint_valid;
@@ -334,8 +395,17 @@ module tile_tags
         resolve_valid <= compare_move;
       end
       allocated <= allocate;
-      counted_luma <= compare_move ? hit_luma : '0;
-      counted_chroma <= compare_move ? hit_chroma : '0;
+      if (pick_load) begin
+        pick_valid <= !compare_move && resolve_valid && candidates != '0;
+      end
+      luma_pending <= compare_move ? hit_luma : '0;
+      chroma_pending <= compare_move ? hit_chroma : '0;
+      if (allocate && !pick_chroma) begin
+        luma_pending[{pick_luma_set, victim}] <= 1'b1;
+      end
+      if (allocate && pick_chroma) begin
+        chroma_pending[{pick_chroma_set, victim}] <= 1'b1;
+      end
     end
   end
 
@@ -372,21 +442,21 @@ module tile_tags
       end
       // a victim loses its ready bit with the allocation, because its pixel
       // can reach the head through the queue bypass in the next cycle
-      if (allocate && !first_chroma) begin
-        luma_ready[{first_luma_set, victim}] <= 1'b0;
-        luma_error[{first_luma_set, victim}] <= 1'b0;
+      if (allocate && !pick_chroma) begin
+        luma_ready[{pick_luma_set, victim}] <= 1'b0;
+        luma_error[{pick_luma_set, victim}] <= 1'b0;
+        luma_pointer[pick_luma_set] <= victim + 2'd1;
       end
-      if (allocate && first_chroma) begin
-        chroma_ready[{first_chroma_set, victim}] <= 1'b0;
-        chroma_error[{first_chroma_set, victim}] <= 1'b0;
+      if (allocate && pick_chroma) begin
+        chroma_ready[{pick_chroma_set, victim}] <= 1'b0;
+        chroma_error[{pick_chroma_set, victim}] <= 1'b0;
+        chroma_pointer[pick_chroma_set] <= victim + 2'd1;
       end
       if (allocated && !allocated_chroma) begin
         luma_tag_valid[{allocated_set, allocated_way}] <= 1'b1;
-        luma_pointer[allocated_set] <= allocated_way + 2'd1;
       end
       if (allocated && allocated_chroma) begin
         chroma_tag_valid[{allocated_set[1:0], allocated_way}] <= 1'b1;
-        chroma_pointer[allocated_set[1:0]] <= allocated_way + 2'd1;
       end
       if (fill_done_valid && !fill_done_chroma) begin
         luma_ready[fill_done_slot] <= 1'b1;
@@ -400,16 +470,29 @@ module tile_tags
   end
 
   // reference counts
+  always_comb begin
+    for (int s = 0; s < LUMA_SLOTS; s++) begin
+      luma_count_next[s] = luma_count[s] + 7'(luma_pending[s]) - 7'(release_luma[s]);
+    end
+    for (int s = 0; s < CHROMA_SLOTS; s++) begin
+      chroma_count_next[s] = chroma_count[s] + 7'(chroma_pending[s]) - 7'(release_chroma[s]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || cache_clear) begin
       luma_count <= '0;
+      luma_count_zero <= '1;
       chroma_count <= '0;
+      chroma_count_zero <= '1;
     end else begin
+      luma_count <= luma_count_next;
+      chroma_count <= chroma_count_next;
       for (int s = 0; s < LUMA_SLOTS; s++) begin
-        luma_count[s] <= luma_count[s] + 7'(luma_pending[s]) - 7'(release_luma[s]);
+        luma_count_zero[s] <= luma_count_next[s] == '0;
       end
       for (int s = 0; s < CHROMA_SLOTS; s++) begin
-        chroma_count[s] <= chroma_count[s] + 7'(chroma_pending[s]) - 7'(release_chroma[s]);
+        chroma_count_zero[s] <= chroma_count_next[s] == '0;
       end
     end
   end
