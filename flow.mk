@@ -28,7 +28,13 @@ $(FLOW_BUILD)/glenboro_tex.sdc: constraints/flow.sdc constraints/glenboro_tex.sd
 synth: $(FLOW_BUILD)/setup.mk $(FLOW_BUILD)/glenboro_tex.sdc
 	$(ORFS) synth
 
-floorplan: synth
+# ORFS does not rebuild a stage when its settings or hooks change, so any
+# change there drops the floorplan and placement results.
+$(FLOW_BUILD)/floorplan.stamp: flow/config.mk $(wildcard flow/*.tcl)
+	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	touch $@
+
+floorplan: synth $(FLOW_BUILD)/floorplan.stamp
 	$(ORFS) floorplan
 
 place: floorplan

@@ -1,7 +1,4 @@
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set units [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 set core [$block getCoreArea]
 
 proc microns {value} {
@@ -85,7 +82,6 @@ foreach name {
 } {
     lappend west {*}[port_bits $name]
 }
-lassign [track_grid M4] origin step
 set west_pitch 6
 set west_start [expr {[microns [$core yMax]] - 2.0}]
 place_along west M4 $west $west_start -$west_pitch

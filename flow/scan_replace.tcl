@@ -4,10 +4,12 @@
 # Flops stay plain where the chains must not go: every flop on tap_tck (the
 # TAP), the first stage of each synchronizer, and both stages of the reset
 # synchronizers. They are found by structure, from the clock port that
-# reaches each flop and the sources of its D input.
+# reaches each flop and the sources of its D input, in which the static test
+# ports (a reset synchronizer's bypass select) do not count.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set asynchronous_ports {rst_n cfg_rst_n tap_trst_n}
+set static_ports {test_mode scan_en}
 
 proc is_flop {inst} {
     regexp {^(DFF|SDF)} [[$inst getMaster] getName]
@@ -95,6 +97,7 @@ while {$changed} {
                 lassign $source kind object
                 if {$kind eq "port" && $object in $asynchronous_ports} {
                     set reset 1
+                } elseif {$kind eq "port" && $object in $static_ports} {
                 } elseif {$kind eq "flop" && $domain($object) ne $domain($inst)} {
                 } elseif {$kind eq "flop" && [info exists reset_stage($object)]} {
                     set reset 1

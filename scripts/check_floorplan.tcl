@@ -1,7 +1,4 @@
-# Holds the placed database and the flow's settings to the floorplan targets
-# of the specification: die ratio, utilization over the core, keep-outs, pin
-# sides and order, macro orientation and routing layers. Reads CHECK_ODB and
-# the flow's FLOW_VARS.
+# usage: FLOW_VARS=vars.tcl CHECK_ODB=placed.odb openroad -exit scripts/check_floorplan.tcl
 source $::env(FLOW_VARS)
 set failures 0
 

@@ -1,6 +1,4 @@
-# Holds a placed database to what the flow must never pass: an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply. Reads CHECK_ODB, CHECK_SDC and the flow's FLOW_VARS.
+# usage: FLOW_VARS=vars.tcl CHECK_ODB=placed.odb CHECK_SDC=flow.sdc openroad -exit scripts/check_flow.tcl
 source $::env(FLOW_VARS)
 set failures 0
 
