@@ -38,7 +38,6 @@ module fill_engine
 
   localparam int REQUESTS = 4;
   localparam int BEATS = 4;
-  localparam int BUFFERED = BEATS - 1;
 
   typedef struct packed {
     logic        chroma;
@@ -79,6 +78,9 @@ module fill_engine
   logic [5:0]                   index_slot;
   logic [18:0]                  index;
   logic [32:0]                  index_base;
+  logic [13:0]                  index_base_carried;
+  logic [19:0]                  address_low;
+  logic [32:0]                  address_sum;
   logic                         address_load;
   logic                         address_valid;
   logic                         address_chroma;
@@ -94,18 +96,19 @@ module fill_engine
   logic                         free_found;
   logic [3:0]                   free_id;
 
-  // fill buffer: the input register and three entries behind it
+  // fill buffer: the input register and four entries behind it; the entry
+  // beyond the four beats that the buffer holds lets the input register move
+  // on every cycle, so no buffer write waits for the bank grant
   logic                         room;
   logic                         arrived;
   logic [3:0]                   arrived_id;
   logic [127:0]                 arrived_data;
   logic                         arrived_error;
-  logic                         arrived_move;
   beat_t                        arrived_beat;
-  beat_t [BUFFERED-1:0]         buffer;
+  beat_t [BEATS-1:0]            buffer;
   logic [1:0]                   buffer_write;
   logic [1:0]                   buffer_read;
-  logic [1:0]                   buffer_count;
+  logic [2:0]                   buffer_count;
   logic [2:0]                   held;
   logic [2:0]                   held_next;
   beat_t                        oldest;
@@ -164,7 +167,12 @@ module fill_engine
     index_slot <= product_slot;
     index <= 19'(product_low) + {1'b0, product_high, 5'd0} + 19'(product_offset);
     index_base <= product_base;
+    index_base_carried <= product_base[32:19] + 14'd1;
   end
+
+  // carry select above the index width
+  assign address_low = {1'b0, index_base[18:0]} + {1'b0, index};
+  assign address_sum = {address_low[19] ? index_base_carried : index_base[32:19], address_low[18:0]};
 
   // address register on a free id
   always_comb begin
@@ -185,9 +193,9 @@ module fill_engine
       address_chroma <= index_chroma;
       address_id <= free_id;
       if (index_chroma) begin
-        address <= {index_base[31:0] + 32'(index), 8'd0};
+        address <= {address_sum[31:0], 8'd0};
       end else begin
-        address <= {index_base + 33'(index), 7'd0};
+        address <= {address_sum, 7'd0};
       end
     end
   end
@@ -218,14 +226,10 @@ module fill_engine
   assign axi_rready = room && !reset;
 
   always_ff @(posedge clk) begin
-    if (!arrived || arrived_move) begin
-      arrived_id <= axi_rid;
-      arrived_data <= axi_rdata;
-      arrived_error <= axi_rresp[1];
-    end
+    arrived_id <= axi_rid;
+    arrived_data <= axi_rdata;
+    arrived_error <= axi_rresp[1];
   end
-
-  assign arrived_move = arrived && (buffer_count != 2'(BUFFERED) || granted);
 
   // a luma beat is one tile row, a chroma beat half of one
   always_comb begin
@@ -251,7 +255,7 @@ module fill_engine
       if (address_load) begin
         busy[free_id] <= 1'b1;
       end
-      if (arrived_move && arrived_beat.last) begin
+      if (arrived && arrived_beat.last) begin
         busy[arrived_id] <= 1'b0;
       end
     end
@@ -264,14 +268,14 @@ module fill_engine
       burst_beat[free_id] <= '0;
       burst_error[free_id] <= 1'b0;
     end
-    if (arrived_move) begin
+    if (arrived) begin
       burst_beat[arrived_id] <= burst_beat[arrived_id] + 4'd1;
       burst_error[arrived_id] <= arrived_beat.error;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arrived_move) begin
+    if (arrived) begin
       buffer[buffer_write] <= arrived_beat;
     end
   end
@@ -287,7 +291,7 @@ module fill_engine
   assign write_address = oldest.address;
   assign write_data = oldest.data;
 
-  assign held = 3'(buffer_count) + 3'(arrived);
+  assign held = buffer_count + 3'(arrived);
   assign held_next = held + 3'(axi_rvalid && axi_rready) - 3'(granted);
   assign fill_full = held == 3'(BEATS);
 
@@ -299,10 +303,10 @@ module fill_engine
       buffer_count <= '0;
       room <= 1'b0;
     end else begin
-      arrived <= (arrived && !arrived_move) || (axi_rvalid && axi_rready);
-      buffer_write <= buffer_write == 2'(BUFFERED - 1) && arrived_move ? '0 : buffer_write + 2'(arrived_move);
-      buffer_read <= buffer_read == 2'(BUFFERED - 1) && granted ? '0 : buffer_read + 2'(granted);
-      buffer_count <= buffer_count + 2'(arrived_move) - 2'(granted);
+      arrived <= axi_rvalid && axi_rready;
+      buffer_write <= buffer_write + 2'(arrived);
+      buffer_read <= buffer_read + 2'(granted);
+      buffer_count <= buffer_count + 3'(arrived) - 3'(granted);
       room <= held_next < 3'(BEATS);
     end
   end
