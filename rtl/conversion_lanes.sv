@@ -42,11 +42,9 @@ module conversion_lanes
   logic [LANES-1:0][9:0] lane_green;
   logic [LANES-1:0][9:0] lane_blue;
 
-  logic [1:0]            product_profile;
   profile_t              lane_setting;
-  profile_t              product_setting;
-  logic [1:0]            sum_profile;
-  profile_t              sum_setting;
+  logic [8:0][13:0]      product_coefficient;
+  logic [2:0][10:0]      product_offset;
   logic [DELAY-1:0]      valid_delay;
   pixel_info_t           info_delay [DELAY];
   pixel_info_t           info_out;
@@ -114,15 +112,13 @@ module conversion_lanes
     assign rgb_blue = {lane_blue, first_blue};
   end
 
-  // profile select for each lane stage
-  always_ff @(posedge clk) begin
-    product_profile <= lane_profile;
-    sum_profile <= product_profile;
-  end
-
+  // profile select one stage ahead of the products
   assign lane_setting = profiles[lane_profile];
-  assign product_setting = profiles[product_profile];
-  assign sum_setting = profiles[sum_profile];
+
+  always_ff @(posedge clk) begin
+    product_coefficient <= lane_setting.coefficient;
+    product_offset <= lane_setting.offset;
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     convert_lane u_convert_lane (
@@ -131,8 +127,8 @@ module conversion_lanes
       .cb          (lane_cb[lane]),
       .cr          (lane_cr[lane]),
       .y_offset    (lane_setting.y_offset),
-      .coefficient (product_setting.coefficient),
-      .offset      (sum_setting.offset),
+      .coefficient (product_coefficient),
+      .offset      (product_offset),
       .red         (lane_red[lane]),
       .green       (lane_green[lane]),
       .blue        (lane_blue[lane])

@@ -11,19 +11,28 @@ module convert_lane (
   output logic [9:0]        blue
 );
 
-  // the profile arrives in step with the stage that uses it: y_offset with the
-  // texel, coefficient one cycle later and offset two cycles later, so that the
-  // lanes share one profile select per stage
+  // y_offset arrives with the texel, coefficient and offset one cycle later
+  // from registers of their own, so that no profile select lies ahead of the
+  // products
+
+  localparam int ROWS = 34;
+
+  // every product row r is entered as r + 2^13, which is {~r[13], r[12:0]},
+  // so the rows need no sign extension; this sum of the biases, 2^13 times
+  // (2^11 - 1) + 2 * (2^10 - 1), is taken off in the constant row
+  localparam logic [26:0] ROW_BIAS = 27'd4093 << 13;
+
+  function automatic logic [26:0] product_row(input logic [13:0] factor, input logic select, input int shift);
+    logic [13:0] gated;
+    gated = select ? factor : 14'd0;
+    return 27'({!gated[13], gated[12:0]}) << shift;
+  endfunction
 
   logic signed [10:0]      y_difference;
   logic signed [9:0]       cb_difference;
   logic signed [9:0]       cr_difference;
 
-  logic signed [24:0]      product_y [3];
-  logic signed [23:0]      product_cb [3];
-  logic signed [23:0]      product_cr [3];
-
-  logic signed [26:0]      sum [3];
+  logic [2:0][26:0]        partial [3];
   logic [9:0]              channel [3];
 
   // range expansion
@@ -33,31 +42,72 @@ module convert_lane (
     cr_difference <= $signed({!cr[9], cr[8:0]});
   end
 
-  // matrix products
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      product_y[k] <= $signed(coefficient[3 * k]) * y_difference;
-      product_cb[k] <= $signed(coefficient[3 * k + 1]) * cb_difference;
-      product_cr[k] <= $signed(coefficient[3 * k + 2]) * cr_difference;
-    end
-  end
+  // matrix products and offset as three carry-save rows; the sign bit of a
+  // difference weighs -2^j, so its row takes ~c and a carry-in, as -c = ~c + 1
+  for (genvar k = 0; k < 3; k++) begin : channels
+    logic [26:0] row [ROWS];
+    logic [26:0] next [ROWS];
+    logic [26:0] sum_bits;
+    logic [26:0] carry_bits;
+    logic [26:0] sum;
+    int          count;
+    int          groups;
 
-  // offset k * 1024 + 512 rounds and offsets in one sum, since its low ten
-  // bits are those of the rounding constant
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      sum[k] = 27'(product_y[k]) + 27'(product_cb[k]) + 27'(product_cr[k]) + 27'($signed({offset[k], 10'h200}));
-      if (sum[k][26]) begin
+    always_comb begin
+      for (int j = 0; j < 10; j++) begin
+        row[j] = product_row(coefficient[3 * k], y_difference[j], j);
+      end
+      row[10] = product_row(~coefficient[3 * k], y_difference[10], 10);
+      for (int j = 0; j < 9; j++) begin
+        row[11 + j] = product_row(coefficient[3 * k + 1], cb_difference[j], j);
+        row[21 + j] = product_row(coefficient[3 * k + 2], cr_difference[j], j);
+      end
+      row[20] = product_row(~coefficient[3 * k + 1], cb_difference[9], 9);
+      row[30] = product_row(~coefficient[3 * k + 2], cr_difference[9], 9);
+      row[31] = 27'({y_difference[10], cb_difference[9]}) << 9;
+      row[32] = 27'(cr_difference[9]) << 9;
+
+      // offset k * 1024 + 512 rounds and offsets in one row, since its low
+      // ten bits are those of the rounding constant
+      row[33] = 27'($signed({offset[k], 10'h200})) - ROW_BIAS;
+
+      // three rows into two until three are left
+      count = ROWS;
+      for (int level = 0; level < 7; level++) begin
+        groups = count / 3;
+        next = row;
+        for (int g = 0; g < groups; g++) begin
+          next[2 * g] = row[3 * g] ^ row[3 * g + 1] ^ row[3 * g + 2];
+          next[2 * g + 1] = ((row[3 * g] & row[3 * g + 1]) | (row[3 * g] & row[3 * g + 2]) | (row[3 * g + 1] & row[3 * g + 2])) << 1;
+        end
+        for (int i = 3 * groups; i < count; i++) begin
+          next[i - groups] = row[i];
+        end
+        count = count - groups;
+        row = next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      partial[k] <= {row[2], row[1], row[0]};
+    end
+
+    // sum and clamp
+    assign sum_bits = partial[k][0] ^ partial[k][1] ^ partial[k][2];
+    assign carry_bits = ((partial[k][0] & partial[k][1]) | (partial[k][0] & partial[k][2]) | (partial[k][1] & partial[k][2])) << 1;
+    assign sum = sum_bits + carry_bits;
+
+    always_comb begin
+      if (sum[26]) begin
         channel[k] = 10'd0;
-      end else if (sum[k][25:20] != 6'd0) begin
+      end else if (sum[25:20] != 6'd0) begin
         channel[k] = 10'd1023;
       end else begin
-        channel[k] = sum[k][19:10];
+        channel[k] = sum[19:10];
       end
     end
   end
 
-  // clamp
   always_ff @(posedge clk) begin
     red <= channel[0];
     green <= channel[1];
