@@ -57,6 +57,18 @@ module tile_tags
     return result;
   endfunction
 
+  // one-hot first free way from the pointer on, zero when none is free
+  function automatic logic [WAYS-1:0] round_robin(input logic [WAYS-1:0] free, input logic [1:0] start);
+    logic [WAYS-1:0] result;
+    result = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (free[2'(w) + start]) begin
+        result = WAYS'(1) << (2'(w) + start);
+      end
+    end
+    return result;
+  endfunction
+
   function automatic logic [TILES-1:0] used_tiles(input footprint_t pixel);
     logic [2:0] columns;
     logic [2:0] rows;
@@ -143,9 +155,13 @@ module tile_tags
   logic [CHROMA_SLOTS-1:0]       chroma_pending;
   logic [LUMA_SLOTS-1:0]         luma_free;
   logic [CHROMA_SLOTS-1:0]       chroma_free;
-  logic [3:0]                    victim_free;
-  logic [1:0]                    victim_start;
+  logic [LUMA_SETS-1:0][WAYS-1:0]   luma_victim;
+  logic [CHROMA_SETS-1:0][WAYS-1:0] chroma_victim;
+  logic [WAYS-1:0]               victim_select;
+  logic                          victim_found;
   logic [1:0]                    victim;
+  logic [LUMA_SLOTS-1:0]         luma_allocate;
+  logic [CHROMA_SLOTS-1:0]       chroma_allocate;
   logic                          allocate;
 
   // allocation, written to the tags one cycle after the choice
@@ -159,8 +175,6 @@ module tile_tags
   logic [8:0]                    allocated_tile_y;
 
   // compare stage: every tile against the four ways of its set
-  assign compare_used = used_tiles(compare_pixel);
-
   // sets are held one-hot so that the way select is a single and-or level
   always_comb begin
     luma_way_tag = '0;
@@ -231,6 +245,7 @@ module tile_tags
   always_ff @(posedge clk) begin
     if (footprint_valid && footprint_ready) begin
       compare_pixel <= footprint;
+      compare_used <= used_tiles(footprint);
       for (int t = 0; t < 4; t++) begin
         compare_luma_set[t] <= LUMA_SETS'(1) << luma_set(footprint, t);
       end
@@ -332,27 +347,42 @@ module tile_tags
     end
   end
 
-  // round-robin victim from the set's pointer, the set one-hot in its plane
+  // round-robin victim of every set, then the picked set's one
   always_comb begin
-    victim_free = '0;
-    victim_start = '0;
     for (int s = 0; s < LUMA_SETS; s++) begin
-      victim_free = victim_free | ({WAYS{pick_luma_select[s]}} & luma_free[s * WAYS +: WAYS]);
-      victim_start = victim_start | ({2{pick_luma_select[s]}} & luma_pointer[s]);
+      luma_victim[s] = round_robin(luma_free[s * WAYS +: WAYS], luma_pointer[s]);
     end
     for (int s = 0; s < CHROMA_SETS; s++) begin
-      victim_free = victim_free | ({WAYS{pick_chroma_select[s]}} & chroma_free[s * WAYS +: WAYS]);
-      victim_start = victim_start | ({2{pick_chroma_select[s]}} & chroma_pointer[s]);
+      chroma_victim[s] = round_robin(chroma_free[s * WAYS +: WAYS], chroma_pointer[s]);
     end
-    victim = victim_start;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (victim_free[2'(w) + victim_start]) begin
-        victim = 2'(w) + victim_start;
-      end
+    victim_select = '0;
+    victim_found = 1'b0;
+    for (int s = 0; s < LUMA_SETS; s++) begin
+      victim_select = victim_select | ({WAYS{pick_luma_select[s]}} & luma_victim[s]);
+      victim_found = victim_found || (pick_luma_select[s] && luma_free[s * WAYS +: WAYS] != '0);
+    end
+    for (int s = 0; s < CHROMA_SETS; s++) begin
+      victim_select = victim_select | ({WAYS{pick_chroma_select[s]}} & chroma_victim[s]);
+      victim_found = victim_found || (pick_chroma_select[s] && chroma_free[s * WAYS +: WAYS] != '0);
     end
   end
 
-  assign allocate = pick_valid && victim_free != '0 && fill_request_room;
+  assign victim = {victim_select[2] || victim_select[3], victim_select[1] || victim_select[3]};
+  assign allocate = pick_valid && victim_found && fill_request_room;
+
+  // slots allocated in this cycle, each without the set mux
+  always_comb begin
+    for (int s = 0; s < LUMA_SETS; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        luma_allocate[s * WAYS + w] = pick_valid && fill_request_room && pick_luma_select[s] && luma_victim[s][w];
+      end
+    end
+    for (int s = 0; s < CHROMA_SETS; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        chroma_allocate[s * WAYS + w] = pick_valid && fill_request_room && pick_chroma_select[s] && chroma_victim[s][w];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
@@ -398,14 +428,8 @@ module tile_tags
       if (pick_load) begin
         pick_valid <= !compare_move && resolve_valid && candidates != '0;
       end
-      luma_pending <= compare_move ? hit_luma : '0;
-      chroma_pending <= compare_move ? hit_chroma : '0;
-      if (allocate && !pick_chroma) begin
-        luma_pending[{pick_luma_set, victim}] <= 1'b1;
-      end
-      if (allocate && pick_chroma) begin
-        chroma_pending[{pick_chroma_set, victim}] <= 1'b1;
-      end
+      luma_pending <= (compare_move ? hit_luma : '0) | luma_allocate;
+      chroma_pending <= (compare_move ? hit_chroma : '0) | chroma_allocate;
     end
   end
 
@@ -442,15 +466,27 @@ module tile_tags
       end
       // a victim loses its ready bit with the allocation, because its pixel
       // can reach the head through the queue bypass in the next cycle
-      if (allocate && !pick_chroma) begin
-        luma_ready[{pick_luma_set, victim}] <= 1'b0;
-        luma_error[{pick_luma_set, victim}] <= 1'b0;
-        luma_pointer[pick_luma_set] <= victim + 2'd1;
+      for (int s = 0; s < LUMA_SLOTS; s++) begin
+        if (luma_allocate[s]) begin
+          luma_ready[s] <= 1'b0;
+          luma_error[s] <= 1'b0;
+        end
       end
-      if (allocate && pick_chroma) begin
-        chroma_ready[{pick_chroma_set, victim}] <= 1'b0;
-        chroma_error[{pick_chroma_set, victim}] <= 1'b0;
-        chroma_pointer[pick_chroma_set] <= victim + 2'd1;
+      for (int s = 0; s < CHROMA_SLOTS; s++) begin
+        if (chroma_allocate[s]) begin
+          chroma_ready[s] <= 1'b0;
+          chroma_error[s] <= 1'b0;
+        end
+      end
+      for (int s = 0; s < LUMA_SETS; s++) begin
+        if (luma_allocate[s * WAYS +: WAYS] != '0) begin
+          luma_pointer[s] <= {luma_victim[s][2] || luma_victim[s][3], luma_victim[s][1] || luma_victim[s][3]} + 2'd1;
+        end
+      end
+      for (int s = 0; s < CHROMA_SETS; s++) begin
+        if (chroma_allocate[s * WAYS +: WAYS] != '0) begin
+          chroma_pointer[s] <= {chroma_victim[s][2] || chroma_victim[s][3], chroma_victim[s][1] || chroma_victim[s][3]} + 2'd1;
+        end
       end
       if (allocated && !allocated_chroma) begin
         luma_tag_valid[{allocated_set, allocated_way}] <= 1'b1;
