@@ -25,8 +25,33 @@ module chroma_filter
     return {1'b0, weight};
   endfunction
 
-  function automatic logic [11:0] blend(input logic [9:0] lower, input logic [9:0] upper, input logic [2:0] weight);
-    return lower * (3'd4 - weight) + upper * weight;
+  // lower * (4 - w) + upper * w + constant as partial products, reduced
+  // three rows into two down to two rows ahead of one carry-propagate add
+  function automatic logic [13:0] blend(input logic [11:0] lower, input logic [11:0] upper, input logic [2:0] weight, input logic [2:0] complement, input logic [13:0] constant);
+    logic [13:0] row [7];
+    logic [13:0] next [7];
+    int          count;
+    int          groups;
+    for (int j = 0; j < 3; j++) begin
+      row[j] = complement[j] ? 14'(lower) << j : 14'd0;
+      row[3 + j] = weight[j] ? 14'(upper) << j : 14'd0;
+    end
+    row[6] = constant;
+    count = 7;
+    for (int level = 0; level < 4; level++) begin
+      groups = count / 3;
+      next = row;
+      for (int g = 0; g < groups; g++) begin
+        next[2 * g] = row[3 * g] ^ row[3 * g + 1] ^ row[3 * g + 2];
+        next[2 * g + 1] = ((row[3 * g] & row[3 * g + 1]) | (row[3 * g] & row[3 * g + 2]) | (row[3 * g + 1] & row[3 * g + 2])) << 1;
+      end
+      for (int i = 3 * groups; i < count; i++) begin
+        next[i - groups] = row[i];
+      end
+      count = count - groups;
+      row = next;
+    end
+    return row[0] + row[1];
   endfunction
 
   logic             row_valid;
@@ -66,7 +91,9 @@ module chroma_filter
   for (t = 0; t < 4; t++) begin : texels
     logic [2:0]  weight_x;
     logic [2:0]  weight_y;
+    logic [2:0]  complement_x;
     logic [2:0]  row_weight;
+    logic [2:0]  row_complement;
     logic [11:0] cb_top;
     logic [11:0] cb_bottom;
     logic [11:0] cr_top;
@@ -78,21 +105,23 @@ module chroma_filter
 
     assign weight_x = filter_weight(texel_set.chroma_weight_x[t], texel_set.chroma_nearest);
     assign weight_y = filter_weight(texel_set.chroma_weight_y[t], texel_set.chroma_nearest);
+    assign complement_x = 3'd4 - weight_x;
 
     // blend along x
     always_ff @(posedge clk) begin
       if (texel_valid) begin
         row_weight <= weight_y;
-        cb_top <= blend(texel_set.cb[t][0], texel_set.cb[t][1], weight_x);
-        cb_bottom <= blend(texel_set.cb[t][2], texel_set.cb[t][3], weight_x);
-        cr_top <= blend(texel_set.cr[t][0], texel_set.cr[t][1], weight_x);
-        cr_bottom <= blend(texel_set.cr[t][2], texel_set.cr[t][3], weight_x);
+        row_complement <= 3'd4 - weight_y;
+        cb_top <= 12'(blend(12'(texel_set.cb[t][0]), 12'(texel_set.cb[t][1]), weight_x, complement_x, 14'd0));
+        cb_bottom <= 12'(blend(12'(texel_set.cb[t][2]), 12'(texel_set.cb[t][3]), weight_x, complement_x, 14'd0));
+        cr_top <= 12'(blend(12'(texel_set.cr[t][0]), 12'(texel_set.cr[t][1]), weight_x, complement_x, 14'd0));
+        cr_bottom <= 12'(blend(12'(texel_set.cr[t][2]), 12'(texel_set.cr[t][3]), weight_x, complement_x, 14'd0));
       end
     end
 
     // blend along y and round
-    assign cb_sum = cb_top * (3'd4 - row_weight) + cb_bottom * row_weight + 14'd8;
-    assign cr_sum = cr_top * (3'd4 - row_weight) + cr_bottom * row_weight + 14'd8;
+    assign cb_sum = blend(cb_top, cb_bottom, row_weight, row_complement, 14'd8);
+    assign cr_sum = blend(cr_top, cr_bottom, row_weight, row_complement, 14'd8);
 
     always_ff @(posedge clk) begin
       if (row_valid) begin
