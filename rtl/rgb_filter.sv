@@ -17,11 +17,35 @@ module rgb_filter (
   output logic [14:0]     result_blue
 );
 
-  // 256 - w is taken as ~w + 1, which leaves one flat sum of partial products
-  function automatic logic [17:0] blend_x(input logic [9:0] left, input logic [9:0] right, input logic [7:0] weight);
-    logic [7:0] complement;
-    complement = ~weight;
-    return left * complement + left + right * weight;
+  // a * (256 - w) + b * w is a * ~w + a + b * w, and bit j of w selects
+  // between b and a for partial product j, so each blend is one row for
+  // each weight bit, the extra a and a constant; rows are reduced three into
+  // two until two are left
+  function automatic logic [1:0][25:0] blend(input logic [17:0] first, input logic [17:0] second, input logic [7:0] weight, input logic [25:0] constant);
+    logic [25:0] row [10];
+    logic [25:0] next [10];
+    int          count;
+    int          groups;
+    for (int j = 0; j < 8; j++) begin
+      row[j] = 26'(weight[j] ? second : first) << j;
+    end
+    row[8] = 26'(first);
+    row[9] = constant;
+    count = 10;
+    for (int level = 0; level < 5; level++) begin
+      groups = count / 3;
+      next = row;
+      for (int g = 0; g < groups; g++) begin
+        next[2 * g] = row[3 * g] ^ row[3 * g + 1] ^ row[3 * g + 2];
+        next[2 * g + 1] = ((row[3 * g] & row[3 * g + 1]) | (row[3 * g] & row[3 * g + 2]) | (row[3 * g + 1] & row[3 * g + 2])) << 1;
+      end
+      for (int i = 3 * groups; i < count; i++) begin
+        next[i - groups] = row[i];
+      end
+      count = count - groups;
+      row = next;
+    end
+    return {row[1], row[0]};
   endfunction
 
   logic [2:0][3:0][9:0] texel;
@@ -30,13 +54,11 @@ module rgb_filter (
   logic [15:0]          row_tag;
   logic                 row_fill_error;
   logic [7:0]           row_weight_y;
-  logic [7:0]           complement_y;
   logic                 part_valid;
   logic [15:0]          part_tag;
   logic                 part_fill_error;
 
   assign texel = {rgb_blue, rgb_green, rgb_red};
-  assign complement_y = ~row_weight_y;
 
   // side information
   always_ff @(posedge clk) begin
@@ -57,30 +79,36 @@ module rgb_filter (
   genvar k;
 
   for (k = 0; k < 3; k++) begin : channels
-    logic [17:0] top;
-    logic [17:0] bottom;
-    logic [25:0] upper_part;
-    logic [25:0] lower_part;
-    logic [25:0] sum;
+    logic [1:0][25:0] top_rows;
+    logic [1:0][25:0] bottom_rows;
+    logic [1:0][25:0] rows;
+    logic [17:0]      top;
+    logic [17:0]      bottom;
+    logic [1:0][25:0] part;
+    logic [25:0]      sum;
 
     // blend along x
+    assign top_rows = blend(18'(texel[k][0]), 18'(texel[k][1]), rgb_weight_x, 26'd0);
+    assign bottom_rows = blend(18'(texel[k][2]), 18'(texel[k][3]), rgb_weight_x, 26'd0);
+
     always_ff @(posedge clk) begin
       if (rgb_valid) begin
-        top <= blend_x(texel[k][0], texel[k][1], rgb_weight_x);
-        bottom <= blend_x(texel[k][2], texel[k][3], rgb_weight_x);
+        top <= 18'(top_rows[0] + top_rows[1]);
+        bottom <= 18'(bottom_rows[0] + bottom_rows[1]);
       end
     end
 
-    // blend along y, each row weighted on its own
+    // blend along y, kept in carry-save form across the register
+    assign rows = blend(top, bottom, row_weight_y, 26'd1024);
+
     always_ff @(posedge clk) begin
       if (row_valid) begin
-        upper_part <= top * complement_y + top;
-        lower_part <= bottom * row_weight_y + 26'd1024;
+        part <= rows;
       end
     end
 
     // round
-    assign sum = upper_part + lower_part;
+    assign sum = part[0] + part[1];
     assign channel[k] = sum[25:11];
   end
 
