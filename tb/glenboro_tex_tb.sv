@@ -528,8 +528,10 @@ module glenboro_tex_tb;
   always @(posedge clk) begin
     logic first;
     logic second;
-    first = core_sync_first;
-    second = core_sync_second;
+
+    // in test mode the reset pin reaches the block through one register instead of two
+    first = test_mode ? rst_n : core_sync_first;
+    second = test_mode ? core_sync_first : core_sync_second;
     cycle++;
 
     if (core_checks && !second) begin
@@ -595,7 +597,7 @@ module glenboro_tex_tb;
       core_checks = 1;
     end
 
-    core_sync_second = first;
+    core_sync_second = core_sync_first;
     core_sync_first = rst_n;
 
     // watchdogs
@@ -674,8 +676,8 @@ module glenboro_tex_tb;
   always @(posedge cfg_clk) begin
     logic first;
     logic second;
-    first = cfg_sync_first;
-    second = cfg_sync_second;
+    first = test_mode ? cfg_rst_n : cfg_sync_first;
+    second = test_mode ? cfg_sync_first : cfg_sync_second;
     if (cfg_checks && !second && cfg_ack !== 1'b0) begin
       fail("cfg_ack high while the register port is in reset");
     end
@@ -692,7 +694,7 @@ module glenboro_tex_tb;
     end
     cfg_ack_previous = cfg_ack;
     cfg_rdata_previous = cfg_rdata;
-    cfg_sync_second = first;
+    cfg_sync_second = cfg_sync_first;
     cfg_sync_first = cfg_rst_n;
   end
 
@@ -1748,6 +1750,38 @@ module glenboro_tex_tb;
       traffic.send_mixed(1, 40);
       wait_idle(10);
     end
+
+    // capture-like operation: test mode with scan_en low, on an idle block and in mid-traffic
+    set_stalls(10, 10, 0, 80);
+    wait_idle(10);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    pulse_core_reset(4);
+    read_register(descriptor_address(0, 'h10), value);
+    minimal_program();
+    traffic.send_mixed(1, 200);
+    wait_idle(10);
+    for (int i = 0; i < 4; i++) begin
+      traffic.send_mixed(1, 150);
+      wait_cycles(traffic.range(20, 300));
+      pulse_core_reset(i % 2 == 0 ? 4 : traffic.range(4, 30));
+      minimal_program();
+      traffic.send_mixed(1, 60);
+      wait_idle(10);
+    end
+    pulse_cfg_reset(4);
+    read_register(descriptor_address(0, 'h14), value);
+    traffic.send_mixed(1, 60);
+    wait_idle(10);
+
+    // functional operation again after a normal reset
+    @(negedge clk);
+    test_mode = 1'b0;
+    pulse_core_reset(4);
+    minimal_program();
+    traffic.send_mixed(1, 100);
+    wait_idle(10);
   endtask
 
   task automatic test_reset_cfg();
