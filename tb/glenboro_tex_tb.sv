@@ -1260,6 +1260,52 @@ module glenboro_tex_tb;
     if (three_row < 98.0 * three_row_peak) begin
       fail($sformatf("three-row footprints ran at %0.2f%% of the peak, below one pixel every two cycles", three_row));
     end
+    test_fills_at_head();
+  endtask
+
+  // one pixel on an idle block at luma tile (tile_x, tile_y) of descriptor 3, with the fills it must cause
+  task automatic send_head_pixel(int tile_x, int tile_y, int luma_fills, int chroma_fills);
+    int luma;
+    int chroma;
+    luma = l1_luma_bursts;
+    chroma = l1_chroma_bursts;
+    traffic.send_texel(3, 8 * tile_x + 2, 8 * tile_y + 2, 64, 64);
+    wait_idle(2);
+    if (l1_luma_bursts - luma != luma_fills || l1_chroma_bursts - chroma != chroma_fills) begin
+      fail($sformatf("pixel on luma tile %0d,%0d caused %0d luma and %0d chroma fills, expected %0d and %0d", tile_x, tile_y,
+                     l1_luma_bursts - luma, l1_chroma_bursts - chroma, luma_fills, chroma_fills));
+    end
+  endtask
+
+  // Every luma and chroma slot is allocated while its pixel waits alone at the head of the queue. A luma fill ends
+  // before the chroma fill of the same pixel, so luma slots are covered by pixels whose chroma tile is already
+  // resident. Four allocations in a row in one set take all four ways in round-robin order: the first pixels of a
+  // band make them in every chroma set, and the pixels after them in every luma set that the first pixels missed.
+  task automatic test_fills_at_head();
+    int pixels;
+    pixels = accepted_count;
+    l1_latency = 150;
+    set_stalls(0, 0, 0, 100);
+    request_gap_percent = 0;
+    load_descriptor(3, traffic.make_descriptor(3, 256, 64, 0, 0, 0, 0, 0, 0, 0));
+    for (int band = 0; band < 2; band++) begin
+      for (int chroma_y = 2 * band; chroma_y < 2 * band + 2; chroma_y++) begin
+        for (int chroma_x = 0; chroma_x < 8; chroma_x++) begin
+          send_head_pixel(2 * chroma_x + band, 2 * chroma_y + band, 1, 1);
+        end
+      end
+      for (int chroma_y = 2 * band; chroma_y < 2 * band + 2; chroma_y++) begin
+        for (int chroma_x = 0; chroma_x < 8; chroma_x++) begin
+          for (int quarter = 0; quarter < 4; quarter++) begin
+            if (quarter != 3 * band && (band == 0 || quarter == 0)) begin
+              send_head_pixel(2 * chroma_x + quarter % 2, 2 * chroma_y + quarter / 2, 1, 0);
+            end
+          end
+        end
+      end
+    end
+    $display("fills at the head: %0d pixels each waited for a fill of %0d cycles", accepted_count - pixels, l1_latency);
+    l1_latency = L1_LATENCY;
   endtask
 
   task automatic test_formats();
