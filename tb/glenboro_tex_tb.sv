@@ -1580,6 +1580,94 @@ module glenboro_tex_tb;
       fail($sformatf("a write completed while %0d accepted requests were waiting for 16 result buffer entries", held));
     end
     wait_idle(20);
+    test_invalidation();
+  endtask
+
+  function automatic void count_distinct_tiles(logic [63:0] requests [$], output int luma, output int chroma);
+    bit seen [tile_key_t];
+    expectation_t expectation;
+    luma = 0;
+    chroma = 0;
+    foreach (requests[i]) begin
+      expectation = expect_from(config_now, requests[i]);
+      for (int k = 0; k < expectation.tile_count; k++) begin
+        if (!seen.exists(expectation.tiles[k])) begin
+          seen[expectation.tiles[k]] = 1;
+          if (expectation.tiles[k][40]) begin
+            chroma++;
+          end else begin
+            luma++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // a base address rewritten while the descriptor's tiles are resident, next to another descriptor's resident tiles
+  task automatic test_invalidation();
+    logic [63:0] rewritten [$];
+    logic [63:0] kept [$];
+    descriptor_t moved;
+    int fills;
+    int luma;
+    int chroma;
+    int luma_tiles;
+    int chroma_tiles;
+    load_descriptor(5, traffic.make_descriptor(5, 64, 48, 0, 1, 1, 0, 0, 0, 0));
+    load_descriptor(6, traffic.make_descriptor(6, 48, 40, 1, 0, 0, 0, 0, 0, 1));
+    set_stalls(0, 0, 0, 100);
+    request_gap_percent = 0;
+    for (int i = 0; i < 16; i++) begin
+      traffic.send_texel(5, 30 + i % 4, 22 + i / 4, 40 * i % 256, 90 * i % 256);
+      rewritten.push_back(traffic.requests[$]);
+      traffic.send_texel(6, 14 + i % 4, 6 + i / 4, 70 * i % 256, 30 * i % 256);
+      kept.push_back(traffic.requests[$]);
+    end
+    wait_idle(10);
+
+    // both descriptors resident
+    fills = l1_bursts;
+    foreach (rewritten[i]) begin
+      traffic.requests.push_back(rewritten[i]);
+      traffic.requests.push_back(kept[i]);
+    end
+    wait_idle(10);
+    if (l1_bursts != fills) begin
+      fail($sformatf("%0d fills for pixels whose tiles were resident", l1_bursts - fills));
+    end
+
+    // new planes for descriptor 5
+    moved = traffic.descriptors[5];
+    moved.luma_base = moved.luma_base + 40'h4_0000;
+    moved.chroma_base = moved.chroma_base + 40'h8_0000;
+    traffic.descriptors[5] = moved;
+    write_register(descriptor_address(5, 'h00), descriptor_word(moved, 'h00));
+    write_register(descriptor_address(5, 'h08), descriptor_word(moved, 'h08));
+
+    // descriptor 6 keeps its tiles
+    fills = l1_bursts;
+    foreach (kept[i]) begin
+      traffic.requests.push_back(kept[i]);
+    end
+    wait_idle(10);
+    if (l1_bursts != fills) begin
+      fail($sformatf("a write to descriptor 5 made %0d tiles of descriptor 6 refetch", l1_bursts - fills));
+    end
+
+    // descriptor 5 refetches every tile from the new planes
+    luma = l1_luma_bursts;
+    chroma = l1_chroma_bursts;
+    foreach (rewritten[i]) begin
+      traffic.requests.push_back(rewritten[i]);
+    end
+    wait_idle(10);
+    count_distinct_tiles(rewritten, luma_tiles, chroma_tiles);
+    $display("invalidation: descriptor 5 refetched %0d luma and %0d chroma tiles after its base addresses were rewritten",
+             l1_luma_bursts - luma, l1_chroma_bursts - chroma);
+    if (l1_luma_bursts - luma != luma_tiles || l1_chroma_bursts - chroma != chroma_tiles) begin
+      fail($sformatf("descriptor 5 refetched %0d luma and %0d chroma tiles after a rewrite, expected %0d and %0d",
+                     l1_luma_bursts - luma, l1_chroma_bursts - chroma, luma_tiles, chroma_tiles));
+    end
   endtask
 
   task automatic test_bist();
