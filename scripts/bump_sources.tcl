@@ -1,9 +1,9 @@
 # usage: tclsh scripts/bump_sources.tcl DIE_WIDTH DIE_HEIGHT
-# Prints the sign-off feed points of the bumps that land on the block: bump
-# centres 24 um in from the origin at a 48 um pitch, VDD where the column and
-# row indices add up to an even number. Each bump feeds its net's M9 strap,
-# 3 um to the west (VDD) or east (VSS) of its centre, at three points under
-# the 16 um pad.
+# Prints the sign-off feed points of the bumps whose 16 um pads lie wholly
+# on the block. Bump centres stand 24 um in from the origin at a 48 um pitch,
+# VDD where the column and row indices add up to an even number. Each bump
+# feeds its net's M9 strap, 3 um to the west (VDD) or east (VSS) of its
+# centre, at three points under the pad.
 lassign $argv width height
 foreach net {VDD VSS} { set points($net) {} }
 for {set column 0} {24 + 48 * $column + 8 <= $width} {incr column} {
