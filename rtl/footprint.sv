@@ -163,6 +163,34 @@ module footprint
     return list;
   endfunction
 
+  // coordinate * size - 2^19 as one row for each size bit and a constant,
+  // reduced three rows into two until two are left
+  function automatic logic [1:0][33:0] scale(input logic [20:0] coordinate, input logic [12:0] size);
+    logic [33:0] row [14];
+    logic [33:0] next [14];
+    int          count;
+    int          groups;
+    for (int j = 0; j < 13; j++) begin
+      row[j] = size[j] ? 34'(coordinate) << j : 34'd0;
+    end
+    row[13] = -34'h80000;
+    count = 14;
+    for (int level = 0; level < 6; level++) begin
+      groups = count / 3;
+      next = row;
+      for (int g = 0; g < groups; g++) begin
+        next[2 * g] = row[3 * g] ^ row[3 * g + 1] ^ row[3 * g + 2];
+        next[2 * g + 1] = ((row[3 * g] & row[3 * g + 1]) | (row[3 * g] & row[3 * g + 2]) | (row[3 * g + 1] & row[3 * g + 2])) << 1;
+      end
+      for (int i = 3 * groups; i < count; i++) begin
+        next[i - groups] = row[i];
+      end
+      count = count - groups;
+      row = next;
+    end
+    return {row[1], row[0]};
+  endfunction
+
   // two distinct chroma words of equal parity share a bank
   function automatic logic word_conflict(input logic [11:0] first, input logic [11:0] second);
     return first[11:1] != second[11:1] && first[1] == second[1];
@@ -183,10 +211,8 @@ module footprint
 
   logic        product_valid;
   texture_t    product_texture;
-  logic [27:0] product_u_high;
-  logic [26:0] product_u_low;
-  logic [27:0] product_v_high;
-  logic [26:0] product_v_low;
+  logic [1:0][33:0] product_u;
+  logic [1:0][33:0] product_v;
 
   logic [33:0] scaled_u;
   logic [33:0] scaled_v;
@@ -242,20 +268,18 @@ module footprint
     end
   end
 
-  // scale by the texture size, each product split in two halves of the size
+  // scale by the texture size, kept in carry-save form across the register
   always_ff @(posedge clk) begin
     if (advance && clamped_valid) begin
       product_texture <= clamped_texture;
-      product_u_high <= clamped_u * width[12:6];
-      product_u_low <= clamped_u * width[5:0];
-      product_v_high <= clamped_v * height[12:6];
-      product_v_low <= clamped_v * height[5:0];
+      product_u <= scale(clamped_u, width);
+      product_v <= scale(clamped_v, height);
     end
   end
 
   // luma texels and weights
-  assign scaled_u = {product_u_high, 6'd0} + {7'd0, product_u_low} - 34'h80000;
-  assign scaled_v = {product_v_high, 6'd0} + {7'd0, product_v_low} - 34'h80000;
+  assign scaled_u = product_u[0] + product_u[1];
+  assign scaled_v = product_v[0] + product_v[1];
 
   always_ff @(posedge clk) begin
     if (advance && product_valid) begin
