@@ -22,7 +22,7 @@ the kit's dont-use list, per unit::
 
 The conversion lanes were elaborated with ``LANES`` = 2. The ABC script adds
 ``buffer -p``, ``upsize`` and ``dnsize`` after ``&nf``, because without them
-a select bit drove 361 loads unbuffered. The netlist was timed in OpenROAD
+a select bit drove 361 loads unbuffered. The mapped netlist was timed in OpenSTA and repaired in OpenROAD
 with a 888.9 ps clock, 27 ps of uncertainty, 70 ps of input delay for the
 neighbouring units' registers and no wire load. Two slacks are given: the
 mapped netlist as it is, and after ``repair_design`` and
@@ -86,7 +86,7 @@ RGB filter         -406.3      -39.3       -181.2      -4.3        9,962    7,05
 footprint unit     -255.8      -51.6       -160.4      +2.9        7,257    7,507
 ================== =========== =========== =========== =========== ======== ========
 
-The four units lose 3,548 cells together. The testbench passes all twelve
+The four units lose 4,548 cells together. The testbench passes all twelve
 runs after each change, with ``resident_latency_cycles`` at 23 and the peak
 figures unchanged (two-row and three-row peaks 100%, workload 93% of peak).
 
