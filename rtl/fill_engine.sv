@@ -81,6 +81,10 @@ module fill_engine
   logic [13:0]                  index_base_carried;
   logic [19:0]                  address_low;
   logic [32:0]                  address_sum;
+  logic                         sum_valid;
+  logic                         sum_chroma;
+  logic [5:0]                   sum_slot;
+  logic [39:0]                  sum_address;
   logic                         address_load;
   logic                         address_valid;
   logic                         address_chroma;
@@ -118,7 +122,7 @@ module fill_engine
   // request queue
   assign fill_request_room = 3'(request_count) + 3'(fill_request_valid) < 3'(REQUESTS);
   assign head = request[request_read];
-  assign request_pop = request_count != '0 && !lookup_valid && !product_valid && !index_valid && !address_valid;
+  assign request_pop = request_count != '0 && !lookup_valid && !product_valid && !index_valid && !sum_valid && !address_valid;
 
   always_ff @(posedge clk) begin
     if (fill_request_valid) begin
@@ -170,9 +174,17 @@ module fill_engine
     index_base_carried <= product_base[32:19] + 14'd1;
   end
 
-  // carry select above the index width
+  // carry select above the index width, in a stage of its own
   assign address_low = {1'b0, index_base[18:0]} + {1'b0, index};
   assign address_sum = {address_low[19] ? index_base_carried : index_base[32:19], address_low[18:0]};
+
+  always_ff @(posedge clk) begin
+    if (index_valid) begin
+      sum_chroma <= index_chroma;
+      sum_slot <= index_slot;
+      sum_address <= index_chroma ? {address_sum[31:0], 8'd0} : {address_sum, 7'd0};
+    end
+  end
 
   // address register on a free id
   always_comb begin
@@ -186,17 +198,13 @@ module fill_engine
     end
   end
 
-  assign address_load = index_valid && free_found;
+  assign address_load = sum_valid && free_found;
 
   always_ff @(posedge clk) begin
     if (address_load) begin
-      address_chroma <= index_chroma;
+      address_chroma <= sum_chroma;
       address_id <= free_id;
-      if (index_chroma) begin
-        address <= {address_sum[31:0], 8'd0};
-      end else begin
-        address <= {address_sum, 7'd0};
-      end
+      address <= sum_address;
     end
   end
 
@@ -205,11 +213,13 @@ module fill_engine
       lookup_valid <= 1'b0;
       product_valid <= 1'b0;
       index_valid <= 1'b0;
+      sum_valid <= 1'b0;
       address_valid <= 1'b0;
     end else begin
       lookup_valid <= request_pop;
       product_valid <= lookup_valid;
-      index_valid <= (index_valid && !free_found) || product_valid;
+      index_valid <= product_valid;
+      sum_valid <= (sum_valid && !free_found) || index_valid;
       address_valid <= address_load || (address_valid && !axi_arready);
     end
   end
@@ -255,16 +265,18 @@ module fill_engine
       if (address_load) begin
         busy[free_id] <= 1'b1;
       end
-      if (arrived && arrived_beat.last) begin
-        busy[arrived_id] <= 1'b0;
+      for (int i = 0; i < FILL_IDS; i++) begin
+        if (arrived && arrived_id == 4'(i) && burst_beat[i] == (burst_chroma[i] ? 4'd15 : 4'd7)) begin
+          busy[i] <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (address_load) begin
-      burst_chroma[free_id] <= index_chroma;
-      burst_slot[free_id] <= index_slot;
+      burst_chroma[free_id] <= sum_chroma;
+      burst_slot[free_id] <= sum_slot;
       burst_beat[free_id] <= '0;
       burst_error[free_id] <= 1'b0;
     end
@@ -326,6 +338,6 @@ module fill_engine
     fill_done_error <= oldest.error;
   end
 
-  assign fills_idle = !fill_request_valid && request_count == '0 && !lookup_valid && !product_valid && !index_valid && !address_valid && busy == '0 && held == '0 && !fill_done_valid;
+  assign fills_idle = !fill_request_valid && request_count == '0 && !lookup_valid && !product_valid && !index_valid && !sum_valid && !address_valid && busy == '0 && held == '0 && !fill_done_valid;
 
 endmodule
