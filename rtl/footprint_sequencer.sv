@@ -92,7 +92,7 @@ module footprint_sequencer
   queue_entry_t    candidate;
   logic [4:0]      credits;
   logic            busy;
-  logic [3:0]      cycle;
+  logic [SEAM_CYCLES-1:0] cycle;
   logic            last_issued;
 
   logic [8:0]      used;
@@ -134,9 +134,9 @@ module footprint_sequencer
 
   always_comb begin
     if (seam) begin
-      last = cycle == 4'(SEAM_CYCLES - 1);
+      last = cycle[SEAM_CYCLES-1];
     end else begin
-      last = cycle == {3'd0, three_row};
+      last = three_row ? cycle[1] : cycle[0];
     end
   end
 
@@ -150,12 +150,12 @@ module footprint_sequencer
   always_ff @(posedge clk) begin
     if (reset || cache_clear) begin
       busy <= 1'b0;
-      cycle <= '0;
+      cycle <= SEAM_CYCLES'(1);
       last_issued <= 1'b0;
     end else begin
       if (issue) begin
         busy <= !last;
-        cycle <= last ? '0 : cycle + 4'd1;
+        cycle <= last ? SEAM_CYCLES'(1) : cycle << 1;
       end
       last_issued <= head_pop;
     end
@@ -172,13 +172,13 @@ module footprint_sequencer
   // banks read in this cycle of the plan
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      luma_select[t] = seam ? cycle == 4'(t) : cycle == '0;
+      luma_select[t] = seam ? cycle[t] : cycle[0];
     end
     for (int k = 0; k < 9; k++) begin
       if (seam) begin
-        chroma_select[k] = used[k] && cycle == 4'(k);
+        chroma_select[k] = used[k] && cycle[k];
       end else begin
-        chroma_select[k] = used[k] && cycle == (k < 6 ? 4'd0 : 4'd1);
+        chroma_select[k] = used[k] && cycle[k < 6 ? 0 : 1];
       end
     end
   end
