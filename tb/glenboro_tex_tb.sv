@@ -120,6 +120,8 @@ module glenboro_tex_tb;
   // L1 model
 
   int          l1_latency;
+  logic [39:0] l1_slow_address;
+  int          l1_slow_latency;
   int          l1_arready_stall;
   int          l1_rvalid_stall;
   bit          l1_interleave;
@@ -151,6 +153,8 @@ module glenboro_tex_tb;
     .axi_rresp             (axi_rresp),
     .axi_rlast             (axi_rlast),
     .latency               (l1_latency),
+    .slow_address          (l1_slow_address),
+    .slow_latency          (l1_slow_latency),
     .arready_stall_percent (l1_arready_stall),
     .rvalid_stall_percent  (l1_rvalid_stall),
     .interleave            (l1_interleave),
@@ -1261,19 +1265,20 @@ module glenboro_tex_tb;
       fail($sformatf("three-row footprints ran at %0.2f%% of the peak, below one pixel every two cycles", three_row));
     end
     test_fills_at_head();
+    test_chroma_entries();
   endtask
 
-  // one pixel on an idle block at luma tile (tile_x, tile_y) of descriptor 3, with the fills it must cause
-  task automatic send_head_pixel(int tile_x, int tile_y, int luma_fills, int chroma_fills);
+  // one pixel on an idle block at luma texel (x, y), with the fills it must cause
+  task automatic send_head_pixel(int descriptor, int x, int y, int luma_fills, int chroma_fills);
     int luma;
     int chroma;
     luma = l1_luma_bursts;
     chroma = l1_chroma_bursts;
-    traffic.send_texel(3, 8 * tile_x + 2, 8 * tile_y + 2, 64, 64);
+    traffic.send_texel(descriptor, x, y, 64, 64);
     wait_idle(2);
     if (l1_luma_bursts - luma != luma_fills || l1_chroma_bursts - chroma != chroma_fills) begin
-      fail($sformatf("pixel on luma tile %0d,%0d caused %0d luma and %0d chroma fills, expected %0d and %0d", tile_x, tile_y,
-                     l1_luma_bursts - luma, l1_chroma_bursts - chroma, luma_fills, chroma_fills));
+      fail($sformatf("pixel of descriptor %0d at texel %0d,%0d caused %0d luma and %0d chroma fills, expected %0d and %0d",
+                     descriptor, x, y, l1_luma_bursts - luma, l1_chroma_bursts - chroma, luma_fills, chroma_fills));
     end
   endtask
 
@@ -1291,14 +1296,14 @@ module glenboro_tex_tb;
     for (int band = 0; band < 2; band++) begin
       for (int chroma_y = 2 * band; chroma_y < 2 * band + 2; chroma_y++) begin
         for (int chroma_x = 0; chroma_x < 8; chroma_x++) begin
-          send_head_pixel(2 * chroma_x + band, 2 * chroma_y + band, 1, 1);
+          send_head_pixel(3, 16 * chroma_x + 8 * band + 2, 16 * chroma_y + 8 * band + 2, 1, 1);
         end
       end
       for (int chroma_y = 2 * band; chroma_y < 2 * band + 2; chroma_y++) begin
         for (int chroma_x = 0; chroma_x < 8; chroma_x++) begin
           for (int quarter = 0; quarter < 4; quarter++) begin
             if (quarter != 3 * band && (band == 0 || quarter == 0)) begin
-              send_head_pixel(2 * chroma_x + quarter % 2, 2 * chroma_y + quarter / 2, 1, 0);
+              send_head_pixel(3, 16 * chroma_x + 8 * (quarter % 2) + 2, 16 * chroma_y + 8 * (quarter / 2) + 2, 1, 0);
             end
           end
         end
@@ -1306,6 +1311,31 @@ module glenboro_tex_tb;
     end
     $display("fills at the head: %0d pixels each waited for a fill of %0d cycles", accepted_count - pixels, l1_latency);
     l1_latency = L1_LATENCY;
+  endtask
+
+  // Pixels on the corner of four fresh chroma tiles, one in each chroma set, wait at the head for the fill of one
+  // of them, which the L1 delays. Each of the four positions in the footprint is delayed in turn in every way of
+  // every set, so that the residency check of each position is seen alone.
+  task automatic test_chroma_entries();
+    descriptor_t texture;
+    int corner_x;
+    int corner_y;
+    int row;
+    int column;
+    texture = traffic.make_descriptor(4, 2048, 112, 0, 0, 0, 0, 0, 0, 0);
+    load_descriptor(4, texture);
+    set_stalls(0, 0, 0, 100);
+    request_gap_percent = 0;
+    l1_slow_latency = 120;
+    for (int n = 0; n < 64; n++) begin
+      row = n / 32;
+      column = (n / 16) % 2;
+      corner_x = 4 * (n % 32) + (n / 4) % 2 + 1;
+      corner_y = 4 * (n / 32) + ((n / 4) % 4) / 2 + 1;
+      l1_slow_address = chroma_tile(texture, 8 * (corner_x - 1 + column), 8 * (corner_y - 1 + row))[39:0];
+      send_head_pixel(4, 16 * corner_x - 1, 16 * corner_y - 1, 4, 4);
+    end
+    l1_slow_latency = 0;
   endtask
 
   task automatic test_formats();
@@ -2125,6 +2155,8 @@ module glenboro_tex_tb;
     scan_in = '0;
 
     l1_latency = L1_LATENCY;
+    l1_slow_address = '0;
+    l1_slow_latency = 0;
     l1_arready_stall = 0;
     l1_rvalid_stall = 0;
     l1_interleave = 0;

@@ -15,6 +15,8 @@ module l1_memory (
   output logic [1:0]   axi_rresp,
   output logic         axi_rlast,
   input  int           latency,
+  input  logic [39:0]  slow_address,
+  input  int           slow_latency,
   input  int           arready_stall_percent,
   input  int           rvalid_stall_percent,
   input  bit           interleave,
@@ -196,7 +198,7 @@ module l1_memory (
         address[axi_arid] = axi_araddr;
         length[axi_arid] = int'(axi_arlen);
         beat[axi_arid] = 0;
-        first_beat_cycle[axi_arid] = cycle + longint'(latency);
+        first_beat_cycle[axi_arid] = cycle + longint'(latency) + longint'(axi_araddr == slow_address ? slow_latency : 0);
         arrival[axi_arid] = arrival_count;
         arrival_count++;
         outstanding++;
