@@ -1633,7 +1633,8 @@ module glenboro_tex_tb;
     end
   endfunction
 
-  // a base address rewritten while the descriptor's tiles are resident, next to another descriptor's resident tiles
+  // A base address is rewritten while the tiles of that descriptor and of another one fill every luma and chroma
+  // slot, two ways of each set apiece, so that a slot invalidated wrongly or kept wrongly shows as a fill count.
   task automatic test_invalidation();
     logic [63:0] rewritten [$];
     logic [63:0] kept [$];
@@ -1643,14 +1644,17 @@ module glenboro_tex_tb;
     int chroma;
     int luma_tiles;
     int chroma_tiles;
-    load_descriptor(5, traffic.make_descriptor(5, 64, 48, 0, 1, 1, 0, 0, 0, 0));
-    load_descriptor(6, traffic.make_descriptor(6, 48, 40, 1, 0, 0, 0, 0, 0, 1));
+    load_profile(0, mixing_profile());
+    load_descriptor(5, traffic.make_descriptor(5, 32, 64, 0, 0, 0, 0, 0, 0, 0));
+    load_descriptor(6, traffic.make_descriptor(6, 32, 64, 0, 0, 0, 0, 0, 1, 0));
     set_stalls(0, 0, 0, 100);
     request_gap_percent = 0;
-    for (int i = 0; i < 16; i++) begin
-      traffic.send_texel(5, 30 + i % 4, 22 + i / 4, 40 * i % 256, 90 * i % 256);
+    for (int tile = 0; tile < 32; tile++) begin
+      traffic.send_texel(5, 8 * (tile % 4) + 2, 8 * (tile / 4) + 2, 37 * tile % 256, 91 * tile % 256);
       rewritten.push_back(traffic.requests[$]);
-      traffic.send_texel(6, 14 + i % 4, 6 + i / 4, 70 * i % 256, 30 * i % 256);
+    end
+    for (int tile = 0; tile < 32; tile++) begin
+      traffic.send_texel(6, 8 * (tile % 4) + 2, 8 * (tile / 4) + 2, 53 * tile % 256, 29 * tile % 256);
       kept.push_back(traffic.requests[$]);
     end
     wait_idle(10);
