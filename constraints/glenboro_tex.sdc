@@ -80,10 +80,6 @@ if {$resets_are_data} {
     set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
     set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 }
-# AXI4 wants ARVALID low while ARESETn (rst_n) is low, before any clock edge,
-# so one AND gate passes the raw pin to axi_arvalid. The L1 is reset by the
-# same pin, so only the through delay matters.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports axi_arvalid]
 # tap_trst_n clears the TAP asynchronously, as IEEE 1149.1 asks. Its release
 # has no clock relation to tap_tck, so it is bounded to one core period.
 set_input_delay 0 -clock tap_tck [get_ports tap_trst_n]

@@ -80,7 +80,7 @@ The plan was reviewed against the requirements before design work, by reading co
    * - R14
      - An asynchronous reset assertion reaches ``req_ready``, ``res_valid`` and ``cfg_ack`` between the neighbour's clock edges, so a running neighbour can see a request both taken and not taken, or a metastable valid.
      - serious
-     - Both edges of ``rst_n`` and ``cfg_rst_n`` are synchronised, and the handshake outputs and every synchronous reset are driven from the result. ``axi_arvalid`` alone is gated by the raw pin, because its neighbour is reset by the same pin. The reset's start and its minimum length are specified.
+     - Both edges of ``rst_n`` and ``cfg_rst_n`` are synchronised, and the handshake outputs and every synchronous reset are driven from the result. ``axi_arvalid`` alone comes from a register that the raw pin clears, because its neighbour is reset by the same pin. The reset's start and its minimum length are specified.
      - ``+test=reset_core``, ``+test=reset_cfg``
    * - R15
      - A BIST ``start`` bit left high across a core reset would restart the run as soon as the reset ends.

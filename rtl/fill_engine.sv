@@ -186,6 +186,8 @@ module fill_engine
     end
   end
 
+  logic arvalid_register;
+
   // address register on a free id
   always_comb begin
     free_found = 1'b0;
@@ -224,8 +226,20 @@ module fill_engine
     end
   end
 
-  // AXI4 requires ARVALID low throughout ARESETn, so the raw pin gates it
-  assign axi_arvalid = address_valid && rst_n_pin;
+  // AXI4 requires ARVALID low throughout ARESETn, so the port's copy of the
+  // valid clears as soon as the pin falls; it is released while the
+  // synchronous reset still holds its input low, so release is never metastable
+  always_ff @(posedge clk or negedge rst_n_pin) begin
+    if (!rst_n_pin) begin
+      arvalid_register <= 1'b0;
+    end else if (reset) begin
+      arvalid_register <= 1'b0;
+    end else begin
+      arvalid_register <= address_load || (address_valid && !axi_arready);
+    end
+  end
+
+  assign axi_arvalid = arvalid_register;
   assign axi_araddr = address;
   assign axi_arid = address_id;
   assign axi_arlen = address_chroma ? 8'd15 : 8'd7;
