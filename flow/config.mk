@@ -34,10 +34,10 @@ export ABC_AREA = 0
 # floorplan
 # The die is 1.4 times wider than tall and the core sits 8 rows (2.16 um) in
 # from it, so macro pins land on M4 tracks. The core holds the placed cells
-# with taps (19,162 um2 in the second pass) and the macros (4,722 um2) at 53%,
-# which gives 45,036 um2. runs/place_outline.rst has the derivation.
-export DIE_AREA = 0 0 256.284 183.06
-export CORE_AREA = 2.16 2.16 254.124 180.9
+# with taps (14,704 um2 placed with two lanes) and the macros (4,722 um2) at
+# 53%, which gives 36,653 um2. runs/place_outline.rst has the derivation.
+export DIE_AREA = 0 0 231.714 165.51
+export CORE_AREA = 2.16 2.16 229.554 163.35
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -44,6 +44,40 @@ until the chains are stitched, and no clock tree or hold buffers. The clock
 tree and hold repair will add more, so the outline is to be derived again
 from the cell area of the first routed pass.
 
+Two lanes
+---------
+
+The RTL then moved to ``LANES = 2`` and split several long stages. Pass 4
+ran ``make place`` from a clean build folder on that RTL (108,549 cells
+after synthesis, 13,847 um2 without the macros) inside an outline sized from
+pass 3 scaled by the synthesis areas. Placement buffered far less, since
+timing was now close, and the outline came out too large:
+
+====== ===================== ================= =============== ==========
+pass   cell area used        die (um)          core (um2)      measured
+====== ===================== ================= =============== ==========
+4      16,980 estimated      244.566 x 174.690 40,930          47.5% placed
+5      14,704 placed         231.714 x 165.510 36,653          see below
+====== ===================== ================= =============== ==========
+
+``scripts/check_floorplan.tcl`` on pass 4::
+
+   cells without taps: 112342
+   cells 14704.0 um2, macros 4721.7 um2, core 40930.7 um2, utilization 47.46%
+   FAIL: utilization 47.46%, not 53% within 2 points
+
+Pass 5 is sized on the placed area of pass 4, with the RTL of the same
+hour (101,463 cells after synthesis), and lands inside the band::
+
+   die 231.714 x 165.510 um, ratio 1.4000
+   cells without taps: 112375
+   cells 14682.3 um2, macros 4721.7 um2, core 36653.6 um2, utilization 52.94%
+   north band free of macros: 75.99 um
+   check_floorplan: passed
+
+``make place`` on pass 5 ended with ``check_flow: passed``. From a clean
+build folder, synthesis, floorplan and placement took 29 minutes in pass 4.
+
 Faults found on the way
 -----------------------
 
