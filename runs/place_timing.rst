@@ -84,3 +84,34 @@ hold requirement is left for the hold repair after the clock tree.
 Not run: timing in the four sign-off modes with placement parasitics,
 repair after placement (the stock ``repair_timing`` after the tree), and any
 run with the clock tree.
+
+Pass 5, two lanes
+-----------------
+
+The same reading on pass 5 (``runs/place_outline.rst``), after the RTL
+had registered the coefficient selects, split the filters' products and
+moved the reset bypass into the synchronizer's last stage::
+
+   setup wns -58.129 tns -2883.405
+   hold wns -14.127
+   failing clk endpoints: 194
+
+Every failing endpoint starts at ``scan_en``, which the flow's constraints
+leave free with a 355.6 ps input budget so that shift paths get hold repair.
+Every sign-off mode fixes ``scan_en`` by case analysis, so these paths are
+the flow's own. The 13,000 SE pins had not yet been buffered at global
+placement. From registers, the worst paths are:
+
+======== ================================================= ===================================================
+slack    start                                             end
+======== ================================================= ===================================================
++5.2     ``u_texel_crossbar.texel_set[10]``                ``u_chroma_filter.texels[3].cb_top[10]``
++9.4     ``u_texel_crossbar.texel_set[393]``               ``u_chroma_filter.texels[0].cr_bottom[10]``
++9.7     ``u_chroma_filter.texels[3].row_weight[0]``       ``u_chroma_filter.texels[2].cb_value[9]``
++10.7    ``u_conversion_lanes.valid_delay[0]``             ``lanes[1].u_convert_lane.y_difference[10]``
++11.7    ``u_footprint.luma_texture[13]``                  ``u_footprint.footprint[11]``
+======== ================================================= ===================================================
+
+These margins are with ideal clocks and placement parasitics. The clock
+tree, the routed wires and hold repair are still to come, so the crossbar
+to chroma filter stage is the first that will need attention.
