@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/glenboro_tex.toml
 SIGNOFF_THREADS := 8
+.DEFAULT_GOAL := ci
 
 include flow.mk
 
