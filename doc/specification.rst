@@ -3,7 +3,9 @@ Glenboro-TEX specification
 
 Glenboro-TEX is the YCbCr sampler of a GPU texture unit. It takes pixel requests for two-plane 10-bit 4:2:0 and 4:2:2 textures, reconstructs Cb and Cr at every luma texel of the pixel's 2x2 footprint, converts each texel to RGB and blends the four texels into one RGB pixel. The block is hardened once in ASAP7 and placed unchanged in each of the 48 texture units. Its core clock is 1.125 GHz (888.9 ps) at the SS corner (0.63 V, 100 C). The ports, registers and result arithmetic are given in the interface document.
 
-The block is one flat level named ``glenboro_tex``. It holds about 50,000 standard cells and ten SRAM macros. The parameter ``LANES`` sets the number of conversion lanes, 2 or 4, and the peak rate is ``LANES / 4`` pixels per cycle. Three lanes are not offered, because a pixel's four texels would then take two cycles and give no more than two lanes.
+The block is one flat level named ``glenboro_tex`` with ten SRAM macros. The parameter ``LANES`` sets the number of conversion lanes, 2 or 4, and the peak rate is ``LANES / 4`` pixels per cycle. Three lanes are not offered, because a pixel's four texels would then take two cycles and give no more than two lanes.
+
+The plan estimated 50,000 standard cells. The first synthesis gave 127,362 cells with four lanes and 111,168 with two, so ``LANES`` is 2, the nearer of the two. After the changes that shortened the long stages the block synthesizes to 101,463 cells and places as 112,375 without taps (run ``place_pass5``). The four conversion lanes alone held a third of the gates, and the tags, the register file and the result buffer 6,300 of the 13,000 flops.
 
 Data flow
 ---------
@@ -279,7 +281,7 @@ March C- runs on all ten macros at once at the core clock, sweeping 256 addresse
 Floorplan
 ---------
 
-The die is a rectangle 1.4 times wider than tall. Utilisation is 53%, counted as standard cells (taps included, fill and decap excluded) plus macros over the core, which sits inside the die at a margin of a few rows. The macros take 4,722 um2.
+The die is a rectangle 1.4 times wider than tall. Utilisation is 53%, counted as standard cells (taps included, fill and decap excluded) plus macros over the core, which sits 2.16 um (8 rows) inside the die on every side. The macros take 4,722 um2. With the placed cell area of 14,704 um2 the die is 231.714 x 165.510 um and the placed utilisation 52.94% (run ``place_pass5``). The clock tree and hold repair will add area, so the outline is derived once more from the first routed pass.
 
 The luma banks stand in two columns from the south core edge, flush with the west and east core edges, 84 um high. The west column (L0 below L1) holds the even word columns in MY, so its pins face east, and the east column (L2 below L3) the odd word columns in R0 with its pins facing west. The chroma banks sit along the south edge between the columns in face-to-face pairs (C0 MY, C1 R0, C2 MY, C3 R0), and the queue pair (Q0 MY, Q1 R0) stands above them at the centre. Each pair's pins face a channel that holds its address registers, BIST muxes and read registers. The north-centre band carries the fill data south and the results east, so it is kept free of macros.
 
