@@ -16,7 +16,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place check-flow check-floorplan early flow-clean
+.PHONY: synth floorplan place scan scan-sim four-state check-flow check-floorplan early flow-clean
 
 $(FLOW_BUILD)/setup.mk: flow/setup.tcl $(wildcard design.json)
 	tclsh flow/setup.tcl . $(FLOW_BUILD)
@@ -31,15 +31,33 @@ synth: $(FLOW_BUILD)/setup.mk $(FLOW_BUILD)/glenboro_tex.sdc
 # ORFS does not rebuild a stage when its settings or hooks change, so any
 # change there drops the floorplan and placement results.
 $(FLOW_BUILD)/floorplan.stamp: flow/config.mk $(wildcard flow/*.tcl)
-	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(SCAN_CHAINS)
 	touch $@
 
 floorplan: synth $(FLOW_BUILD)/floorplan.stamp
 	$(ORFS) floorplan
 
+# The chains are stitched in the placement step that resizes (PRE_RESIZE_TCL),
+# so a missing chain description reruns that step.
+SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.json
+
 place: floorplan
+	test -f $(SCAN_CHAINS) || rm -f $(FLOW_RESULTS)/3_4_place_resized.odb
 	$(ORFS) place
 	$(MAKE) --no-print-directory check-flow
+
+scan: place
+	test -f $(SCAN_CHAINS)
+	grep -h '^scan_stitch: [0-9c]' $(FLOW_BUILD)/logs/asap7/glenboro_tex/base/3_4_place_resized.log
+
+SCAN_SIM_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+scan-sim: scan
+	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --odb $(SCAN_SIM_ODB) --work $(FLOW_BUILD)/scan_shift
+
+# FOUR_STATE_PATCH applies a patch to a copy of the RTL first
+four-state:
+	python3 scripts/four_state.py --work $(FLOW_BUILD)/four_state $(if $(FOUR_STATE_PATCH),--patch $(FOUR_STATE_PATCH))
 
 $(FLOW_RESULTS)/vars.tcl: $(FLOW_BUILD)/setup.mk flow/config.mk
 	$(ORFS) vars >/dev/null
