@@ -6,3 +6,4 @@ place_pass2,2026-12-24,b1dc10c,detailed placement,-377.9,-680615.6,-13.3,357 til
 place_pass3,2026-12-24,b1dc10c,detailed placement,-389.6,-380228.9,-14.0,357 tiles 0.25%,,19205,161404,die 256.284 x 183.06; utilization 53.13%; timing after global placement at SS; check-flow and check-floorplan pass
 place_pass4,2026-12-24,6148321,detailed placement,-84.7,-4718.8,-14.1,,,14704,112342,LANES=2 RTL from a clean build; die 244.566 x 174.69; utilization 47.46% fails the floorplan check; worst rst_n to axi_arvalid
 place_pass5,2026-12-24,86a26e1,detailed placement,-58.1,-2883.4,-14.1,,,14682,112375,die 231.714 x 165.51; utilization 52.94%; check-flow and check-floorplan pass; worst scan_en into u_tile_tags at 355.6 ps input budget
+place_ci,2026-12-25,3ccda43,detailed placement,-1.6,-0.0,-7.7,,,14103,99115,clean checkout through .ci/run; die 231.714 x 165.51; utilization 51.36%; scan stitched; func mode from the sign-off constraints; hold read at the slow corner only
