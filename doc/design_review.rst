@@ -92,3 +92,13 @@ The plan was reviewed against the requirements before design work, by reading co
      - minor
      - The interface states that the flag describes the address and lasts until the tile is replaced or its descriptor rewritten.
      - ``+test=axi``
+   * - R17
+     - A victim way lost its ready bit one cycle after its pixel left the lookup. A pixel that reached the head through the bypass of an empty queue was then issued on the old tile's words.
+     - serious
+     - The ready bit is cleared in the cycle of the allocation.
+     - ``+test=registers``, ``+test=reset_core``, ``+test=random`` (seven runs failed before the fix)
+   * - R18
+     - With ``axi_arvalid`` gated by the raw ``rst_n``, the pin-to-pin path carries both port budgets in the test modes, and missed by 84 ps in capture mode.
+     - minor
+     - ``axi_arvalid`` comes from a register that ``rst_n`` clears asynchronously.
+     - run ``place_ci`` (no path from a reset pin to a handshake output)
