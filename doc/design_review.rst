@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading concrete cases through it, and again after the first version of the specification. Each row gives the failing case, its severity, the fix that the specification now carries and the test or run that covers it. Runs named ``+test=...`` are testbench runs. Rows R1 to R11 come from the review of the plan, rows R12 to R14 from the second review, and later rows from the project's own work.
+The plan was reviewed twice against the requirements by reading concrete cases through it, with nothing run. Each row gives the failing case, its severity, the fix that the specification now carries and the test or run that covers it. Runs named ``+test=...`` are testbench runs. Rows R1 to R11 come from the review of the plan, rows R12 to R14 from the second review, and later rows from the project's own work.
 
 .. list-table::
    :header-rows: 1
