@@ -7,3 +7,4 @@ place_pass3,2026-12-24,b1dc10c,detailed placement,-389.6,-380228.9,-14.0,357 til
 place_pass4,2026-12-24,6148321,detailed placement,-84.7,-4718.8,-14.1,,,14704,112342,LANES=2 RTL from a clean build; die 244.566 x 174.69; utilization 47.46% fails the floorplan check; worst rst_n to axi_arvalid
 place_pass5,2026-12-24,86a26e1,detailed placement,-58.1,-2883.4,-14.1,,,14682,112375,die 231.714 x 165.51; utilization 52.94%; check-flow and check-floorplan pass; worst scan_en into u_tile_tags at 355.6 ps input budget
 place_ci,2026-12-25,3ccda43,detailed placement,-1.6,-0.0,-7.7,,,14103,99115,clean checkout through .ci/run; die 231.714 x 165.51; utilization 51.36%; scan stitched; func mode from the sign-off constraints; hold read at the slow corner only
+cts_trial,2026-12-25,3ccda43,clock tree (stopped in hold repair),-273.5,-21514.8,-494.1,,,,,stock tree step without the SDC read again; setup at req_ready and hold at scan_in both port budgets against a built tree
