@@ -16,7 +16,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place scan scan-sim four-state check-flow check-floorplan early flow-clean
+.PHONY: synth floorplan place cts grt route finish scan scan-sim four-state check-flow check-floorplan early flow-clean
 
 $(FLOW_BUILD)/setup.mk: flow/setup.tcl $(wildcard design.json)
 	tclsh flow/setup.tcl . $(FLOW_BUILD)
@@ -25,26 +25,50 @@ $(FLOW_BUILD)/glenboro_tex.sdc: constraints/flow.sdc constraints/glenboro_tex.sd
 	mkdir -p $(FLOW_BUILD)
 	cat $^ > $@
 
+# A stage runs again only when the content of its inputs, or the key of the
+# stage before it, changes. The key is written once the stage has passed.
+define run_stage
+	@key=$$(cat $(2) $(if $(3),$(FLOW_BUILD)/$(3).key) | sha256sum | cut -c1-16); \
+	if [ -f $(FLOW_RESULTS)/$(4) ] && [ "$$key" = "$$(cat $(FLOW_BUILD)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, $(4) kept"; \
+	else \
+	  rm -f $(FLOW_BUILD)/$(1).key; \
+	  echo "$(1): running"; \
+	  $(5) && echo "$$key" > $(FLOW_BUILD)/$(1).key; \
+	fi
+endef
+
+SYNTH_INPUTS := $(wildcard rtl/*.sv) flow/setup.tcl flow/config.mk $(FLOW_BUILD)/glenboro_tex.sdc $(FLOW_BUILD)/setup.mk
+FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/power.tcl flow/scan_replace.tcl
+PLACE_INPUTS := flow/place.mk flow/place_report.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl
+ROUTE_INPUTS := flow/route.mk
+FINISH_INPUTS := flow/finish.mk flow/finish.tcl
+
 synth: $(FLOW_BUILD)/setup.mk $(FLOW_BUILD)/glenboro_tex.sdc
-	$(ORFS) synth
+	$(call run_stage,synth,$(SYNTH_INPUTS),,1_synth.odb,rm -f $(FLOW_RESULTS)/1_* && $(ORFS) synth)
 
-# ORFS does not rebuild a stage when its settings or hooks change, so any
-# change there drops the floorplan and placement results.
-$(FLOW_BUILD)/floorplan.stamp: flow/config.mk $(wildcard flow/*.tcl)
-	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(SCAN_CHAINS)
-	touch $@
-
-floorplan: synth $(FLOW_BUILD)/floorplan.stamp
-	$(ORFS) floorplan
-
-# The chains are stitched in the placement step that resizes (PRE_RESIZE_TCL),
-# so a missing chain description reruns that step.
-SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.json
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),synth,2_floorplan.odb,$(ORFS) do-floorplan)
 
 place: floorplan
-	test -f $(SCAN_CHAINS) || rm -f $(FLOW_RESULTS)/3_4_place_resized.odb
-	$(ORFS) place
+	$(call run_stage,place,$(PLACE_INPUTS),floorplan,3_place.odb,$(ORFS) do-place)
 	$(MAKE) --no-print-directory check-flow
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),place,4_cts.odb,$(ORFS) do-cts)
+
+grt: cts
+	$(call run_stage,grt,$(ROUTE_INPUTS),cts,5_1_grt.odb,$(ORFS) do-grt)
+
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),grt,5_route.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+finish: route
+	$(call run_stage,finish,$(FINISH_INPUTS),route,6_final.gds,$(ORFS) do-finish do-gds)
+
+# The chains are stitched in the placement step that resizes (PRE_RESIZE_TCL).
+SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.json
 
 scan: place
 	test -f $(SCAN_CHAINS)
@@ -59,7 +83,7 @@ scan-sim: scan
 four-state:
 	python3 scripts/four_state.py --work $(FLOW_BUILD)/four_state $(if $(FOUR_STATE_PATCH),--patch $(FOUR_STATE_PATCH))
 
-$(FLOW_RESULTS)/vars.tcl: $(FLOW_BUILD)/setup.mk flow/config.mk
+$(FLOW_RESULTS)/vars.tcl: $(FLOW_BUILD)/setup.mk $(wildcard flow/*.mk)
 	$(ORFS) vars >/dev/null
 	cp $(FLOW_BUILD)/objects/asap7/glenboro_tex/base/vars.tcl $@
 

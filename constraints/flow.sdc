@@ -13,3 +13,7 @@ set resets_are_data 1
 # mode's constraints fix it by case analysis. It stays in the graph here only
 # so that the reset bypass it selects is placed and repaired.
 set_false_path -from [get_ports test_mode]
+# scan_en is held by case analysis in every mode, at 1 in shift and at 0
+# elsewhere, and the tester changes it only with the clocks stopped. It stays
+# in the graph so that repair buffers its net of 13,000 loads for slew.
+set_false_path -from [get_ports scan_en]

@@ -40,4 +40,4 @@ Clocks
 Test
 ----
 
-In ``test_mode`` the reset synchronisers pass their pins straight through, and every clock gate is open while ``scan_en`` is high. Scan shift runs ``clk`` and ``cfg_clk`` in phase at 100 MHz from the tester. The chain description and the BIST description are hand-off views.
+In ``test_mode`` the reset synchronisers pass their pins straight through, and every clock gate is open while ``scan_en`` is high. Scan shift runs ``clk`` and ``cfg_clk`` in phase at 100 MHz from the tester. The tester changes ``test_mode`` and ``scan_en`` only while the clocks are stopped, so no mode times them. The chain description and the BIST description are hand-off views.
