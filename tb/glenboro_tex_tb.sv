@@ -917,15 +917,19 @@ module glenboro_tex_tb;
   bit          start_known;
   bit          start_value;
 
-  // TAP operations run in one process: 1 logic reset, 2 idle, 3 instruction, 4 data
+  // TAP operations run in one process: 1 logic reset, 2 idle, 3 instruction, 4 data, 5 sequence
   int          tap_operation;
   logic [31:0] tap_operand;
   int          tap_length;
   logic [31:0] tap_captured;
   longint      tap_update_cycle;
+  logic [63:0] tap_tms_sequence;
+  logic [63:0] tap_tdi_sequence;
+  logic [63:0] tap_tdo_sequence;
 
   initial begin
     bit ignored;
+    bit sampled;
     tap_operation = 0;
     forever begin
       wait (tap_operation != 0);
@@ -941,6 +945,12 @@ module glenboro_tex_tb;
         2: begin
           for (int i = 0; i < tap_length; i++) begin
             tap_step(0, 0, ignored);
+          end
+        end
+        5: begin
+          for (int i = 0; i < tap_length; i++) begin
+            tap_step(tap_tms_sequence[i], tap_tdi_sequence[i], sampled);
+            tap_tdo_sequence[i] = sampled;
           end
         end
         default: begin
@@ -992,6 +1002,42 @@ module glenboro_tex_tb;
     tap_call(4, data, length, captured);
   endtask
 
+  // a path of the TAP controller given one TCK cycle at a time
+  bit          walk_tms [$];
+  bit          walk_tdi [$];
+
+  function automatic void walk_move(string tms);
+    for (int i = 0; i < tms.len(); i++) begin
+      walk_tms.push_back(tms[i] == "1");
+      walk_tdi.push_back(1'b0);
+    end
+  endfunction
+
+  // shifts count bits, the last with TMS high to leave the shift state; returns the index of the first
+  function automatic int walk_shift(logic [31:0] data, int count);
+    int first;
+    first = walk_tms.size();
+    for (int i = 0; i < count; i++) begin
+      walk_tms.push_back(i == count - 1);
+      walk_tdi.push_back(data[i]);
+    end
+    return first;
+  endfunction
+
+  task automatic tap_walk(output logic [63:0] tdo);
+    logic [31:0] ignored;
+    tap_tms_sequence = '0;
+    tap_tdi_sequence = '0;
+    foreach (walk_tms[i]) begin
+      tap_tms_sequence[i] = walk_tms[i];
+      tap_tdi_sequence[i] = walk_tdi[i];
+    end
+    tap_call(5, 32'd0, walk_tms.size(), ignored);
+    tdo = tap_tdo_sequence;
+    walk_tms.delete();
+    walk_tdi.delete();
+  endtask
+
   task automatic check_instruction_capture(logic [3:0] captured);
     if (captured != 4'b0001) begin
       fail($sformatf("instruction register captured %b, expected 0001", captured));
@@ -1028,6 +1074,55 @@ module glenboro_tex_tb;
     end
     start_known = 1;
     start_value = value;
+  endtask
+
+  // IEEE 1149.1 paths through the pause and exit states: an instruction and a data scan each paused in the middle,
+  // and a data scan updated straight after its capture, which writes back the value it captured
+  task automatic check_tap_pauses();
+    logic [63:0] tdo;
+    logic [3:0] captured;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [3:0] instruction_capture;
+    logic [31:0] idcode;
+    int ir_low;
+    int ir_high;
+    int dr_low;
+    int dr_high;
+
+    // IDCODE loaded and read in two parts
+    tap_instruction(INSTRUCTION_BYPASS, captured);
+    walk_move("1100");
+    ir_low = walk_shift({30'd0, INSTRUCTION_IDCODE[1:0]}, 2);
+    walk_move("0010");
+    ir_high = walk_shift({30'd0, INSTRUCTION_IDCODE[3:2]}, 2);
+    walk_move("0110");
+    walk_move("100");
+    dr_low = walk_shift(32'd0, 10);
+    walk_move("0010");
+    dr_high = walk_shift(32'd0, 22);
+    walk_move("10");
+    tap_walk(tdo);
+    instruction_capture = {tdo[ir_high +: 2], tdo[ir_low +: 2]};
+    idcode = {tdo[dr_high +: 22], tdo[dr_low +: 10]};
+    check_instruction_capture(instruction_capture);
+    if (idcode != IDCODE) begin
+      fail($sformatf("IDCODE %h through the pause states, expected %h", idcode, IDCODE));
+    end
+
+    // BIST_CTRL from Capture-DR through Exit1-DR, Pause-DR and Exit2-DR to Update-DR
+    tap_instruction(INSTRUCTION_BIST_CTRL, captured);
+    walk_move("1010110");
+    tap_walk(tdo);
+    read_bist_status(status);
+    if (status[2:0] != 3'b000) begin
+      fail($sformatf("BIST_STATUS %h after an update of start with its captured value", status));
+    end
+    tap_instruction(INSTRUCTION_BIST_CTRL, captured);
+    tap_data(32'd0, 1, data);
+    if (data[0] != 0) begin
+      fail("BIST_CTRL start is set after an update of its captured zero");
+    end
   endtask
 
   // starts a run, waits for done and returns the cycle count
@@ -1738,6 +1833,7 @@ module glenboro_tex_tb;
     if (status[2:0] != 3'b000) begin
       fail($sformatf("BIST_STATUS %h before any run", status));
     end
+    check_tap_pauses();
 
     // a run on an idle block
     load_profile(0, mixing_profile());
