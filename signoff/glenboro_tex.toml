@@ -145,3 +145,79 @@ says = "four_state: FAIL"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to another"
+
+# ports that the interface fixes or ignores
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every burst has the length that ARLEN gives and the fill engine counts its beats, and AXI4 puts RLAST on exactly the last of them, so RLAST carries nothing that the count does not"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "RRESP bit 1 alone tells SLVERR and DECERR from OKAY, and EXOKAY never comes because the block issues no exclusive access"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the registers are 32-bit words at byte addresses, and the register port ignores the two low address bits"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize", "axi_arburst"]
+reason = "every fill is an INCR burst of 16-byte beats, 8 or 16 beats long, from the start of a tile of 128 or 256 bytes"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[46]", "res_data[47]"]
+reason = "reserved bits of the result, zero"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_fill_engine.axi_arvalid"]
+reason = "AXI4 needs ARVALID low throughout ARESETn, so rst_n clears the ARVALID register asynchronously. It is released while the synchronized reset still holds the register's input low, so a release near a clock edge loads the value that the register already holds."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+to = ["u_reset_sync.first_stage", "u_cfg_reset_sync.first_stage"]
+modes = ["func", "bist"]
+reason = "each reset is asserted and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["capture", "shift"]
+reason = "in test mode each reset synchronizer passes its pin to its last stage, and the tester drives both resets as data that the test modes' constraints time"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously and asks for tap_tms high while tap_trst_n rises. The TAP then stays in Test-Logic-Reset, where every TAP register loads its reset value again, so a release near a tap_tck edge changes no state."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_config_registers.acknowledge", "u_config_registers.busy"]
+reason = "four-phase handshake of the register port: the request into the core, and its acknowledge and busy flag back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_data"]
+reason = "the access is held in the cfg_clk domain from before the request rises until the acknowledge returns, and the core takes it only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_registers.read_data"]
+reason = "the read word is written before the core raises the acknowledge and held until the next access, and the register port takes it only while its synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.bist_start", "u_memory_bist.status_done", "u_memory_bist.status_running"]
+reason = "BIST start from the TAP and its done and running flags back, each a level that is held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_memory_bist.status_fail", "u_memory_bist.status_macro", "u_memory_bist.status_cycles"]
+reason = "the status is loaded in the cycle before done rises and held until the next run ends, and the TAP takes it only while its synchronized done is high"
