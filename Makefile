@@ -5,17 +5,20 @@ SIGNOFF_THREADS := 8
 
 include flow.mk
 
-.PHONY: ci bench mutants function
+.PHONY: ci bench coverage mutants function
 
 # function checks of the rtl and its testbench
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench
 
+coverage:
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only coverage --out build/signoff/coverage
+
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only mutants --out build/signoff/mutants
 
 function:
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # the landing checks, in the order of their cost
 ci:
