@@ -14,6 +14,8 @@ set resets_are_data 1
 # so that the reset bypass it selects is placed and repaired.
 set_false_path -from [get_ports test_mode]
 # scan_en is held by case analysis in every mode, at 1 in shift and at 0
-# elsewhere, and the tester changes it only with the clocks stopped. It stays
-# in the graph so that repair buffers its net of 13,000 loads for slew.
-set_false_path -from [get_ports scan_en]
+# elsewhere, and the tester changes it only with the clocks stopped. Its net
+# of 13,000 loads is bounded by the shift period rather than timed at speed,
+# and has no hold check.
+set_max_delay 10000.0 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
