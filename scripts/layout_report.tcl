@@ -27,6 +27,23 @@ proc judge {item text passed} {
     }
 }
 
+# the verdict line, also in the report file when one is named
+proc finish {} {
+    global failed lines
+    if {[llength $failed]} {
+        note "layout_report: FAIL [join $failed { }]"
+    } else {
+        note "layout_report: PASS"
+    }
+    if {[info exists ::env(REPORT)]} {
+        file mkdir [file dirname $::env(REPORT)]
+        set channel [open $::env(REPORT) w]
+        puts $channel [join $lines \n]
+        close $channel
+    }
+    exit [expr {[llength $failed] ? 1 : 0}]
+}
+
 proc microns {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
@@ -42,51 +59,57 @@ if {![info exists ::env(CHECK_SDC)] && [info exists ::env(CHECK_ODB)]} {
 }
 foreach name {REPORT FLOW_VARS CHECK_ODB CHECK_SDC SCAN_CHAINS} {
     if {![info exists ::env($name)]} {
-        puts "layout_report: FAIL inputs ($name is not given)"
-        exit 1
+        fail inputs "$name is not given"
+        finish
     }
     if {$name ne "REPORT" && ![file exists $::env($name)]} {
-        puts "layout_report: FAIL inputs ($name $::env($name) does not exist)"
-        exit 1
+        fail inputs "$name $::env($name) does not exist"
+        finish
     }
 }
-set report_file $::env(REPORT)
 set odb_file $::env(CHECK_ODB)
 set sdc_file $::env(CHECK_SDC)
 source $::env(FLOW_VARS)
 note "layout_report on $odb_file"
 note "constraints $sdc_file"
 
-define_corners slow fast
-foreach library $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $library
-}
-foreach library $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $library
-}
-read_db $odb_file
-if {[info exists ::env(DAMAGE)]} {
-    note "damaged in memory by $::env(DAMAGE)"
-    source $::env(DAMAGE)
-}
-set block [ord::get_db_block]
-read_sdc $sdc_file
+# The design and its timing are loaded under one catch, so that a file that
+# does not read still ends the run with the verdict line.
+if {[catch {
+    define_corners slow fast
+    foreach library $::env(SLOW_LIB_FILES) {
+        read_liberty -corner slow $library
+    }
+    foreach library $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $library
+    }
+    read_db $odb_file
+    if {[info exists ::env(DAMAGE)]} {
+        note "damaged in memory by $::env(DAMAGE)"
+        apply {{path} { source $path }} $::env(DAMAGE)
+    }
+    set block [ord::get_db_block]
+    read_sdc $sdc_file
 
-# parasitics
-if {[info exists ::env(SLOW_SPEF)] && [info exists ::env(FAST_SPEF)]} {
-    read_spef -corner slow $::env(SLOW_SPEF)
-    read_spef -corner fast $::env(FAST_SPEF)
-    note "parasitics from $::env(SLOW_SPEF) (slow) and $::env(FAST_SPEF) (fast)"
-} elseif {[info exists ::env(SLOW_SPEF)] || [info exists ::env(FAST_SPEF)]} {
-    fail inputs "a SPEF is given for one corner only"
-} else {
-    # clock nets on M5 as the flow's clock tree step estimates them
-    source $::env(SET_RC_TCL)
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-    note "parasitics estimated from placement, since no SPEF is given"
+    # parasitics
+    if {[info exists ::env(SLOW_SPEF)] && [info exists ::env(FAST_SPEF)]} {
+        read_spef -corner slow $::env(SLOW_SPEF)
+        read_spef -corner fast $::env(FAST_SPEF)
+        note "parasitics from $::env(SLOW_SPEF) (slow) and $::env(FAST_SPEF) (fast)"
+    } elseif {[info exists ::env(SLOW_SPEF)] || [info exists ::env(FAST_SPEF)]} {
+        error "a SPEF is given for one corner only"
+    } else {
+        # clock nets on M5 as the flow's clock tree step estimates them
+        source $::env(SET_RC_TCL)
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+        note "parasitics estimated from placement, since no SPEF is given"
+    }
+    set_propagated_clock [all_clocks]
+} message]} {
+    fail inputs $message
+    finish
 }
-set_propagated_clock [all_clocks]
 
 # floorplan
 note ""
@@ -154,7 +177,7 @@ if {[catch {
         [dict get $vt_count SL] $logic_cells $slvt_share] [expr {$slvt_share <= 28.0}]
     set hold_share [expr {100.0 * $hold_area / $cell_area}]
     note "  hold buffers by master: [expr {[dict size $hold_masters] ? $hold_masters : {none}}]"
-    judge hold_buffer_area [format "hold buffers %d, %.1f um2, %.2f%% of the cell area (the specification's limit under 8%%)" \
+    judge hold_buffer_area [format "hold buffers (repair_timing's instances hold<N>) %d, %.1f um2, %.2f%% of the cell area (the specification's limit under 8%%)" \
         $hold_count $hold_area $hold_share] [expr {$hold_share < 8.0}]
 } message]} {
     fail cells "could not be measured: $message"
@@ -486,6 +509,13 @@ if {[catch {
     set core [$block getCoreArea]
     set strip [expr {[$core dx] / 16.0}]
     set south [dict get $placed south]
+    set test_pins {test_mode scan_en}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        lappend test_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    foreach name $south {
+        if {$name ni $test_pins} { fail pin_order "south edge also holds $name" }
+    }
     foreach name {test_mode scan_en} {
         if {$name ni $south} { fail pin_order "$name is not on the south edge" }
     }
@@ -513,13 +543,4 @@ note ""
 dict for {item count} $findings {
     if {$count > 10} { note "FAIL $item: $count findings in all" }
 }
-if {[llength $failed]} {
-    note "layout_report: FAIL [join $failed { }]"
-} else {
-    note "layout_report: PASS"
-}
-file mkdir [file dirname $report_file]
-set channel [open $report_file w]
-puts $channel [join $lines \n]
-close $channel
-exit [expr {[llength $failed] ? 1 : 0}]
+finish
