@@ -171,3 +171,52 @@ fails only as expected before scan insertion (16 unread ``scan_in`` bits, 16
 tied ``scan_out`` bits and no lockup latches), so it is judged on the placed
 netlist. The rows of both checks stay in the pending list until the final
 database exists, because the committed configuration reads ``6_final.odb``.
+
+Gate simulation
+---------------
+
+The gate simulation ran from the same scratch configuration, so its two
+netlists were the synthesized ``1_2_yosys.v`` and the netlist that sign-off
+writes from the placed database with its scan flops and lockup latches. The
+bench and RTL were an export of commit 2369c4c, whose bench, RTL and macro
+models are unchanged up to this record::
+
+   signoff run build/gs/glenboro_tex.toml --only gatesim --out build/xing/gs1 -j 4
+
+Every one of the 12 bench runs passed on both netlists from the three random
+starts and from all ones, 96 simulations in all. The macros used the
+project's models, and ``scan_en`` was held low as ``[[inserted]]`` states. No
+unknown value stopped a run, so neither the models nor the gate simulation
+settings needed a change. The figures were the same from every start and on
+both netlists::
+
+   FIGURE bist_cycles 2582
+   FIGURE resident_latency_cycles 23
+   FIGURE workload_peak_pct 93
+   FIGURE peak_two_row_pct 100
+   FIGURE peak_three_row_pct 100
+
+The BIST run (``+test=bist``) therefore passes on the placed netlist in 2,582
+core cycles, against the limit of 30,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - whole check, 4 threads
+     - 1,374 s (23 min)
+   * - Verilator build, synthesized netlist
+     - 60 s of conversion, bench ready after about 4 min
+   * - Verilator build, placed netlist
+     - 70 s of conversion, bench ready after about 5 min
+   * - 48 simulations, synthesized netlist
+     - 735 s together, the longest 42 s
+   * - 48 simulations, placed netlist
+     - 3,818 s together, the longest 155 s
+
+The placed netlist simulates about five times slower than the synthesized
+one (1.1 against 5 to 9 simulated us a second). The machine carried other
+jobs during the run, with a load near 20 on 15 cores, so the times are upper
+figures. The routed netlist has not been simulated, and the run holds no
+timing, since sign-off simulates cells without delay.
