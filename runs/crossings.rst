@@ -171,6 +171,8 @@ fails only as expected before scan insertion (16 unread ``scan_in`` bits, 16
 tied ``scan_out`` bits and no lockup latches), so it is judged on the placed
 netlist. The rows of both checks stay in the pending list until the final
 database exists, because the committed configuration reads ``6_final.odb``.
+Run on the committed configuration, both checks stop on that missing file
+and are held open by their rows (``build/xing/run5_committed``).
 
 Gate simulation
 ---------------
@@ -178,10 +180,11 @@ Gate simulation
 The gate simulation ran from the same scratch configuration, so its two
 netlists were the synthesized ``1_2_yosys.v`` and the netlist that sign-off
 writes from the placed database with its scan flops and lockup latches. The
-bench and RTL were an export of commit 2369c4c, whose bench, RTL and macro
-models are unchanged up to this record::
+bench and RTL were an export of commit 2369c4c in ``build/xing/tree``, whose
+bench, RTL and macro models are unchanged up to this record. The run was
+made from that export::
 
-   signoff run build/gs/glenboro_tex.toml --only gatesim --out build/xing/gs1 -j 4
+   signoff run build/gs/glenboro_tex.toml --only gatesim --out /work/main/build/xing/gs1 -j 4
 
 Every one of the 12 bench runs passed on both netlists from the three random
 starts and from all ones, 96 simulations in all. The macros used the
