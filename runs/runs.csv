@@ -8,3 +8,7 @@ place_pass4,2026-12-24,6148321,detailed placement,-84.7,-4718.8,-14.1,,,14704,11
 place_pass5,2026-12-24,86a26e1,detailed placement,-58.1,-2883.4,-14.1,,,14682,112375,die 231.714 x 165.51; utilization 52.94%; check-flow and check-floorplan pass; worst scan_en into u_tile_tags at 355.6 ps input budget
 place_ci,2026-12-25,3ccda43,detailed placement,-1.6,-0.0,-7.7,,,14103,99115,clean checkout through .ci/run; die 231.714 x 165.51; utilization 51.36%; scan stitched; func mode from the sign-off constraints; hold read at the slow corner only
 cts_trial,2026-12-25,3ccda43,clock tree (stopped in hold repair),-273.5,-21514.8,-494.1,,,,,stock tree step without the SDC read again; setup at req_ready and hold at scan_in both port budgets against a built tree
+cts_a,2026-12-25,8857870,clock tree,-119.7,-6087.1,10.0,,,,,scan_en timed at speed into the cfg_clk registers; 6135 hold buffers; macro pins on tree nets
+cts_b,2026-12-25,8857870,global route,-0.015,,10.0,0,,,108100,scan_en bounded; after the tree -77.3 ps at a queue memory clocked 71 ps late; global route 19.9% used with no overflow
+cts_c,2026-12-25,8857870,clock tree,0.1,0.0,8.3,,,,,a clock buffer per macro; macro clocks 2 to 19 ps ahead of the registers; 4397 hold buffers
+cts_d,2026-12-25,1431fc5,clock tree,-0.5,-0.6,8.3,,,,,buffer moved by its measured delay; macro clocks 35 to 52 ps ahead; 4129 hold buffers
