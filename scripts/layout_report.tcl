@@ -184,11 +184,12 @@ if {[catch {
 }
 
 # clock arrivals
-# The late arrival of the rising edge at each clock pin is read from
-# OpenSTA's arrival paths, one per clock and corner. report_clock_skew
+# The arrival of the rising edge at each clock pin is read from OpenSTA's
+# arrival paths for each clock and corner, midway between the early and the
+# late arrival, which takes out the constraints' derates. report_clock_skew
 # compares launch and capture pairs and can mislead behind clock gates.
 note ""
-note "clocks (late rising arrival at the clock pins, ps, from OpenSTA's path arrivals)"
+note "clocks (rising arrival at the clock pins in ps, midway between early and late, from OpenSTA's path arrivals)"
 if {[catch {
     sta::worst_slack_cmd max
     set arrivals [dict create]
@@ -208,23 +209,35 @@ if {[catch {
     foreach entry $pins {
         lassign $entry kind pin
         set found 0
-        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\d+ (\S+) \S+ (\S+) ([\^v]) \(clock (\w+)\)} [$path tag] -> corner clock edge propagation]} {
-                $paths finish
-                error "unparsed arrival tag [$path tag] at [get_full_name $pin]"
+        set times [dict create]
+        foreach side {min max} {
+            set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\d+ (\S+) \S+ (\S+) ([\^v]) \(clock (\w+)\)} [$path tag] -> corner clock edge propagation]} {
+                    $paths finish
+                    error "unparsed arrival tag [$path tag] at [get_full_name $pin]"
+                }
+                if {$propagation ne "prop"} { error "$clock is not propagated at [get_full_name $pin]" }
+                set source_edge [expr {$edge eq "^" ? "rise" : "fall"}]
+                set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time $source_edge])}]
+                set key [list $clock $corner $side]
+                if {![dict exists $times $key]} {
+                    dict set times $key $time
+                } else {
+                    dict set times $key [tcl::mathfunc::$side $time [dict get $times $key]]
+                }
+                set found 1
             }
-            if {$propagation ne "prop"} { error "$clock is not propagated at [get_full_name $pin]" }
-            set source_edge [expr {$edge eq "^" ? "rise" : "fall"}]
-            set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time $source_edge])}]
-            set key [list $kind $clock $corner [string map {\\ ""} [get_full_name $pin]]]
-            if {![dict exists $arrivals {*}$key] || $time > [dict get $arrivals {*}$key]} {
-                dict set arrivals {*}$key $time
-            }
-            set found 1
+            $paths finish
         }
-        $paths finish
+        dict for {key time} $times {
+            lassign $key clock corner side
+            if {$side eq "max"} continue
+            if {![dict exists $times [list $clock $corner max]]} { error "$clock has no late arrival at [get_full_name $pin]" }
+            set late [dict get $times [list $clock $corner max]]
+            dict set arrivals $kind $clock $corner [string map {\\ ""} [get_full_name $pin]] [expr {($time + $late) / 2}]
+        }
         if {!$found} {
             incr unclocked
             if {$unclocked <= 10} { note "  no clock arrival at [get_full_name $pin]" }
@@ -504,6 +517,11 @@ if {[catch {
                 fail pin_order "$edge edge holds [lindex $kept $position] where the plan has [lindex $planned $position] ([expr {$position + 1}]. pin)"
                 break
             }
+        }
+    }
+    foreach {edge layer} {north M5 west M4 south M5} {
+        if {[dict keys [dict get $layers $edge]] ne $layer} {
+            fail pin_order "$edge pins are on [join [dict keys [dict get $layers $edge]] ,], not $layer"
         }
     }
     set core [$block getCoreArea]
