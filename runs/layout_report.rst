@@ -14,47 +14,51 @@ be given for each corner (``SLOW_SPEF``, ``FAST_SPEF``). Without one the
 parasitics are estimated from placement, with the clock nets on M5 as in
 the flow's clock tree step, and the report says so.
 
-The run below used the clock tree database of a build made from the
-committed settings (tree built, repaired and legalized, not routed)::
+It was run on two clock tree databases of ``runs/cts.rst``, each with the
+tree built, repaired and legalized but not routed: run B (the macro clock
+pins on a tree net) and run D (a clock buffer for each macro, the step the
+flow keeps), for example::
 
-   B=build/cts1/results/asap7/glenboro_tex/base
+   B=build/cts3/results/asap7/glenboro_tex/base
    FLOW_VARS=$B/vars.tcl CHECK_ODB=$B/4_cts.odb SCAN_CHAINS=$B/scan_chains.json \
-   REPORT=build/layout_report/cts/layout_report.txt \
+   REPORT=build/layout_report/cts3/layout_report.txt \
    openroad -no_init -no_splash -exit -threads 2 scripts/layout_report.tcl
 
-It passed in about a minute. The same command on the stitched placement of
-``runs/scan_chains.rst`` (``3_place.odb``) passed too, with 51.36%
-utilization and no hold buffers.
+Each run took about a minute and passed. The same command on the stitched
+placement of ``runs/scan_chains.rst`` (``3_place.odb``) passed too, with
+51.36% utilization and no hold buffers.
 
 Figures
 -------
 
-============================ ======================= ==========================================
-figure                       clock tree database     bar
-============================ ======================= ==========================================
-die                          231.714 x 165.510 um    ratio 1.4, within 0.002
-utilization                  53.93%                  53%, within 2 points
-cells (no taps, fill, decap) 108,094
-SLVT cells                   7,829 (7.24%)           at most 28%
-hold buffers                 6,135, 447.2 um2        under 8% of the cell area
-hold buffer share            2.97% of 15,045.1 um2
-scan chain lengths           828 to 829 (0.12%)      within 2%
-lockup latches               2, both in chain 0      one at each change of clock
-pin order                    as planned
-============================ ======================= ==========================================
+============================ ===================== ===================== ==========================
+figure                       run B                 run D                 bar
+============================ ===================== ===================== ==========================
+die                          231.714 x 165.510 um  231.714 x 165.510 um  ratio 1.4, within 0.002
+utilization                  53.93%                53.52%                53%, within 2 points
+cells (no taps, fill, decap) 108,094               106,045
+SLVT cells                   7,829 (7.24%)         7,795 (7.35%)         at most 28%
+hold buffers                 6,135, 447.2 um2      4,129, 301.0 um2
+hold buffer share            2.97%                 2.02%                 under 8% of the cell area
+scan chain lengths           828 to 829 (0.12%)    828 to 829 (0.12%)    within 2%
+lockup latches               2, both in chain 0    2, both in chain 0    one at each change of clock
+pin order                    as planned            as planned
+============================ ===================== ===================== ==========================
 
 Utilization counts the standard cells with taps and without fill or decap,
 plus the macros (4,721.7 um2), over the core of 36,653.6 um2, as the
 specification's Floorplan section defines it. The tolerances on the ratio and
 the utilization are those of the project's floorplan check. The clock tree
-and hold repair raised the utilization from 51.36% at placement to 53.93%.
+and hold repair raised the utilization from 51.36% at placement to 53.52%
+in run D.
 
 Hold buffers are the instances that ``repair_timing`` inserts for hold,
 which it names ``hold<N>``. The report counts the buffer instances of that
-name whatever their master. All 6,135 are ``BUFx2_ASAP7_75t_R``, the same
-number as the tree step's log gives::
+name whatever their master. All of them are ``BUFx2_ASAP7_75t_R``, and their
+number equals the one in each run's log::
 
-   [INFO RSZ-0032] Inserted 6135 hold buffers.
+   [INFO RSZ-0032] Inserted 6135 hold buffers.     (run B)
+   [INFO RSZ-0032] Inserted 4129 hold buffers.     (run D)
 
 Clock arrivals
 --------------
@@ -64,13 +68,13 @@ arrival paths (``path_iterator``) for each clock and corner, midway between
 the early and the late arrival, which takes out the constraints' 5% derates.
 The skew is the spread of these arrivals. Registers, clock gates and macro
 clock pins are counted apart. The specification sets no bar on skew or
-insertion delay, so these figures are measured only. In ps:
+insertion delay, so these figures are measured only. Run D, in ps:
 
 ========= ========= ====== ====== ====== ====== ======
 clock     pins      corner min    max    mean   skew
 ========= ========= ====== ====== ====== ====== ======
-clk       13,187    slow   315.3  433.8  354.3  118.5
-clk       13,187    fast   190.7  275.3  217.2  84.6
+clk       13,187    slow   315.3  367.4  351.3  52.1
+clk       13,187    fast   190.7  227.5  215.7  36.8
 cfg_clk   90        slow   77.1   78.7   77.9   1.6
 cfg_clk   90        fast   43.5   44.9   44.2   1.4
 tap_tck   63        slow   134.6  152.4  135.8  17.8
@@ -79,22 +83,22 @@ clk gates 165       slow   225.4  270.9  252.4  45.5
 clk gates 165       fast   143.3  169.8  157.3  26.6
 ========= ========= ====== ====== ====== ====== ======
 
-The register mean of ``clk`` at the slow corner, 354.3 ps, is close to the
-349.3 ps that the tree step printed before its repair. ``report_clock_latency``
-gives 177.8 to 473.9 ps for ``clk``, because it takes the early fast
-arrival and the late slow arrival and counts the macros.
+The macro clock pins arrive 35 to 52 ps before the register mean at the
+slow corner and 19 to 30 ps before it at the fast corner, except
+``u_luma_banks.u_luma_bank_1`` at 8.8 and 5.0 ps before it.
 
-The luma and chroma macros are clocked between 34 ps before and 0.1 ps after
-the register mean at the slow corner. The two queue macros are clocked
-92 to 94 ps after it (105 to 107 ps at the fast corner), although the tree
-step's tap report gives 290 ps for the buffer that drives them::
+In run B the ``clk`` registers spread from 315.3 to 433.8 ps (118.5 ps) at
+the slow corner and the queue macros arrived 92 to 94 ps after the register
+mean, because the queue memories' four clock pins loaded the tap net of
+some registers (``runs/cts.rst``, run B)::
 
    clk      slow   u_pixel_queue.u_queue_ram_0.u_macro/rclk         447.8    +93.5
-   clk      slow   u_chroma_banks.u_chroma_bank_3.u_macro/clk       354.4     +0.1
    clk      slow   u_luma_banks.u_luma_bank_3.u_macro/clk           320.5    -33.8
 
-The plan takes the macro clocks about 50 ps before the registers, so this
-is left for the clock tree step. Its cause was not examined here.
+The register mean of ``clk`` at the slow corner in run D, 351.3 ps, equals
+the mean that ``runs/cts.rst`` gives for that run. ``report_clock_latency``
+gives 177.8 to 473.9 ps for ``clk`` in run B, because it takes the early
+fast arrival and the late slow arrival and counts the macros.
 
 Scan chains
 -----------
@@ -113,7 +117,7 @@ Damaged inputs
 --------------
 
 Each case under ``tests/cases/layout_report_*.tcl`` is sourced after the
-database is read (``DAMAGE``), so the damage stays in memory. Every case
+database of run B is read (``DAMAGE``), so the damage stays in memory. Every case
 failed with exit status 1 and the lines below, and no other item failed
 unless the table says so.
 
