@@ -60,6 +60,9 @@ number equals the one in each run's log::
    [INFO RSZ-0032] Inserted 6135 hold buffers.     (run B)
    [INFO RSZ-0032] Inserted 4129 hold buffers.     (run D)
 
+On run B's global-route database the report counts 6,447, which are the
+6,135 of the tree step and the 312 that global routing added.
+
 Clock arrivals
 --------------
 

@@ -299,6 +299,7 @@ if {[catch {
     }
 
     set lengths {}
+    set chain_clocks [dict create]
     note [format "  %-5s %6s %8s %8s  %s" chain flops lockups inverted clocks]
     foreach chain [dict get $description chains] {
         set index [dict get $chain chain]
@@ -306,8 +307,12 @@ if {[catch {
         set net [[$block findBTerm "scan_out\[$index\]"] getNet]
         set elements {}
         set inverted 0
+        set visited [dict create]
+        dict set chain_clocks $index {}
         while {1} {
             if {[llength [$net getBTerms]] && [lindex [$net getBTerms] 0] eq $scan_in} break
+            if {[dict exists $visited [$net getName]]} { error "chain $index runs in a loop at [$net getName]" }
+            dict set visited [$net getName] 1
             set driver NULL
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver $iterm }
