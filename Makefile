@@ -5,7 +5,7 @@ SIGNOFF_THREADS := 8
 
 include flow.mk
 
-.PHONY: ci bench coverage mutants function
+.PHONY: ci bench coverage mutants function signoff
 
 # function checks of the rtl and its testbench
 bench:
@@ -27,4 +27,17 @@ ci:
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the whole sign-off of the final layout, after the project's own checks of it;
+# SIGNOFF_RECORD=--record renews runs/signoff.csv
+SIGNOFF_RECORD ?=
+
+signoff: finish
+	@passed=0; failed=0; \
+	for target in check-final scan-sim-final four-state; do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$target failed"; fi; \
+	done; \
+	if signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: signoff run failed"; fi; \
+	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

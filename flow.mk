@@ -16,7 +16,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts grt route finish scan scan-sim four-state check-flow check-floorplan early flow-clean
+.PHONY: synth floorplan place cts grt route finish scan scan-sim scan-sim-final check-final views layout-report four-state check-flow check-floorplan early flow-clean
 
 $(FLOW_BUILD)/setup.mk: flow/setup.tcl $(wildcard design.json)
 	tclsh flow/setup.tcl . $(FLOW_BUILD)
@@ -78,6 +78,37 @@ SCAN_SIM_ODB ?= $(FLOW_RESULTS)/3_place.odb
 
 scan-sim: scan
 	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --odb $(SCAN_SIM_ODB) --work $(FLOW_BUILD)/scan_shift
+
+scan-sim-final: finish
+	$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(FLOW_RESULTS)/6_final.odb
+
+# the project's layout figures; CHECK_FINAL_ODB and the SPEFs may name others
+LAYOUT_REPORT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+layout-report: $(FLOW_RESULTS)/vars.tcl
+	FLOW_VARS=$(FLOW_RESULTS)/vars.tcl CHECK_ODB=$(LAYOUT_REPORT_ODB) CHECK_SDC=$(basename $(LAYOUT_REPORT_ODB)).sdc \
+	SCAN_CHAINS=$(SCAN_CHAINS) REPORT=$(FLOW_BUILD)/reports/asap7/glenboro_tex/base/layout_report.txt \
+	$(if $(SLOW_SPEF),SLOW_SPEF=$(SLOW_SPEF)) $(if $(FAST_SPEF),FAST_SPEF=$(FAST_SPEF)) $(if $(DAMAGE),DAMAGE=$(DAMAGE)) \
+	$(OPENROAD_CHECK) scripts/layout_report.tcl
+
+check-final: views
+	$(MAKE) --no-print-directory layout-report SLOW_SPEF=$(VIEWS)/glenboro_tex_slow.spef FAST_SPEF=$(VIEWS)/glenboro_tex_fast.spef
+
+# hand-off views: GDS, LEF, netlist, SPEF and timing model at each corner, the
+# constraints of each mode and the scan chain description
+VIEWS := $(CURDIR)/build/views
+VIEW_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+views: finish $(FLOW_RESULTS)/vars.tcl
+	mkdir -p $(VIEWS)
+	grep -hv '^set_driving_cell' constraints/func.sdc constraints/glenboro_tex.sdc > $(VIEWS)/glenboro_tex_model.sdc
+	for corner in slow fast; do \
+	  FLOW_VARS=$(FLOW_RESULTS)/vars.tcl VIEW_CORNER=$$corner VIEWS=$(VIEWS) VIEW_ODB=$(VIEW_ODB) VIEW_SDC=$(VIEWS)/glenboro_tex_model.sdc \
+	  $(OPENROAD_CHECK) flow/views.tcl || exit 1; \
+	done
+	for mode in func shift capture bist; do cat constraints/$$mode.sdc constraints/glenboro_tex.sdc > $(VIEWS)/glenboro_tex_$$mode.sdc; done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/glenboro_tex.gds
+	cp $(SCAN_CHAINS) $(VIEWS)/glenboro_tex_scan_chains.json
 
 # FOUR_STATE_PATCH applies a patch to a copy of the RTL first
 four-state:

@@ -274,7 +274,7 @@ The BIST mux is the last gate before each macro input, fed from registers at the
 Test
 ----
 
-Scan uses 16 chains stitched in placement order after global placement. The die is cut into 16 vertical strips of equal flop count, and each chain runs up its strip and back to its pins on the south edge. A lockup latch (``DLLx1``) is placed wherever a chain passes from one clock to another. The TAP and the reset synchronisers stay off the chains. Clock gates (``ICGx1`` behind the wrapper ``clock_gate``) take ``scan_en`` on their test enable. The scan ports are declared in the RTL, with ``scan_out`` driven low until the chains are stitched.
+Scan uses 16 chains stitched in placement order after global placement. The die is cut into 16 vertical strips of equal flop count, and each chain runs up its strip and back to its pins on the south edge. Chain lengths are within 2% of each other. A lockup latch (``DLLx1``) is placed wherever a chain passes from one clock to another. The TAP and the reset synchronisers stay off the chains. Clock gates (``ICGx1`` behind the wrapper ``clock_gate``) take ``scan_en`` on their test enable. The scan ports are declared in the RTL, with ``scan_out`` driven low until the chains are stitched.
 
 March C- runs on all ten macros at once at the core clock, sweeping 256 addresses (a smaller macro ignores the addresses beyond its depth), so a run takes about 2,600 cycles against the limit of 30,000.
 
@@ -286,3 +286,5 @@ The die is a rectangle 1.4 times wider than tall. Utilisation is 53%, counted as
 The luma banks stand in two columns from the south core edge, flush with the west and east core edges, 84 um high. The west column (L0 below L1) holds the even word columns in MY, so its pins face east, and the east column (L2 below L3) the odd word columns in R0 with its pins facing west. The chroma banks sit along the south edge between the columns in face-to-face pairs (C0 MY, C1 R0, C2 MY, C3 R0), and the queue pair (Q0 MY, Q1 R0) stands above them at the centre. Each pair's pins face a channel that holds its address registers, BIST muxes and read registers. The north-centre band carries the fill data south and the results east, so it is kept free of macros.
 
 All wide interfaces are on the north edge, from west to east the request, AXI read address, AXI read data and result interfaces, each with bit 0 at its west end. The register port, TAP, clock and reset pins are on the west edge and the test pins on the south edge. Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the macros to reach their M4 pins, and M8 and M9 straps under a 48 um bump array with VDD and VSS in a checkerboard.
+
+The core clock enters on the west edge, and its tree is an H-tree of ``BUFx12`` built with the wire model of M5. Each macro has a clock buffer of its own beside it, fed from the tree net whose arrival places the macro's clock about 50 ps ahead of the registers' mean, so that most of the macros' 50 ps input hold comes from clock arrival. The tree and the repair after it see the constraints read again with the tree built, so that port budgets follow its insertion delay. Hold buffers must stay under 8% of the cell area, and SLVT cells at most 28% of the cells.
