@@ -16,7 +16,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts grt route finish scan scan-sim scan-sim-final check-final views layout-report four-state check-flow check-floorplan early flow-clean
+.PHONY: synth floorplan place cts grt route finish scan scan-sim scan-sim-final check-final views layout-report picture four-state check-flow check-floorplan early flow-clean
 
 $(FLOW_BUILD)/setup.mk: flow/setup.tcl $(wildcard design.json)
 	tclsh flow/setup.tcl . $(FLOW_BUILD)
@@ -109,6 +109,12 @@ views: finish $(FLOW_RESULTS)/vars.tcl
 	for mode in func shift capture bist; do cat constraints/$$mode.sdc constraints/glenboro_tex.sdc > $(VIEWS)/glenboro_tex_$$mode.sdc; done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/glenboro_tex.gds
 	cp $(SCAN_CHAINS) $(VIEWS)/glenboro_tex_scan_chains.json
+
+# the picture of the routed layout in the README, signal layers M3 to M7 and
+# the M9 straps
+picture: finish $(FLOW_RESULTS)/vars.tcl
+	lefs=$$(echo 'source $(FLOW_RESULTS)/vars.tcl; puts "$$env(TECH_LEF) $$env(SC_LEF) $$env(ADDITIONAL_LEFS)"' | tclsh); \
+	PICTURE_LAYERS="M3 M4 M5 M6 M7 M9" $(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.def doc/layout.png $$lefs > $(FLOW_BUILD)/picture.log 2>&1
 
 # FOUR_STATE_PATCH applies a patch to a copy of the RTL first
 four-state:

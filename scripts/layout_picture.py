@@ -20,8 +20,8 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 view.zoom_fit()
 
-# cell rails, macro bodies on M4 and the bump straps on M8 and M9
-shown = {"M2", "M4", "M8", "M9"}
+# by default cell rails, macro bodies on M4 and the bump straps on M8 and M9
+shown = set(os.environ.get("PICTURE_LAYERS", "M2 M4 M8 M9").split())
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
