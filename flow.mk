@@ -65,17 +65,17 @@ grt: cts
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),grt,5_route.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# The repair after routing times shift mode (flow/eco.tcl) and writes the
-# routed database that finish reads.
+finish: route
+	$(call run_stage,finish,$(FINISH_INPUTS),route,6_final.gds,$(ORFS) do-finish do-gds)
+
+# The repair after routing times shift mode (flow/eco.tcl). Its detailed
+# routing rerouted the whole block in its first trial (runs/eco_first.rst), so
+# it writes 5_4_eco.odb beside the routed database and finish does not read it.
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),route,5_4_eco.odb,$(ECO_COMMAND))
 
 ECO_COMMAND = cat constraints/shift.sdc constraints/glenboro_tex.sdc > $(FLOW_RESULTS)/5_4_eco.sdc && \
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
-
-finish: eco
-	$(call run_stage,finish,$(FINISH_INPUTS),eco,6_final.gds,$(ORFS) do-finish do-gds)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # The chains are stitched in the placement step that resizes (PRE_RESIZE_TCL).
 SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.json

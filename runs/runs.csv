@@ -12,3 +12,5 @@ cts_a,2026-12-25,8857870,clock tree,-119.7,-6087.1,10.0,,,,,scan_en timed at spe
 cts_b,2026-12-25,8857870,global route,-0.015,,10.0,0,,,108100,scan_en bounded; after the tree -77.3 ps at a queue memory clocked 71 ps late; global route 19.9% used with no overflow
 cts_c,2026-12-25,8857870,clock tree,0.1,0.0,8.3,,,,,a clock buffer per macro; macro clocks 2 to 19 ps ahead of the registers; 4397 hold buffers
 cts_d,2026-12-25,1431fc5,clock tree,-0.5,-0.6,8.3,,,,,buffer moved by its measured delay; macro clocks 35 to 52 ps ahead; 4129 hold buffers
+flow_first,2026-12-25,1431fc5,GDS and sign-off,-4.0,,-232.8,0,0,14771,106233,clean build; routed with 0 violations in 90 min; shift hold on 44 synchronizer inputs; IR drop 3.65% VDD and 5.86% VSS; slew 91 pins
+eco_first,2026-12-25,d8ce2a0,post-route repair (stopped),,,,,,,,599 hold and 13 slew buffers placed; the router rerouted the whole block (1243125 violations at 30% of its first pass) and was stopped

@@ -102,7 +102,7 @@ needs = ["build/flow/results/asap7/glenboro_tex/base/3_place.odb"]
 name = "low_utilization"
 build = "openroad -no_init -exit tests/cases/low_utilization.tcl"
 command = "make check-floorplan"
-says = "utilization"
+says = "not 53% within 2 points"
 needs = ["build/flow/results/asap7/glenboro_tex/base/3_place.odb"]
 
 [[fault]]
