@@ -281,10 +281,15 @@ March C- runs on all ten macros at once at the core clock, sweeping 256 addresse
 Floorplan
 ---------
 
-The die is a rectangle 1.4 times wider than tall. Utilisation is 53%, counted as standard cells (taps included, fill and decap excluded) plus macros over the core, which sits 2.16 um (8 rows) inside the die on every side. The macros take 4,722 um2. With the placed cell area of 14,704 um2 the die is 231.714 x 165.510 um and the placed utilisation 52.94% (run ``place_pass5``). The clock tree and hold repair will add area, so the outline is derived once more from the first routed pass.
+The die is a rectangle 1.4 times wider than tall. Utilisation is 53%, counted as standard cells (taps included, fill and decap excluded) plus macros over the core, which sits 2.16 um (8 rows) inside the die on every side. The macros take 4,722 um2. The die is 231.714 x 165.510 um, derived from the placed cell area of 14,704 um2 (run ``place_pass5``). The first routed pass measured 14,903 um2 of cells with taps, clock tree and hold buffers included (run ``flow_first``), which gives a utilisation of 53.54%. The outline that gives exactly 53% with that area is 232.848 x 166.320 um (616 rows).
 
 The luma banks stand in two columns from the south core edge, flush with the west and east core edges, 84 um high. The west column (L0 below L1) holds the even word columns in MY, so its pins face east, and the east column (L2 below L3) the odd word columns in R0 with its pins facing west. The chroma banks sit along the south edge between the columns in face-to-face pairs (C0 MY, C1 R0, C2 MY, C3 R0), and the queue pair (Q0 MY, Q1 R0) stands above them at the centre. Each pair's pins face a channel that holds its address registers, BIST muxes and read registers. The north-centre band carries the fill data south and the results east, so it is kept free of macros.
 
 All wide interfaces are on the north edge, from west to east the request, AXI read address, AXI read data and result interfaces, each with bit 0 at its west end. The register port, TAP, clock and reset pins are on the west edge and the test pins on the south edge. Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the macros to reach their M4 pins, and M8 and M9 straps under a 48 um bump array with VDD and VSS in a checkerboard.
 
 The core clock enters on the west edge, and its tree is an H-tree of ``BUFx12`` built with the wire model of M5. Each macro has a clock buffer of its own beside it, fed from the tree net whose arrival places the macro's clock about 50 ps ahead of the registers' mean, so that most of the macros' 50 ps input hold comes from clock arrival. The tree and the repair after it see the constraints read again with the tree built, so that port budgets follow its insertion delay. Hold buffers must stay under 8% of the cell area, and SLVT cells at most 28% of the cells.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``6da1d0c``, its last change, from which the first full pass was built. Its synthesis gives 101,453 cells (run ``flow_first``), and the routed block holds 106,233 cells without taps or fill, 13,338 of them flops and two of them lockup latches, on 14,903 um2 with taps, beside ten macros of 4,722 um2. Coverage over the testbench's runs is 100% of lines and branches, with three reasoned exclusions. A change to the RTL from here on needs a reason from a report, a review or a failing test, named in its commit.

@@ -2,38 +2,41 @@
 
 Glenboro-TEX is the YCbCr sampler of a GPU texture unit. It takes pixel requests for two-plane 10-bit 4:2:0 and 4:2:2 textures, reconstructs Cb and Cr at each luma texel of a 2x2 footprint, converts the texels to RGB and blends them into one RGB pixel. Tiles come from the texture L1 over a 128-bit AXI4 read port into a luma and a chroma cache built from eight SRAM macros, and pixels wait for their tiles in a queue of two register-file macros. The block is implemented in ASAP7 at 1.125 GHz (888.9 ps) at SS as one flat level, `glenboro_tex`, and is placed unchanged in each of the GPU's 48 texture units.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`, `integration.rst`, `design_review.rst`), the RTL in `rtl/`, the macro models in `models/`, the testbench and its reference model in `tb/`, the constraints by mode in `constraints/`, the flow in `flow/` and `flow.mk`, the project's own checks in `scripts/`, and the run records in `runs/`.
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. `bench` is `make bench` (the testbench's `FIGURE` lines through `signoff`), and `place_ci` the placement of a clean checkout by `.ci/run` at commit `3ccda43`, read with each mode's constraints and placement parasitics at SS. Nothing is routed yet, so no figure is signed off.
+Figures come from the runs named, each recorded in `runs/`. `flow_first` is the first full pass, `make signoff` from an empty build folder with the RTL of commit `6da1d0c` and the flow of commit `1431fc5`, read by the layout report and by `signoff` at SS, TT and FF. `bench` is the testbench's `FIGURE` lines through `signoff`. The block is not signed off, and its misses stand in `signoff/pending`.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, placed | 888.9 ps, WNS no worse than -45 ps | -1.6 ps in func, bist and capture; shift +654 ps | `place_ci`, `3ccda43` |
-| sustained workload | at least 55% of peak | 93% (0.469 pixels a cycle with two lanes) | bench `+test=workload`, `3ccda43` |
-| resident latency | at most 24 cycles | 23 | bench `+test=latency`, `3ccda43` |
-| two-row and three-row peak | lanes/4 pixels a cycle | 100% and 100% of 0.5 | bench `+test=latency`, `3ccda43` |
-| BIST run | under 30,000 cycles | 2,582 | bench `+test=bist`, `3ccda43` |
-| cells | about 50,000 planned | 127,362 with four lanes and 111,168 with two at first synthesis; 99,115 placed with two | `synth_first`, `place_ci` |
-| die | 1.4 times wider than tall | 231.714 x 165.510 um, 1.4000 | `place_ci` |
-| utilization | 53% | 51.36% (band of 2 points) | `place_ci` |
-| SLVT share | at most 28% | 7.4% | `place_ci` |
-| scan chains | 16, lengths within 2% | 16 of 828 or 829 flops, 2 lockups, all shift on the placed netlist | `runs/scan_chains.rst` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `make mutants`, `3ccda43` |
-| hold buffers | under 8% of cell area | not measured, no clock tree | |
-| static IR drop | 2.4% at the workload power | not run | |
-| sign-off in four modes at SS and FF | clean | not run | |
+| core clock, setup | 888.9 ps, no negative slack at SS and FF in four modes | -4.0 ps at SS in func, capture and bist (one path), +134.2 ps at TT, +195.8 ps at FF; shift +623.1 ps | `flow_first` |
+| hold | no negative slack in four modes | +2.2 ps worst in func, capture and bist; -232.8 ps at SS in shift on 44 synchronizer inputs | `flow_first` |
+| slew | Liberty's 0.32 ns | 91 pins over at SS, worst 0.358 ns | `flow_first` |
+| static IR drop | 2.4% at the workload power | 3.65% on VDD, 5.86% on VSS | `flow_first` |
+| DRC, LVS, antennas | clean | 0 violations, clean, 0 violations | `flow_first` |
+| sustained workload | at least 55% of peak | 93% (0.469 pixels a cycle with two lanes) | bench `+test=workload` |
+| resident latency | at most 24 cycles | 23 | bench `+test=latency` |
+| two-row and three-row peak | lanes/4 pixels a cycle | 100% and 100% of 0.5 | bench `+test=latency` |
+| BIST run | under 30,000 cycles on the final netlist | 2,582 on the RTL, the synthesized and the routed netlist | bench `+test=bist`, `gatesim` in `flow_first` |
+| cells | about 50,000 planned | 101,453 synthesized, 106,233 routed without taps or fill | `flow_first` |
+| die | 1.4 times wider than tall | 231.714 x 165.510 um, 1.4000 | `flow_first` |
+| utilization | 53% | 53.54% | `flow_first` |
+| SLVT share | at most 28% of cells | 7.49% | `flow_first` |
+| hold buffers | under 8% of cell area | 2.12% (4,335 buffers) | `flow_first` |
+| clock tree | macro clocks ahead of the registers | clk registers 294.6 to 333.9 ps at SS (spread 39.3 ps); macros 30.6 to 54.9 ps ahead, one 10.9 ps | `flow_first` |
+| scan chains | 16, lengths within 2%, lockups at clock changes | 16 of 828 or 829 flops, 2 lockups, all shift on the routed netlist | `flow_first` |
+| coverage | 90% of lines and branches | 100% and 100% | `flow_first`, `runs/coverage.rst` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `flow_first` |
+| power | estimate | 65.6 mW on the workload at SS, macros at their specified figures | `flow_first` |
 
 ## State
 
-Closed: the specification and review table, the reference model, the full RTL with `LANES = 2` (two lanes came nearer the planned size than four), the testbench with its twelve runs passing, the mutation check, the constraints of the four modes, and the flow through placement with the scan chains stitched, which meets the placement timing bar. `make ci` passes on a clean checkout in 26 minutes.
+The RTL is frozen (see the section on RTL freeze in the specification). The first full pass routed the block with no violation and produced GDS, and the whole sign-off ran in all four modes at SS, TT and FF. It passed every check of function, logic, layout and the decks except those listed in `signoff/pending`: setup by 4 ps on one path, hold in shift mode on the synchronizers' first stages, slew on 13 drivers, static IR drop along the south edge, and the register matching between the RTL and the netlist. The post-route repair for the first three (`make eco`, `flow/eco.tcl`) places its buffers, but its detailed routing rerouted the whole block in its trial and was stopped (`runs/eco_first.rst`). The drop needs a change of the grid at the floorplan. The design is not signed off.
 
-Open, each with its figure in `signoff/pending`: the clock tree, routing, GDS and the whole sign-off in all four modes at SS and FF, power and IR drop, gate-level runs, equivalence and crossings, and coverage. The design is not signed off. The RTL is not frozen.
-
-Deviations to know: the plan's 50,000 cells were an estimate, and the design is twice that; synthesis merges the ten BIST register sets at the macros into one; the testbench runs only the block's own `LANES = 2`, since a bench may not override parameters.
+Deviations to know: the plan's 50,000 cells were an estimate, and the design is twice that; synthesis merges the ten BIST register sets at the macros into one; the testbench runs only the block's own `LANES = 2`, since a bench may not override parameters. The outline was fixed from the placed area, so utilization is 53.54%; 232.848 x 166.320 um would give 53% with the routed area.
 
 ## Tools
 
@@ -41,13 +44,16 @@ The flow needs the machine's OpenROAD-flow-scripts with its ASAP7 platform (`$FL
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It runs the testbench and the mutation check through `signoff`, the flow through placement with its constraint and supply checks, the floorplan check, and `signoff run --early` on the placed database.
+The test command is `make ci`, which `.ci/run` calls. It runs the testbench, coverage and the mutation check through `signoff`, the flow through placement with its constraint and supply checks, the floorplan check, and `signoff run --early` on the placed database.
 
 | Command | What it does |
 |---|---|
-| `make bench` | the twelve testbench runs on the RTL (`signoff --only lock,design,bench`) |
-| `make mutants` | the mutation check |
-| `make synth`, `make floorplan`, `make place` | the flow, into `build/flow/` |
+| `make bench`, `make coverage`, `make mutants` | the testbench runs on the RTL, their coverage, the mutation check |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow into `build/flow/`; each stage runs again only when its inputs change |
 | `make check-floorplan` | the placed design and flow settings against the floorplan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make ci` | all of the above in order |
+| `make ci` | the landing checks above, in order |
+| `make views` | GDS, LEF, netlist, SPEF and timing model at each corner, the constraints of each mode and the scan chain description, in `build/views/` |
+| `make layout-report`, `make check-final` | the project's layout figures: utilization, ratio, SLVT share, hold buffers, clock arrivals, chains and pins |
+| `make signoff` | the flow to GDS, the hand-off views, the layout figures, the scan shift and four-state simulations, and `signoff run` on the whole design (about 3 hours on 8 threads; detailed routing needs 38 GB) |
+| `make eco` | the post-route repair in shift mode, into `5_4_eco.odb`, which `finish` does not read yet |
