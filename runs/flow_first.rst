@@ -136,3 +136,6 @@ Diagnosis and what followed:
 - The two fault entries were stale: one matched a word that the floorplan
   check prints on a pass too, and one patched the routing layer where the
   stage settings no longer keep it. Both are corrected.
+
+With the two entries corrected, ``signoff run --only faults`` passed 12 of
+12 in 660 s: every damaged input of the project's own checks fails its check.
