@@ -95,6 +95,34 @@ capture  -4.0 / +11.3   +134.2 / +6.5  +195.8 / +2.2
 bist     -4.0 / +11.3   +134.2 / +6.5  +195.8 / +2.2
 ======== ============== ============== ==============
 
+Worst path of each mode, corner and check, read from the sign-off timing
+reports (slack in ps)::
+
+   func     SS  setup    -4.0  u_tile_tags.compare_chroma_set[27]$_SDFFCE_PN0P_ -> u_tile_tags.chroma_pending[4]$_SDFF_PP0_
+   func     SS  hold    +11.3  u_fill_engine.request[68]$_DFFE_PP_ -> u_config_registers.g_descriptor[8].mode[2]$_DFF_P_
+   func     TT  setup  +134.2  axi_rvalid -> u_fill_engine.room$_SDFF_PN0_
+   func     TT  hold     +6.5  u_request_port.skid_data[57]$_DFFE_PP_ -> u_config_registers.g_descriptor[7].chroma_base_low[31]$_DFF_P_
+   func     FF  setup  +195.8  axi_rvalid -> u_fill_engine.room$_SDFF_PN0_
+   func     FF  hold     +2.2  u_request_port.skid_data[57]$_DFFE_PP_ -> u_config_registers.g_descriptor[7].chroma_base_low[31]$_DFF_P_
+   shift    SS  setup  +623.1  tap_trst_n -> u_jtag_tap.data_shift[3]$_DFFE_PN0P_
+   shift    SS  hold   -232.8  u_register_port.request$_SDFF_PN0_ -> u_config_registers.u_request_sync.stage[0]$_DFF_P_
+   shift    TT  setup  +703.4  tap_trst_n -> u_jtag_tap.data_shift[3]$_DFFE_PN0P_
+   shift    TT  hold   -184.2  u_register_port.request$_SDFF_PN0_ -> u_config_registers.u_request_sync.stage[0]$_DFF_P_
+   shift    FF  setup  +741.7  tap_trst_n -> u_jtag_tap.data_shift[3]$_DFFE_PN0P_
+   shift    FF  hold   -157.2  u_register_port.request$_SDFF_PN0_ -> u_config_registers.u_request_sync.stage[0]$_DFF_P_
+   capture  SS  setup    -4.0  u_tile_tags.compare_chroma_set[27]$_SDFFCE_PN0P_ -> u_tile_tags.chroma_pending[4]$_SDFF_PP0_
+   capture  SS  hold    +11.3  u_fill_engine.request[68]$_DFFE_PP_ -> u_config_registers.g_descriptor[8].mode[2]$_DFF_P_
+   capture  TT  setup  +134.2  axi_rvalid -> u_fill_engine.room$_SDFF_PN0_
+   capture  TT  hold     +6.5  u_request_port.skid_data[57]$_DFFE_PP_ -> u_config_registers.g_descriptor[7].chroma_base_low[31]$_DFF_P_
+   capture  FF  setup  +195.8  axi_rvalid -> u_fill_engine.room$_SDFF_PN0_
+   capture  FF  hold     +2.2  u_request_port.skid_data[57]$_DFFE_PP_ -> u_config_registers.g_descriptor[7].chroma_base_low[31]$_DFF_P_
+   bist     SS  setup    -4.0  u_tile_tags.compare_chroma_set[27]$_SDFFCE_PN0P_ -> u_tile_tags.chroma_pending[4]$_SDFF_PP0_
+   bist     SS  hold    +11.3  u_fill_engine.request[68]$_DFFE_PP_ -> u_config_registers.g_descriptor[8].mode[2]$_DFF_P_
+   bist     TT  setup  +134.2  axi_rvalid -> u_fill_engine.room$_SDFF_PN0_
+   bist     TT  hold     +6.5  u_request_port.skid_data[57]$_DFFE_PP_ -> u_config_registers.g_descriptor[7].chroma_base_low[31]$_DFF_P_
+   bist     FF  setup  +195.8  axi_rvalid -> u_fill_engine.room$_SDFF_PN0_
+   bist     FF  hold     +2.2  u_request_port.skid_data[57]$_DFFE_PP_ -> u_config_registers.g_descriptor[7].chroma_base_low[31]$_DFF_P_
+
 What the tool printed for the misses::
 
    fail setup/func/SS: -0.003961 ns (at least 0), u_tile_tags.compare_chroma_set[27]$_SDFFCE_PN0P_/QN
