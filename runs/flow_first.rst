@@ -86,14 +86,14 @@ placement, macros, grid, routing, antenna, power, drc (0 violations), lvs,
 corners, parasitics, clocks, sdc, constrained and exceptions all passed
 otherwise. Slack in ps, worst endpoint of each mode and corner:
 
-======== ============== ============== ==============
-mode     SS setup/hold  TT setup/hold  FF setup/hold
-======== ============== ============== ==============
-func     -4.0 / +11.3   +134.2 / +6.5  +195.8 / +2.2
-shift    +623.1 / -232.8 +703.4 / -184.2 +741.7 / -157.2
-capture  -4.0 / +11.3   +134.2 / +6.5  +195.8 / +2.2
-bist     -4.0 / +11.3   +134.2 / +6.5  +195.8 / +2.2
-======== ============== ============== ==============
+======== ================ ================ ================
+mode     SS setup/hold    TT setup/hold    FF setup/hold
+======== ================ ================ ================
+func     -4.0 / +11.3     +134.2 / +6.5    +195.8 / +2.2
+shift    +623.1 / -232.8  +703.4 / -184.2  +741.7 / -157.2
+capture  -4.0 / +11.3     +134.2 / +6.5    +195.8 / +2.2
+bist     -4.0 / +11.3     +134.2 / +6.5    +195.8 / +2.2
+======== ================ ================ ================
 
 Worst path of each mode, corner and check, read from the sign-off timing
 reports (slack in ps)::
