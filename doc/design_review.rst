@@ -51,12 +51,12 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - The kit's macro Liberty charges 1.345 pJ a clock edge, so the grid would carry 56.5 mW of macro current where 20.2 mW is specified.
      - serious
      - The flow and sign-off read a run-time copy of each macro's Liberty without internal power.
-     - sign-off power run (macro power 20.2 mW)
+     - sign-off power run of ``flow_first``: the macros draw 21.5 mW against the specified 20.2 mW, and the difference is not traced yet
    * - R9
      - The bumps that land on a copy depend on its offset against the bump array, so one analysis at one offset bounds nothing.
      - serious
      - The integration notes fix the block's origin at one phase of the 96 um pattern, and the IR analysis feeds the grid at those bumps.
-     - sign-off IR run with those feed points
+     - sign-off IR run of ``flow_first`` with those feed points: 3.65% on VDD and 5.86% on VSS against 2.4%, open
    * - R10
      - The core was sized at 53% and the same outline was called the die, so a core margin moved both utilisation and ratio.
      - minor
