@@ -153,14 +153,16 @@ Diagnosis and what followed:
 - The drop is worst along the south edge, below the first bump row at
   y = 18 um, where cells between the macros are fed only through the M5 and
   M6 straps. Mending it needs a grid change at the floorplan and a new pass.
-- ``rtl`` compares the final netlist with the RTL by register names. It
-  matched 12,049 of 14,542; 2,493 registers of the synthesized netlist have
-  no partner by name (merged or renamed by synthesis, among them the BIST
-  registers that synthesis merges), 100 upper bits of the conversion lanes'
-  partial products differ and 20 are undecided. ``equiv`` proves the final
-  netlist equal to the synthesized one, and the bench passes on both
-  (``gatesim``), so the open question lies between the RTL and synthesis.
-  Keeping flop names through synthesis is the next step.
+- ``rtl`` compares the final netlist with the RTL register by register.
+  Of 14,542 registers, 2,493 could not be matched, since 1,338 registers of
+  the RTL have no partner by name (merged or renamed by synthesis, among them
+  the BIST registers that synthesis merges), 100 differ and 20 are undecided.
+  The 100 all lie in the red channel of both conversion lanes: 40 bits of
+  ``partial[0]`` and the 10 bits of ``red`` in each, and none in green or
+  blue. ``equiv`` proves the final netlist equal to the synthesized one, and
+  the bench passes on both (``gatesim``), so the open question lies between
+  the RTL and synthesis. Keeping flop names through synthesis, and a look at
+  the red channel's counterexample, are the next steps.
 - The two fault entries were stale: one matched a word that the floorplan
   check prints on a pass too, and one patched the routing layer where the
   stage settings no longer keep it. Both are corrected.
