@@ -38,7 +38,7 @@ define run_stage
 	fi
 endef
 
-SYNTH_INPUTS := $(wildcard rtl/*.sv) flow/setup.tcl flow/config.mk $(FLOW_BUILD)/glenboro_tex.sdc $(FLOW_BUILD)/setup.mk
+SYNTH_INPUTS := $(wildcard rtl/*.sv) flow/setup.tcl flow/config.mk flow/synth.mk $(wildcard flow/synth*.tcl) $(FLOW_BUILD)/glenboro_tex.sdc $(FLOW_BUILD)/setup.mk
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/power.tcl flow/scan_replace.tcl
 PLACE_INPUTS := flow/place.mk flow/place_report.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl
@@ -150,3 +150,7 @@ early: place
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports
+
+# hand-off views read back, and the checks of the test-mode constraints
+include handoff.mk
+include constraints.mk

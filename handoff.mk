@@ -1,0 +1,1 @@
+# hand-off views read back
