@@ -14,19 +14,29 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # bump straps
-# The bumps stand at a 48 um pitch, VDD and VSS in a checkerboard, with the
-# block's origin at the phase that puts bump centres 24 um in from it. Under
-# each bump row and column runs a VDD and VSS pair, 3 um either side of the
-# centre, so a bump of either net lands on its own strap. Pairs also run
-# halfway between the bumps to halve the spread on M8 and M9. M7 carries
-# short straps under the M9 ones only to join M6 to M8.
+# Bumps stand at a 48 um pitch, VDD and VSS in a checkerboard. The block's
+# origin sits 20.424 um west and 11.160 um south of a VDD bump, which centres
+# five bump columns on the die and puts four rows 11 um in from the south and
+# north edges. M8 and M9 carry no signals, so they are covered by a mesh of
+# 1.8 um straps at a 6 um pitch for each net, 3 um apart, whose VDD straps
+# run 1.5 um below and west of each bump centre and VSS straps 1.5 um above
+# and east. Every 16 um pad then covers two whole M9 straps of either net, in
+# R0 and in MY. M7 pairs at 12 um join the M6 straps to the M8 mesh.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set x_margin [expr {double([[$block getCoreArea] xMin] - [[$block getDieArea] xMin]) / $units}]
 set y_margin [expr {double([[$block getCoreArea] yMin] - [[$block getDieArea] yMin]) / $units}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.456 -pitch 24 -offset [expr {20.728 - $x_margin}] -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 24 -offset [expr {20.2 - $y_margin}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 24 -offset [expr {20.2 - $x_margin}] -starts_with POWER
+set bump_x 20.424
+set bump_y 11.160
+proc strap_offset {edge margin pitch} {
+    expr {fmod(fmod($edge - $margin, $pitch) + $pitch, $pitch)}
+}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.456 -pitch 12 \
+    -offset [strap_offset [expr {$bump_x - 1.5 - 0.272}] $x_margin 12] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6 \
+    -offset [strap_offset [expr {$bump_y - 1.5 - 0.9}] $y_margin 6] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6 \
+    -offset [strap_offset [expr {$bump_x - 1.5 - 0.9}] $x_margin 6] -starts_with POWER
 
 # The kit's default via arrays break the cut spacing rules above M6.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -71,10 +71,10 @@ text = ["if (mismatch[k]) begin", "end else if (|mismatch && !run_fail) begin"]
 reason = "a mismatch needs a macro that reads back other than what March C- wrote, that is a faulty memory, and the BIST run holds off requests and fills so that no input writes a macro during it"
 
 # bumps of the fixed phase whose whole 16 um pad lies on the die, from
-# tclsh scripts/bump_sources.tcl 231.714 165.51
+# tclsh scripts/bump_sources.tcl 232.848 166.32
 [power]
-sources.VDD = [["M9", 21.0, 18.0], ["M9", 21.0, 24.0], ["M9", 21.0, 30.0], ["M9", 21.0, 114.0], ["M9", 21.0, 120.0], ["M9", 21.0, 126.0], ["M9", 69.0, 66.0], ["M9", 69.0, 72.0], ["M9", 69.0, 78.0], ["M9", 117.0, 18.0], ["M9", 117.0, 24.0], ["M9", 117.0, 30.0], ["M9", 117.0, 114.0], ["M9", 117.0, 120.0], ["M9", 117.0, 126.0], ["M9", 165.0, 66.0], ["M9", 165.0, 72.0], ["M9", 165.0, 78.0], ["M9", 213.0, 18.0], ["M9", 213.0, 24.0], ["M9", 213.0, 30.0], ["M9", 213.0, 114.0], ["M9", 213.0, 120.0], ["M9", 213.0, 126.0]]
-sources.VSS = [["M9", 27.0, 66.0], ["M9", 27.0, 72.0], ["M9", 27.0, 78.0], ["M9", 75.0, 18.0], ["M9", 75.0, 24.0], ["M9", 75.0, 30.0], ["M9", 75.0, 114.0], ["M9", 75.0, 120.0], ["M9", 75.0, 126.0], ["M9", 123.0, 66.0], ["M9", 123.0, 72.0], ["M9", 123.0, 78.0], ["M9", 171.0, 18.0], ["M9", 171.0, 24.0], ["M9", 171.0, 30.0], ["M9", 171.0, 114.0], ["M9", 171.0, 120.0], ["M9", 171.0, 126.0], ["M9", 219.0, 66.0], ["M9", 219.0, 72.0], ["M9", 219.0, 78.0]]
+sources.VDD = [["M9", 18.924, 5.160], ["M9", 18.924, 8.160], ["M9", 18.924, 11.160], ["M9", 18.924, 14.160], ["M9", 18.924, 17.160], ["M9", 24.924, 5.160], ["M9", 24.924, 8.160], ["M9", 24.924, 11.160], ["M9", 24.924, 14.160], ["M9", 24.924, 17.160], ["M9", 18.924, 101.160], ["M9", 18.924, 104.160], ["M9", 18.924, 107.160], ["M9", 18.924, 110.160], ["M9", 18.924, 113.160], ["M9", 24.924, 101.160], ["M9", 24.924, 104.160], ["M9", 24.924, 107.160], ["M9", 24.924, 110.160], ["M9", 24.924, 113.160], ["M9", 66.924, 53.160], ["M9", 66.924, 56.160], ["M9", 66.924, 59.160], ["M9", 66.924, 62.160], ["M9", 66.924, 65.160], ["M9", 72.924, 53.160], ["M9", 72.924, 56.160], ["M9", 72.924, 59.160], ["M9", 72.924, 62.160], ["M9", 72.924, 65.160], ["M9", 66.924, 149.160], ["M9", 66.924, 152.160], ["M9", 66.924, 155.160], ["M9", 66.924, 158.160], ["M9", 66.924, 161.160], ["M9", 72.924, 149.160], ["M9", 72.924, 152.160], ["M9", 72.924, 155.160], ["M9", 72.924, 158.160], ["M9", 72.924, 161.160], ["M9", 114.924, 5.160], ["M9", 114.924, 8.160], ["M9", 114.924, 11.160], ["M9", 114.924, 14.160], ["M9", 114.924, 17.160], ["M9", 120.924, 5.160], ["M9", 120.924, 8.160], ["M9", 120.924, 11.160], ["M9", 120.924, 14.160], ["M9", 120.924, 17.160], ["M9", 114.924, 101.160], ["M9", 114.924, 104.160], ["M9", 114.924, 107.160], ["M9", 114.924, 110.160], ["M9", 114.924, 113.160], ["M9", 120.924, 101.160], ["M9", 120.924, 104.160], ["M9", 120.924, 107.160], ["M9", 120.924, 110.160], ["M9", 120.924, 113.160], ["M9", 162.924, 53.160], ["M9", 162.924, 56.160], ["M9", 162.924, 59.160], ["M9", 162.924, 62.160], ["M9", 162.924, 65.160], ["M9", 168.924, 53.160], ["M9", 168.924, 56.160], ["M9", 168.924, 59.160], ["M9", 168.924, 62.160], ["M9", 168.924, 65.160], ["M9", 162.924, 149.160], ["M9", 162.924, 152.160], ["M9", 162.924, 155.160], ["M9", 162.924, 158.160], ["M9", 162.924, 161.160], ["M9", 168.924, 149.160], ["M9", 168.924, 152.160], ["M9", 168.924, 155.160], ["M9", 168.924, 158.160], ["M9", 168.924, 161.160], ["M9", 210.924, 5.160], ["M9", 210.924, 8.160], ["M9", 210.924, 11.160], ["M9", 210.924, 14.160], ["M9", 210.924, 17.160], ["M9", 216.924, 5.160], ["M9", 216.924, 8.160], ["M9", 216.924, 11.160], ["M9", 216.924, 14.160], ["M9", 216.924, 17.160], ["M9", 210.924, 101.160], ["M9", 210.924, 104.160], ["M9", 210.924, 107.160], ["M9", 210.924, 110.160], ["M9", 210.924, 113.160], ["M9", 216.924, 101.160], ["M9", 216.924, 104.160], ["M9", 216.924, 107.160], ["M9", 216.924, 110.160], ["M9", 216.924, 113.160]]
+sources.VSS = [["M9", 15.924, 53.160], ["M9", 15.924, 56.160], ["M9", 15.924, 59.160], ["M9", 15.924, 62.160], ["M9", 15.924, 65.160], ["M9", 21.924, 53.160], ["M9", 21.924, 56.160], ["M9", 21.924, 59.160], ["M9", 21.924, 62.160], ["M9", 21.924, 65.160], ["M9", 15.924, 149.160], ["M9", 15.924, 152.160], ["M9", 15.924, 155.160], ["M9", 15.924, 158.160], ["M9", 15.924, 161.160], ["M9", 21.924, 149.160], ["M9", 21.924, 152.160], ["M9", 21.924, 155.160], ["M9", 21.924, 158.160], ["M9", 21.924, 161.160], ["M9", 63.924, 5.160], ["M9", 63.924, 8.160], ["M9", 63.924, 11.160], ["M9", 63.924, 14.160], ["M9", 63.924, 17.160], ["M9", 69.924, 5.160], ["M9", 69.924, 8.160], ["M9", 69.924, 11.160], ["M9", 69.924, 14.160], ["M9", 69.924, 17.160], ["M9", 63.924, 101.160], ["M9", 63.924, 104.160], ["M9", 63.924, 107.160], ["M9", 63.924, 110.160], ["M9", 63.924, 113.160], ["M9", 69.924, 101.160], ["M9", 69.924, 104.160], ["M9", 69.924, 107.160], ["M9", 69.924, 110.160], ["M9", 69.924, 113.160], ["M9", 111.924, 53.160], ["M9", 111.924, 56.160], ["M9", 111.924, 59.160], ["M9", 111.924, 62.160], ["M9", 111.924, 65.160], ["M9", 117.924, 53.160], ["M9", 117.924, 56.160], ["M9", 117.924, 59.160], ["M9", 117.924, 62.160], ["M9", 117.924, 65.160], ["M9", 111.924, 149.160], ["M9", 111.924, 152.160], ["M9", 111.924, 155.160], ["M9", 111.924, 158.160], ["M9", 111.924, 161.160], ["M9", 117.924, 149.160], ["M9", 117.924, 152.160], ["M9", 117.924, 155.160], ["M9", 117.924, 158.160], ["M9", 117.924, 161.160], ["M9", 159.924, 5.160], ["M9", 159.924, 8.160], ["M9", 159.924, 11.160], ["M9", 159.924, 14.160], ["M9", 159.924, 17.160], ["M9", 165.924, 5.160], ["M9", 165.924, 8.160], ["M9", 165.924, 11.160], ["M9", 165.924, 14.160], ["M9", 165.924, 17.160], ["M9", 159.924, 101.160], ["M9", 159.924, 104.160], ["M9", 159.924, 107.160], ["M9", 159.924, 110.160], ["M9", 159.924, 113.160], ["M9", 165.924, 101.160], ["M9", 165.924, 104.160], ["M9", 165.924, 107.160], ["M9", 165.924, 110.160], ["M9", 165.924, 113.160], ["M9", 207.924, 53.160], ["M9", 207.924, 56.160], ["M9", 207.924, 59.160], ["M9", 207.924, 62.160], ["M9", 207.924, 65.160], ["M9", 213.924, 53.160], ["M9", 213.924, 56.160], ["M9", 213.924, 59.160], ["M9", 213.924, 62.160], ["M9", 213.924, 65.160], ["M9", 207.924, 149.160], ["M9", 207.924, 152.160], ["M9", 207.924, 155.160], ["M9", 207.924, 158.160], ["M9", 207.924, 161.160], ["M9", 213.924, 149.160], ["M9", 213.924, 152.160], ["M9", 213.924, 155.160], ["M9", 213.924, 158.160], ["M9", 213.924, 161.160]]
 
 # the project's own checks, each failing on its damaged input
 [[fault]]
