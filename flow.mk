@@ -43,7 +43,7 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/power.t
 PLACE_INPUTS := flow/place.mk flow/place_report.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl
 ROUTE_INPUTS := flow/route.mk
-ECO_INPUTS := flow/eco.tcl constraints/shift.sdc constraints/glenboro_tex.sdc
+ECO_INPUTS := flow/eco.tcl $(FLOW_BUILD)/glenboro_tex.sdc
 FINISH_INPUTS := flow/finish.mk flow/finish.tcl
 
 synth: $(FLOW_BUILD)/setup.mk $(FLOW_BUILD)/glenboro_tex.sdc
@@ -65,17 +65,19 @@ grt: cts
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),grt,5_route.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-finish: route
-	$(call run_stage,finish,$(FINISH_INPUTS),route,6_final.gds,$(ORFS) do-finish do-gds)
+finish: eco
+	$(call run_stage,finish,$(FINISH_INPUTS),eco,6_final.gds,$(ORFS) do-finish do-gds)
 
-# The repair after routing times shift mode (flow/eco.tcl). Its detailed
-# routing rerouted the whole block in its first trial (runs/eco_first.rst), so
-# it writes 5_4_eco.odb beside the routed database and finish does not read it.
+# The repair after routing (flow/eco.tcl) starts from the router's own
+# 5_3_fillcell.odb and reroutes only the nets that it changes. Its result
+# replaces 5_route.odb, which finish reads.
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),route,5_4_eco.odb,$(ECO_COMMAND))
 
-ECO_COMMAND = cat constraints/shift.sdc constraints/glenboro_tex.sdc > $(FLOW_RESULTS)/5_4_eco.sdc && \
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+ECO_COMMAND = cp $(FLOW_BUILD)/glenboro_tex.sdc $(FLOW_RESULTS)/5_4_eco.sdc && \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
 # The chains are stitched in the placement step that resizes (PRE_RESIZE_TCL).
 SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.json

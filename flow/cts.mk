@@ -7,4 +7,6 @@ export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Detailed routing took the last picoseconds of a repair without margin
+# (run flow_first), so the tree and global routing repair to 20 ps.
+export SETUP_SLACK_MARGIN = 20

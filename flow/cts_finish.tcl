@@ -166,6 +166,39 @@ foreach entry $buffers {
     $input connect [lindex $best 1]
     puts "cts_finish: [$buffer getName] delay [format %.1f $delay] ps, tap [lindex $best 2]"
 }
+
+# A tap far from the buffer adds wire that the guess leaves out. Where the
+# macro clock still misses the target by over 10 ps, the nearby taps are
+# tried in order of their guessed miss and the best measured one is kept.
+estimate_parasitics -placement
+foreach entry $buffers {
+    lassign $entry buffer pin bx by
+    set input [$buffer findITerm A]
+    set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set measured [slow_arrival $pin_name clk]
+    if {abs($measured - $target) <= 10.0} continue
+    set tap_inst [lindex [driver_point [$input getNet]] 2]
+    set tap_arrival [expr {$tap_inst eq "NULL" ? 0.0 : [slow_arrival "[$tap_inst getName]/[lindex [driver_point [$input getNet]] 3]" clk]}]
+    set delay [expr {$measured - $tap_arrival}]
+    set ranked {}
+    foreach candidate $candidates {
+        lassign $candidate net x y arrival name
+        if {abs($x - $bx) + abs($y - $by) > 80000} continue
+        lappend ranked [list [expr {abs($arrival + $delay - $target)}] $net $name]
+    }
+    set best [list [expr {abs($measured - $target)}] [$input getNet] "kept"]
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+        $input disconnect
+        $input connect [lindex $candidate 1]
+        estimate_parasitics -placement
+        set miss [expr {abs([slow_arrival $pin_name clk] - $target)}]
+        if {$miss < [lindex $best 0]} { set best [list $miss [lindex $candidate 1] [lindex $candidate 2]] }
+    }
+    $input disconnect
+    $input connect [lindex $best 1]
+    estimate_parasitics -placement
+    puts "cts_finish: [$buffer getName] measured [format %.1f $measured] ps, now [format %.1f [slow_arrival $pin_name clk]] ps, tap [lindex $best 2]"
+}
 set_dont_touch [get_nets macro_clock_*]
 # Port budgets follow the built tree: the constraints are read again with
 # propagated clocks, so that at_mean_arrival names a register near the mean.
