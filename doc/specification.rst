@@ -281,11 +281,46 @@ March C- runs on all ten macros at once at the core clock, sweeping 256 addresse
 Floorplan
 ---------
 
-The die is a rectangle 1.4 times wider than tall. Utilisation is 53%, counted as standard cells (taps included, fill and decap excluded) plus macros over the core, which sits 2.16 um (8 rows) inside the die on every side. The macros take 4,722 um2. The die is 231.714 x 165.510 um, derived from the placed cell area of 14,704 um2 (run ``place_pass5``). The first routed pass measured 14,903 um2 of cells with taps, clock tree and hold buffers included (run ``flow_first``), which gives a utilisation of 53.54%. The outline that gives exactly 53% with that area is 232.848 x 166.320 um (616 rows).
+The die is a rectangle 1.4 times wider than tall. Utilisation is 53%, counted as standard cells (taps included, fill and decap excluded) plus macros over the core, which sits 2.16 um (8 rows) inside the die on every side. The macros take 4,722 um2. The die is 232.848 x 166.320 um (616 rows, 38,727 um2), sized for the routed cell area of 14,903 um2 with taps, clock tree and hold buffers (run ``flow_first``): a core of 228.528 x 162.000 um then holds (14,903 + 4,722) / 37,022 = 53.0%. Placement measures about 5.7% less cell area than the routed block, since the tree, hold buffers and repair come later, so the placed block is judged by the utilisation that this growth gives.
 
 The luma banks stand in two columns from the south core edge, flush with the west and east core edges, 84 um high. The west column (L0 below L1) holds the even word columns in MY, so its pins face east, and the east column (L2 below L3) the odd word columns in R0 with its pins facing west. The chroma banks sit along the south edge between the columns in face-to-face pairs (C0 MY, C1 R0, C2 MY, C3 R0), and the queue pair (Q0 MY, Q1 R0) stands above them at the centre. Each pair's pins face a channel that holds its address registers, BIST muxes and read registers. The north-centre band carries the fill data south and the results east, so it is kept free of macros.
 
-All wide interfaces are on the north edge, from west to east the request, AXI read address, AXI read data and result interfaces, each with bit 0 at its west end. The register port, TAP, clock and reset pins are on the west edge and the test pins on the south edge. Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the macros to reach their M4 pins, and M8 and M9 straps under a 48 um bump array with VDD and VSS in a checkerboard.
+The floorplan script places the macros from the core's corners and the macros' own sizes, which it reads from the database, so the positions follow the outline. Origins sit on the site grid in x and on multiples of 2.16 um in y, which are both row boundaries and M4 tracks. The channels are given below. A luma channel holds the address registers, BIST muxes, read registers and hold buffers of one bank. A chroma pair shares one channel for 2 x 138 pins, which is about 160 um2 of cells, 13 um of the row's 21.6 um height at 60% density.
+
+============================= =========== =================================
+channel                       width (um)  between
+============================= =========== =================================
+west luma                     8.66        L0/L1 and C0
+chroma pair, west             12.93       C0 and C1
+centre                        85.02       C1 and C2, queue pair above
+chroma pair, east             12.93       C2 and C3
+east luma                     8.61        C3 and L2/L3
+queue pair                    8.65        Q0 and Q1, 4.32 um above the chroma row
+============================= =========== =================================
+
+All wide interfaces are on the north edge, from west to east the request, AXI read address, AXI read data and result interfaces, each with bit 0 at its west end. The register port, TAP, clock and reset pins are on the west edge and the test pins on the south edge. Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the macros to reach their M4 pins, M7 straps that join M6 to M8, and a mesh on M8 and M9 under a 48 um bump array with VDD and VSS in a checkerboard.
+
+Power grid
+----------
+
+The chip's bump array repeats every 96 um, so the block's origin is fixed at one phase: its lower-left corner sits 20.424 um west and 11.160 um south of a VDD bump. This centres five bump columns on the die, (232.848 - 4 x 48) / 2 = 20.424 um from each side, and puts four rows 11.16 um in from the south and north edges. The 16 um pads of all 20 bumps then lie wholly on the block, ten of each net. The previous phase, 24 um from the origin, left 15 bumps on the block in three rows and 19 um of cells south of the first row, where the macros draw most of the current. Since the columns are centred, a copy in MY meets the same bumps at the same places in its own coordinates, each of the same net, so the feed points and the drop are those of R0.
+
+M8 and M9 carry no signals and form a mesh of 1.8 um straps at a 6 um pitch for each net, the widest strap and the least spacing (1.0 um) that the rules allow with margin. VDD straps run 1.5 um below and west of every bump centre and VSS straps 1.5 um above and east, so each pad covers two whole M9 straps of its own net. M7 pairs of 0.544 um at a 12 um pitch join the M6 straps to M8. M5 and M6 keep the kit's straps at 5.4 um, and M1 and M2 the row rails.
+
+The grid is sized from a budget per level at the workload power (65.6 mW, 93.7 mA, run ``flow_first``), with 10 bumps of 9.4 mA on each net. The limit is 2.4% (16.8 mV) on each rail, which is the specification's 3% at 1.25 times this power, since a static drop is linear in current. The budget leaves that margin:
+
+=================================== ========== =====================================================
+level                               budget     estimate
+=================================== ========== =====================================================
+bump to M9 and M8 (spreading)       7 mV       9.4 mA x 1.34 ohm/sq / 2 pi x (ln(38/8) - 0.5) = 2.1 mV
+M7, with its vias to M6 and M8      2 mV       M6 carries current at most 6 um to an M7 strap: 0.3 mV
+M6 and M5                           3 mV       0.4 mV on average, more beside the macros
+vias V1 to V4                       1 mV       0.2 mV a stack from the rails to M5
+M1 and M2 rails                     1 mV       0.1 mV over 2.7 um to an M5 strap
+total                               14 mV (2.0%)
+=================================== ========== =====================================================
+
+The mesh's sheet resistance for each net is 0.401 ohm/sq x 6 / 1.8 = 1.34 ohm/sq in each direction, against 6.0 for the earlier 1.6 um pairs at 24 um. Each bump is modelled by five feed points along each of the two M9 straps under its pad. The quick estimate of ``scripts/ir_estimate.tcl`` on the placed database, with each cell at its master's mean workload power scaled to the workload's total, gives 0.78% on VDD and 0.79% on VSS (run ``ir_grid``). The same estimate read 3.51% and 5.15% on the first pass's routed grid, where the sign-off's analysis read 3.65% and 5.86%, so it reads up to an eighth low.
 
 The core clock enters on the west edge, and its tree is an H-tree of ``BUFx12`` built with the wire model of M5. Each macro has a clock buffer of its own beside it, fed from the tree net whose arrival places the macro's clock about 50 ps ahead of the registers' mean, so that most of the macros' 50 ps input hold comes from clock arrival. The tree and the repair after it see the constraints read again with the tree built, so that port budgets follow its insertion delay. Hold buffers must stay under 8% of the cell area, and SLVT cells at most 28% of the cells.
 
