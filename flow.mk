@@ -122,11 +122,11 @@ views: finish $(FLOW_RESULTS)/vars.tcl
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/glenboro_tex.gds
 	cp $(SCAN_CHAINS) $(VIEWS)/glenboro_tex_scan_chains.json
 
-# the picture of the routed layout in the README, signal layers M3 to M7 and
-# the M9 straps
+# the picture of the final layout in the README: placed cells, macros, the
+# M9 mesh and the bumps
 picture: finish $(FLOW_RESULTS)/vars.tcl
 	lefs=$$(echo 'source $(FLOW_RESULTS)/vars.tcl; puts "$$env(TECH_LEF) $$env(SC_LEF) $$env(ADDITIONAL_LEFS)"' | tclsh); \
-	PICTURE_LAYERS="M3 M4 M5 M6 M7 M9" $(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.def doc/layout.png $$lefs > $(FLOW_BUILD)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.def doc/layout.png $$lefs > $(FLOW_BUILD)/picture.log 2>&1
 
 # FOUR_STATE_PATCH applies a patch to a copy of the RTL first
 four-state:
