@@ -15,3 +15,4 @@ cts_d,2026-12-25,1431fc5,clock tree,-0.5,-0.6,8.3,,,,,buffer moved by its measur
 flow_first,2026-12-25,1431fc5,GDS and sign-off,-4.0,,-232.8,0,0,14771,106233,clean build; routed with 0 violations in 90 min; shift hold on 44 synchronizer inputs; IR drop 3.65% VDD and 5.86% VSS; slew 91 pins
 eco_first,2026-12-25,d8ce2a0,post-route repair (stopped),,,,,,,,599 hold and 13 slew buffers placed; the router rerouted the whole block (1243125 violations at 30% of its first pass) and was stopped
 ir_grid,2026-12-25,36ce6e3,placement,,,,,,14120,99275,drop estimate 0.78% VDD 0.79% VSS at 65.6 mW on the new outline and M8/M9 mesh (old grid routed: 3.65%/5.86% sign-off)
+views_readback,2026-12-25,0a11247,hand-off views,,,,,,,,first-pass views fail 8 items a corner (no TT or scan-mode models; no pin or clock table; supply pins as whole M9 straps; obstructions short of the east edge); rewritten from the flow_first database all items pass at SS TT FF with boundary slack at least 77.9 ps setup and 15.5 ps hold; a LEF without axi_rvalid fails
