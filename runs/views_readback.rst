@@ -124,6 +124,27 @@ What write_timing_model does
 - The kit has one set of extraction rules, so the three SPEF files carry the
   same RC.
 
+At the new phase
+----------------
+
+The next pass had reached placement, with the outline of 232.848 x 166.320
+um and the M8 and M9 mesh. Its ``3_place.odb`` was copied to
+``build/h_views/place_new`` and the abstract and pin table were written from
+it by a scratch copy of ``flow/views.tcl`` without the extraction, which a
+placed database cannot feed. The read-back of that abstract passed the
+outline, pin, obstruction and bump items::
+
+   views_readback: slow: pass outline: 232.848 x 166.320 um, ratio 1.4000
+   views_readback: slow: pass bumps_R0: 60 supply pin shapes, 20 bumps wholly on the block
+   views_readback: slow: pass bumps_MY: 60 supply pin shapes, 20 bumps wholly on the block
+
+Each pad holds three pieces of its own net's M9 straps, two whole 1.8 um
+straps and a 0.5 um piece at the pad's edge. The VDD straps nearest the bump
+at (20.424, 11.160) span x = 17.124 to 18.924 um and 23.124 to 24.924 um, so
+the sign-off feed points at x = 18.924 and 24.924 um lie on their east edges.
+The timing items of this run mean nothing on an unplaced clock tree and are
+left out.
+
 Damaged abstract
 ----------------
 

@@ -1,6 +1,4 @@
-# The hand-off views of one corner read back as the chip team reads them: the
-# abstract and timing model placed in a small top at the bump phase, in R0
-# and in MY, and timed against the port budgets of the block's constraints.
+# hand-off views of one corner, read back as the chip team reads them
 set views $::env(READBACK_VIEWS)
 set work $::env(READBACK_WORK)
 set corner $::env(READBACK_CORNER)
