@@ -142,8 +142,8 @@ Each pad holds three pieces of its own net's M9 straps, two whole 1.8 um
 straps and a 0.5 um piece at the pad's edge. The VDD straps nearest the bump
 at (20.424, 11.160) span x = 17.124 to 18.924 um and 23.124 to 24.924 um, so
 the sign-off feed points at x = 18.924 and 24.924 um lie on their east edges.
-The timing items of this run mean nothing on an unplaced clock tree and are
-left out.
+Its other items failed for want of the views that a placed database
+cannot give (constraints, scan-mode models, GDS), and mean nothing here.
 
 Damaged abstract
 ----------------

@@ -187,7 +187,8 @@ puts $channel "  glenboro_tex u_block (\n[join $connections ",\n"]\n  );\nendmod
 close $channel
 
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_[dict get {slow SS typical TT fast FF} $corner]_nldm_220122.lib.gz
-set timed [expr {[file exists $views/glenboro_tex_$corner.lib] && [file exists $views/glenboro_tex_${corner}_clocks.csv]}]
+set timed [expr {[file exists $views/glenboro_tex_$corner.lib] && [file exists $views/glenboro_tex_${corner}_clocks.csv]
+    && [file exists $views/glenboro_tex_func.sdc]}]
 if {[file exists $views/glenboro_tex_$corner.lib]} {
     read_liberty $views/glenboro_tex_$corner.lib
 }
@@ -303,7 +304,7 @@ foreach orientation {R0 MY} {
 }
 
 if {!$timed} {
-    result 0 budgets "no timing model or clock insertion table for $corner"
+    result 0 budgets "no timing model, clock insertion table or functional constraints for $corner"
 } else {
     # budgets from the block's constraints
     # The mode's SDC is sourced in an interpreter of its own whose commands only
