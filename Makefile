@@ -35,7 +35,7 @@ SIGNOFF_RECORD ?=
 
 signoff: finish
 	@passed=0; failed=0; \
-	for target in check-final scan-sim-final four-state; do \
+	for target in check-final views-readback check-shift-exceptions scan-sim-final four-state; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$target failed"; fi; \
 	done; \
 	if signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: signoff run failed"; fi; \

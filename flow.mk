@@ -109,18 +109,9 @@ check-final: views
 # hand-off views: GDS, LEF, netlist, SPEF and timing model at each corner, the
 # constraints of each mode and the scan chain description
 VIEWS := $(CURDIR)/build/views
-VIEW_ODB ?= $(FLOW_RESULTS)/6_final.odb
 
 views: finish $(FLOW_RESULTS)/vars.tcl
-	mkdir -p $(VIEWS)
-	grep -hv '^set_driving_cell' constraints/func.sdc constraints/glenboro_tex.sdc > $(VIEWS)/glenboro_tex_model.sdc
-	for corner in slow fast; do \
-	  FLOW_VARS=$(FLOW_RESULTS)/vars.tcl VIEW_CORNER=$$corner VIEWS=$(VIEWS) VIEW_ODB=$(VIEW_ODB) VIEW_SDC=$(VIEWS)/glenboro_tex_model.sdc \
-	  $(OPENROAD_CHECK) flow/views.tcl || exit 1; \
-	done
-	for mode in func shift capture bist; do cat constraints/$$mode.sdc constraints/glenboro_tex.sdc > $(VIEWS)/glenboro_tex_$$mode.sdc; done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/glenboro_tex.gds
-	cp $(SCAN_CHAINS) $(VIEWS)/glenboro_tex_scan_chains.json
+	$(MAKE) --no-print-directory views-write
 
 # the picture of the final layout in the README: placed cells, macros, the
 # M9 mesh and the bumps

@@ -28,15 +28,16 @@ set x_margin [expr {double([[$block getCoreArea] xMin] - [[$block getDieArea] xM
 set y_margin [expr {double([[$block getCoreArea] yMin] - [[$block getDieArea] yMin]) / $units}]
 set bump_x 20.424
 set bump_y 11.160
-proc strap_offset {edge margin pitch} {
-    expr {fmod(fmod($edge - $margin, $pitch) + $pitch, $pitch)}
+# pdngen's offset places the first strap's centre
+proc strap_offset {centre margin pitch} {
+    expr {fmod(fmod($centre - $margin, $pitch) + $pitch, $pitch)}
 }
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.456 -pitch 12 \
-    -offset [strap_offset [expr {$bump_x - 1.5 - 0.272}] $x_margin 12] -starts_with POWER
+    -offset [strap_offset [expr {$bump_x - 1.5}] $x_margin 12] -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6 \
-    -offset [strap_offset [expr {$bump_y - 1.5 - 0.9}] $y_margin 6] -starts_with POWER
+    -offset [strap_offset [expr {$bump_y - 1.5}] $y_margin 6] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6 \
-    -offset [strap_offset [expr {$bump_x - 1.5 - 0.9}] $x_margin 6] -starts_with POWER
+    -offset [strap_offset [expr {$bump_x - 1.5}] $x_margin 6] -starts_with POWER
 
 # The kit's default via arrays break the cut spacing rules above M6.
 add_pdn_connect -grid core -layers {M1 M2}
