@@ -16,3 +16,6 @@ flow_first,2026-12-25,1431fc5,GDS and sign-off,-4.0,,-232.8,0,0,14771,106233,cle
 eco_first,2026-12-25,d8ce2a0,post-route repair (stopped),,,,,,,,599 hold and 13 slew buffers placed; the router rerouted the whole block (1243125 violations at 30% of its first pass) and was stopped
 ir_grid,2026-12-25,36ce6e3,placement,,,,,,14120,99275,drop estimate 0.78% VDD 0.79% VSS at 65.6 mW on the new outline and M8/M9 mesh (old grid routed: 3.65%/5.86% sign-off)
 views_readback,2026-12-25,0a11247,hand-off views,,,,,,,,first-pass views fail 8 items a corner (no TT or scan-mode models; no pin or clock table; supply pins as whole M9 straps; obstructions short of the east edge); rewritten from the flow_first database all items pass at SS TT FF with boundary slack at least 77.9 ps setup and 15.5 ps hold; a LEF without axi_rvalid fails
+h_sdc_shift,2026-12-25,1c9c37f,sign-off timing (flow_first layout),-4.0,,2.2,,,,,shift exceptions on the 44 register-port endpoints (request synchronizer first stage and 43 access registers); shift hold -232.8 to +11.3 ps at SS and -157.2 to +2.2 ps at FF; 1216 excepted endpoints; proof passes and fails on its damaged chain description
+h_sdc_audit,2026-12-25,e635051,STA on the flow_first layout,,,172.2,,,,,flow.sdc against the four modes: only clk to cfg_clk hold in shift is left out (+287.9 ps SS and +172.2 ps FF on 34 crossings; lockup links over 4.7 ns); flow.sdc unchanged
+h_sdc_macro_power,2026-12-25,387e794,sign-off power (flow_first layout),,,,,,,,macro power 21.523 to 20.234 mW and block power 65.582 to 64.293 mW once the run-time macro views drop their 128.9 uW leakage
