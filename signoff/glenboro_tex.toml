@@ -163,6 +163,13 @@ command = "make views-readback"
 says = "axi_rvalid of the pin table is missing from the LEF"
 needs = ["build/views/glenboro_tex.lef", "build/views/glenboro_tex.v", "build/views/glenboro_tex.gds", "build/views/glenboro_tex_pins.csv", "build/views/glenboro_tex_scan_chains.json", "build/views/glenboro_tex_func.sdc", "build/views/glenboro_tex_shift.sdc", "build/views/glenboro_tex_capture.sdc", "build/views/glenboro_tex_bist.sdc", "build/views/glenboro_tex_slow.lib", "build/views/glenboro_tex_slow_shift.lib", "build/views/glenboro_tex_slow_capture.lib", "build/views/glenboro_tex_slow.spef", "build/views/glenboro_tex_slow_clocks.csv", "build/views/glenboro_tex_typical.lib", "build/views/glenboro_tex_typical_shift.lib", "build/views/glenboro_tex_typical_capture.lib", "build/views/glenboro_tex_typical.spef", "build/views/glenboro_tex_typical_clocks.csv", "build/views/glenboro_tex_fast.lib", "build/views/glenboro_tex_fast_shift.lib", "build/views/glenboro_tex_fast_capture.lib", "build/views/glenboro_tex_fast.spef", "build/views/glenboro_tex_fast_clocks.csv"]
 
+[[fault]]
+name = "shift_sync_on_chain"
+build = "python3 tests/cases/shift_sync_on_chain.py"
+command = "make check-shift-exceptions"
+says = "is on scan chain"
+needs = ["build/flow/results/asap7/glenboro_tex/base/6_final.v", "build/flow/results/asap7/glenboro_tex/base/scan_chains.json"]
+
 # scan lockup latches between clock domains
 
 [[allow]]
