@@ -19,3 +19,4 @@ views_readback,2026-12-25,0a11247,hand-off views,,,,,,,,first-pass views fail 8 
 h_sdc_shift,2026-12-25,1c9c37f,sign-off timing (flow_first layout),-4.0,,2.2,,,,,shift exceptions on the 44 register-port endpoints (request synchronizer first stage and 43 access registers); shift hold -232.8 to +11.3 ps at SS and -157.2 to +2.2 ps at FF; 1216 excepted endpoints; proof passes and fails on its damaged chain description
 h_sdc_audit,2026-12-25,e635051,STA on the flow_first layout,,,172.2,,,,,flow.sdc against the four modes: only clk to cfg_clk hold in shift is left out (+287.9 ps SS and +172.2 ps FF on 34 crossings; lockup links over 4.7 ns); flow.sdc unchanged
 h_sdc_macro_power,2026-12-25,387e794,sign-off power (flow_first layout),,,,,,,,macro power 21.523 to 20.234 mW and block power 65.582 to 64.293 mW once the run-time macro views drop their 128.9 uW leakage
+rtl_match,2026-12-25,b7effcf,synthesis,,,,,,13643,105159,flops kept by name through synthesis; 14646 flops (+1308); rtl check on the synthesized netlist: macro inputs 0 of 884 differ (was 736); registers 0 differ (was 100); 1372 unmatched behind 16 constant tile_tags registers
