@@ -170,6 +170,11 @@ command = "make check-shift-exceptions"
 says = "is on scan chain"
 needs = ["build/flow/results/asap7/glenboro_tex/base/6_final.v", "build/flow/results/asap7/glenboro_tex/base/scan_chains.json"]
 
+# registers that synthesis removes
+[[retimed]]
+registers = ["u_tile_tags.compare_used[0]", "u_tile_tags.compare_used[1]", "u_tile_tags.compare_used[2]", "u_tile_tags.compare_used[3]", "u_tile_tags.compare_used[4]", "u_tile_tags.resolve_used[0]", "u_tile_tags.resolve_used[1]", "u_tile_tags.resolve_used[2]", "u_tile_tags.resolve_used[3]", "u_tile_tags.resolve_used[4]", "u_tile_tags.chroma_same_column[0]", "u_tile_tags.chroma_same_column[4]", "u_tile_tags.chroma_same_column[8]", "u_tile_tags.chroma_same_row[0]", "u_tile_tags.chroma_same_row[4]", "u_tile_tags.chroma_same_row[8]"]
+reason = "constant next state without a reset: bits 0 to 4 of used_tiles are the four luma tiles and the first chroma tile, which every footprint uses, and a diagonal entry compares a chroma coordinate with itself, so synthesis replaces these flops by ties"
+
 # scan lockup latches between clock domains
 
 [[allow]]
