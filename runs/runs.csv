@@ -20,3 +20,4 @@ h_sdc_shift,2026-12-25,1c9c37f,sign-off timing (flow_first layout),-4.0,,2.2,,,,
 h_sdc_audit,2026-12-25,e635051,STA on the flow_first layout,,,172.2,,,,,flow.sdc against the four modes: only clk to cfg_clk hold in shift is left out (+287.9 ps SS and +172.2 ps FF on 34 crossings; lockup links over 4.7 ns); flow.sdc unchanged
 h_sdc_macro_power,2026-12-25,387e794,sign-off power (flow_first layout),,,,,,,,macro power 21.523 to 20.234 mW and block power 65.582 to 64.293 mW once the run-time macro views drop their 128.9 uW leakage
 rtl_match,2026-12-25,b7effcf,synthesis,,,,,,13643,105159,flops kept by name through synthesis; 14646 flops (+1308); rtl check on the synthesized netlist: macro inputs 0 of 884 differ (was 736); registers 0 differ (was 100); 1372 unmatched behind 16 constant tile_tags registers
+grt_margin,2026-12-25,81ac054,global route,20.0,0,10.0,0,,,106544,setup margin 20 ps at tree and global route; slew margin 20%; luma_bank_1 tap 338.9 to 312.0 ps (target 304.0)
