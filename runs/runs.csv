@@ -21,3 +21,4 @@ h_sdc_audit,2026-12-25,e635051,STA on the flow_first layout,,,172.2,,,,,flow.sdc
 h_sdc_macro_power,2026-12-25,387e794,sign-off power (flow_first layout),,,,,,,,macro power 21.523 to 20.234 mW and block power 65.582 to 64.293 mW once the run-time macro views drop their 128.9 uW leakage
 rtl_match,2026-12-25,b7effcf,synthesis,,,,,,13643,105159,flops kept by name through synthesis; 14646 flops (+1308); rtl check on the synthesized netlist: macro inputs 0 of 884 differ (was 736); registers 0 differ (was 100); 1372 unmatched behind 16 constant tile_tags registers
 grt_margin,2026-12-25,81ac054,global route,20.0,0,10.0,0,,,106544,setup margin 20 ps at tree and global route; slew margin 20%; luma_bank_1 tap 338.9 to 312.0 ps (target 304.0)
+eco_incremental,2026-12-25,c4122d1,post-route repair (routing stopped at 70% of its first pass),7.1,,2.2,,,,,33 slew buffers and 8 SLVT swaps; 59 nets routed again from 4042 guides; 669 router violations at 30% against 1243125 in eco_first once extraction ran in a session of its own; setup and hold before routing are estimates; stopped at 39.2 GB for lack of memory
