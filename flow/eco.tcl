@@ -121,10 +121,10 @@ proc release_changed_nets {before label} {
 }
 
 # The routed database keeps the global route guides of every net, and the
-# detailed router assigns tracks to, and routes, each net that has guides,
-# over any wires it already has. The guides of every net that keeps its wires
-# are dropped, so that only the nets without wires are routed. The global
-# router also drops the wires of the nets that it routes again.
+# detailed router assigns tracks to each net that has guides, wired or not.
+# The guides of every net that keeps its wires are dropped, so that only the
+# nets without wires are routed. The global router also drops the wires of
+# the nets that it routes again.
 proc route_unwired_nets {label} {
     set unwired 0
     set unguided 0
