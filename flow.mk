@@ -74,10 +74,16 @@ finish: eco
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),route,5_4_eco.odb,$(ECO_COMMAND))
 
+# A failed repair leaves the router's database for finish, says so, and
+# keeps no 5_4_eco.odb, so that the next make runs the stage again.
 ECO_COMMAND = cp $(FLOW_BUILD)/glenboro_tex.sdc $(FLOW_RESULTS)/5_4_eco.sdc && \
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
-	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+	if $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; then \
+	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	else \
+	  rm -f $(FLOW_RESULTS)/5_4_eco.odb; \
+	  echo "eco: FAILED, finish reads the routed database without the repair"; \
+	fi
 
 # The chains are stitched in the placement step that resizes (PRE_RESIZE_TCL).
 SCAN_CHAINS := $(FLOW_RESULTS)/scan_chains.json

@@ -138,6 +138,10 @@ proc route_unwired_nets {label} {
         }
     }
     puts "eco: $label nets to route $unwired"
+    if {$unwired == 0} {
+        puts "eco: $label routing skipped"
+        return
+    }
     if {$unguided} {
         error "eco: $unguided nets without wires have no route guides"
     }
