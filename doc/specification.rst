@@ -5,7 +5,7 @@ Glenboro-TEX is the YCbCr sampler of a GPU texture unit. It takes pixel requests
 
 The block is one flat level named ``glenboro_tex`` with ten SRAM macros. The parameter ``LANES`` sets the number of conversion lanes, 2 or 4, and the peak rate is ``LANES / 4`` pixels per cycle. Three lanes are not offered, because a pixel's four texels would then take two cycles and give no more than two lanes.
 
-The plan estimated 50,000 standard cells. The first synthesis gave 127,362 cells with four lanes and 111,168 with two, so ``LANES`` is 2, the nearer of the two. After the changes that shortened the long stages the block synthesizes to 101,463 cells and places as 112,375 without taps (run ``place_pass5``). The four conversion lanes alone held a third of the gates, and the tags, the register file and the result buffer 6,300 of the 13,000 flops.
+The plan estimated 50,000 standard cells. The first synthesis gave 127,362 cells with four lanes and 111,168 with two, so ``LANES`` is 2, the nearer of the two. After the changes that shortened the long stages the block synthesizes to 101,463 cells and places as 112,375 without taps (run ``place_pass5``). The four conversion lanes alone held a third of the gates, and the tags, the register file and the result buffer 6,300 of the 13,000 flops. The hardened configuration is ``LANES = 2``, and only it is verified and signed off. ``LANES = 4`` is neither verified nor signed off, since the testbench does not override parameters. An early bench of the cache unit alone, on an approximation of the workload, reached about 51% of peak with four lanes against 92% with two, so four lanes would likely miss the 55% workload target as built.
 
 Data flow
 ---------
