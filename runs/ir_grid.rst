@@ -53,6 +53,12 @@ limit, white where no cell pin lies): ``runs/ir_grid_vdd.png`` and
 
 The estimate read the old grid an eighth low on VSS, so the sign-off figure
 on the routed block is expected near 0.9%. It is confirmed only by the
-sign-off's ``ir`` on the routed block. The grid's DRC (1.2 um spacing
-between 1.8 um straps on M8 and M9, against 1.0 um) is judged only at
-sign-off too.
+sign-off's ``ir`` on the routed block.
+
+The grid's layers M6 to M9 with their vias, streamed from the floorplan of
+a worktree at commit ``81ac054`` and run through the kit's KLayout deck
+alone (72 s), showed only two auxiliary via classes: V6.M7.AUX.2 (28) and
+V7.M8.AUX.2 (80). The first pass's routed GDS, cut to the same layers,
+shows the same two (28 and 70), and the sign-off's drc passed it. The
+full deck on the whole floorplan GDS had not finished after 30 minutes and
+was stopped; the routed block's DRC is judged by the sign-off.
