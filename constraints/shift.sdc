@@ -17,7 +17,9 @@ set_case_analysis 1 [get_ports scan_en]
 # not timed. The chain links through the lockup latches end on SI pins and
 # stay timed. scripts/check_shift_exceptions.py proves both from the netlist
 # and the chain description (make check-shift-exceptions).
-set register_port_launch [get_pins u_register_port.*/CLK]
+# Synthesis names the request registers after the top-level nets that they
+# drive (cfg_request*), the others after the register port.
+set register_port_launch [get_pins {u_register_port.*/CLK cfg_request*/CLK}]
 
 # The request synchronizer's first stage is a plain flop on no chain, and
 # its only load is the second stage, which is on no chain either.

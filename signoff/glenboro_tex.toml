@@ -209,10 +209,12 @@ names = ["res_data[46]", "res_data[47]"]
 reason = "reserved bits of the result, zero"
 
 # clock-domain crossings
+# Registers that drive a net between two units take that net's name in the
+# netlist (cfg_request rather than u_register_port.request).
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_fill_engine.axi_arvalid"]
+to = ["axi_arvalid"]
 reason = "AXI4 needs ARVALID low throughout ARESETn, so rst_n clears the ARVALID register asynchronously. It is released while the synchronized reset still holds the register's input low, so a release near a clock edge loads the value that the register already holds."
 
 [[crossing]]
@@ -235,25 +237,25 @@ reason = "IEEE 1149.1 resets the TAP asynchronously and asks for tap_tms high wh
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request", "u_config_registers.acknowledge", "u_config_registers.busy"]
+from = ["cfg_request", "cfg_acknowledge", "cfg_busy"]
 reason = "four-phase handshake of the register port: the request into the core, and its acknowledge and busy flag back"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_data"]
+from = ["cfg_request_write", "cfg_request_address", "cfg_request_data"]
 reason = "the access is held in the cfg_clk domain from before the request rises until the acknowledge returns, and the core takes it only while its synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_registers.read_data"]
+from = ["cfg_read_data"]
 reason = "the read word is written before the core raises the acknowledge and held until the next access, and the register port takes it only while its synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_jtag_tap.bist_start", "u_memory_bist.status_done", "u_memory_bist.status_running"]
+from = ["bist_start", "status_done", "status_running"]
 reason = "BIST start from the TAP and its done and running flags back, each a level that is held for many cycles of the receiving clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_memory_bist.status_fail", "u_memory_bist.status_macro", "u_memory_bist.status_cycles"]
+from = ["status_fail", "status_macro", "status_cycles"]
 reason = "the status is loaded in the cycle before done rises and held until the next run ends, and the TAP takes it only while its synchronized done is high"
