@@ -327,4 +327,4 @@ The core clock enters on the west edge, and its tree is an H-tree of ``BUFx12`` 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``6da1d0c``, its last change, from which the first full pass was built. Its synthesis gives 101,453 cells (run ``flow_first``), and the routed block holds 106,233 cells without taps or fill, 13,338 of them flops and two of them lockup latches, on 14,903 um2 with taps, beside ten macros of 4,722 um2. Coverage over the testbench's runs is 100% of lines and branches, with three reasoned exclusions. A change to the RTL from here on needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen as of commit ``6da1d0c``, its last change, from which the first full pass was built. Its synthesis gives 101,453 cells (run ``flow_first``), and the routed block holds 106,233 cells without taps or fill, 13,338 of them flops and two of them lockup latches, on 14,903 um2 with taps, beside ten macros of 4,722 um2. Coverage over the testbench's runs is 100% of lines and branches, with three reasoned exclusions. A change to the RTL from here on needs a reason from a report, a review or a failing test, named in its commit. The RTL has not changed since. Synthesis has: it now keeps every flop and its RTL name (run ``rtl_match``), so that the ten macro wrappers keep their own BIST select, address and data registers and the netlist can be matched to the RTL register by register. It gives 105,169 cells, 14,646 of them flops, 1,308 more than before.
