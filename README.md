@@ -49,11 +49,13 @@ The test command is `make ci`, which `.ci/run` calls. It runs the testbench, cov
 | Command | What it does |
 |---|---|
 | `make bench`, `make coverage`, `make mutants` | the testbench runs on the RTL, their coverage, the mutation check |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow into `build/flow/`; each stage runs again only when its inputs change |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow into `build/flow/`; each stage runs again only when its inputs change, and `eco` repairs what is left after routing and reroutes only the nets that it changes |
 | `make check-floorplan` | the placed design and flow settings against the floorplan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | the landing checks above, in order |
-| `make views` | GDS, LEF, netlist, SPEF and timing model at each corner, the constraints of each mode and the scan chain description, in `build/views/` |
+| `make views` | GDS, LEF, netlist, SPEF and timing models at SS, TT and FF in functional, shift and capture mode, the constraints of each mode, the pin table and the scan chain description, in `build/views/` |
+| `make views-readback` | the views read back as the chip team reads them, placed at the bump phase in R0 and MY and timed against the port budgets |
 | `make layout-report`, `make check-final` | the project's layout figures: utilization, ratio, SLVT share, hold buffers, clock arrivals, chains and pins |
-| `make signoff` | the flow to GDS, the hand-off views, the layout figures, the scan shift and four-state simulations, and `signoff run` on the whole design (about 3 hours on 8 threads; detailed routing needs 38 GB) |
-| `make eco` | the post-route repair in shift mode, into `5_4_eco.odb`, which `finish` does not read yet |
+| `make check-shift-exceptions` | the proof that the shift-mode exceptions end only on registers whose capture no chain shifts out |
+| `make picture` | the floorplan picture above, from the final layout |
+| `make signoff` | the flow to GDS, the hand-off views and their read-back, the layout figures, the shift exception proof, the scan shift and four-state simulations, and `signoff run` on the whole design (about 3 hours on 8 threads; detailed routing needs 40 GB, so nothing else large may run beside it) |
