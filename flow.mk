@@ -74,14 +74,16 @@ finish: eco
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),route,5_4_eco.odb,$(ECO_COMMAND))
 
-# A failed repair leaves the router's database for finish, says so, and
-# keeps no 5_4_eco.odb, so that the next make runs the stage again.
+# A failed repair says so and leaves the router's database, copied to
+# 5_4_eco.odb, for finish. The stage then counts as run, since every later
+# target that needs finish would otherwise start it again; it runs again
+# when its inputs change.
 ECO_COMMAND = cp $(FLOW_BUILD)/glenboro_tex.sdc $(FLOW_RESULTS)/5_4_eco.sdc && \
 	if $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; then \
 	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
 	  cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
 	else \
-	  rm -f $(FLOW_RESULTS)/5_4_eco.odb; \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco.odb; \
 	  echo "eco: FAILED, finish reads the routed database without the repair"; \
 	fi
 
