@@ -8,7 +8,7 @@ Scan chains
 
 The chains are stitched in placement order. The die is cut into 16 vertical strips of equal flop count, and chain i runs up strip i and back to its pins on the south edge. Every flop is an ``SDFHx*`` scan flop whose shift path goes from ``QN`` to the next flop's ``SI``, so a chain of odd length delivers its ``scan_in`` bits inverted. A ``DLLx1`` lockup latch is placed wherever a chain passes from one clock to the other, and is not counted in the length.
 
-.. list-table:: Chains of the first full pass (run ``flow_first``)
+.. list-table:: Chains of the release pass (run ``release_1_0``)
    :header-rows: 1
 
    * - Chain
@@ -20,29 +20,33 @@ The chains are stitched in placement order. The die is cut into 16 vertical stri
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 828
-     - no
+     - 907
+     - yes
      - 2 (``clk`` to ``cfg_clk`` and back)
-   * - 1 to 7
-     - ``scan_in[1]`` to ``[7]``
-     - ``scan_out[1]`` to ``[7]``
-     - 829
+   * - 1 to 6
+     - ``scan_in[1]`` to ``[6]``
+     - ``scan_out[1]`` to ``[6]``
+     - 907
      - yes
      - 0
-   * - 8
-     - ``scan_in[8]``
-     - ``scan_out[8]``
-     - 828
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 908
      - no
      - 0
-   * - 9 to 15
-     - ``scan_in[9]`` to ``[15]``
-     - ``scan_out[9]`` to ``[15]``
-     - 829
+   * - 8 to 14
+     - ``scan_in[8]`` to ``[14]``
+     - ``scan_out[8]`` to ``[14]``
+     - 907
      - yes
      - 0
-
-The chains hold 13,262 flops. All 83 ``cfg_clk`` flops lie in the west strip and form one run of chain 0, entered after ``u_config_registers.read_data[12]`` through ``scan_lockup_0_0`` and left after ``u_register_port.request_address[4]`` through ``scan_lockup_0_1``. Every other flop on the chains is clocked by ``clk``. The lengths and lockups change with each placement, and the chain file below is the reference for a given layout.
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - 908
+     - no
+     - 0
 
 Chain file
 ~~~~~~~~~~
