@@ -117,8 +117,14 @@ The chip's IR limit of 3% a rail at 1.25 times the sustained-workload power is s
      - 0.79%
      - 0.98%
      - 0.99%
+   * - ``release_1_0``
+     - this outline, grid and phase, routed, sign-off analysis
+     - 1.23%
+     - 1.12%
+     - 1.54%
+     - 1.40%
 
-The sign-off figures of run ``flow_first`` belong to its outline (231.714 x 165.510 um), its grid of 1.6 um M8 and M9 pairs at a 24 um pitch and its bumps 24 um in from the origin, and miss the block's share. Run ``ir_grid`` is an estimate on the placed database with each cell at its master's mean workload power. The sign-off drop of the routed block at this phase has not been measured yet.
+The figures of run ``flow_first`` belong to its outline (231.714 x 165.510 um), its grid of 1.6 um M8 and M9 pairs at a 24 um pitch and its bumps 24 um in from the origin. The release layout's drop is the sign-off's analysis with each net fed at the five points along each of the two M9 straps under its pads.
 
 Clocks
 ------

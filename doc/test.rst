@@ -80,7 +80,7 @@ Shift
 2. Pulse ``clk`` and ``cfg_clk`` together, in phase, at up to 100 MHz. ``scan_in`` is changed and ``scan_out`` is strobed at the falling edge.
 3. Stop the clocks before ``scan_en`` changes.
 
-Every clock gate is open while ``scan_en`` is high. The shift mode times the chains with both clocks at 10 ns and the test ports at 40% of the period. The shift simulation on the routed netlist of run ``flow_first`` passed all 16 chains over 989 shift cycles with exactly this setup.
+Every clock gate is open while ``scan_en`` is high. The shift mode times the chains with both clocks at 10 ns and the test ports at 40% of the period. The shift simulation on the routed netlist of run ``release_1_0`` passed all 16 chains over 1,068 shift cycles with exactly this setup.
 
 Capture
 ~~~~~~~
