@@ -6,37 +6,46 @@ Glenboro-TEX is the YCbCr sampler of a GPU texture unit. It takes pixel requests
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`, `integration.rst`, `design_review.rst`), the RTL in `rtl/`, the macro models in `models/`, the testbench and its reference model in `tb/`, the constraints by mode in `constraints/`, the flow in `flow/` and `flow.mk`, the project's own checks in `scripts/`, and the run records in `runs/`.
 
+## Release 1.0
+
+Release 1.0 is commit `3b7a3cd`: its layout was built by one `make signoff` from a fresh clone on 8 threads (run `release_1_0`, recorded in `runs/release_1_0.rst`; the clone was made at `886fae4` and brought forward before the stages that the later commits change). The block is not signed off: the sign-off passed every check except hold, which misses by 0.02 ps at FF on one scan link. Only the `signoff` command's SIGNOFF PASS counts as signed off; what is still open stands in `signoff/pending` with its figure and cause, and is listed below.
+
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. `flow_first` is the first full pass, `make signoff` from an empty build folder with the RTL of commit `6da1d0c` and the flow of commit `1431fc5`, read by the layout report and by `signoff` at SS, TT and FF. `bench` is the testbench's `FIGURE` lines through `signoff`. The block is not signed off, and its misses stand in `signoff/pending`.
+Figures come from the runs named, each recorded in `runs/`. `release_1_0` is the release pass above, read by the layout report and by `signoff` at SS, TT and FF; `bench` is the testbench's `FIGURE` lines through `signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 888.9 ps, no negative slack at SS and FF in four modes | -4.0 ps at SS in func, capture and bist (one path), +134.2 ps at TT, +195.8 ps at FF; shift +623.1 ps | `flow_first` |
-| hold | no negative slack in four modes | +2.2 ps worst in func, capture and bist; -232.8 ps at SS in shift on 44 synchronizer inputs | `flow_first` |
-| slew | Liberty's 0.32 ns | 91 pins over at SS, worst 0.358 ns | `flow_first` |
-| static IR drop | 2.4% at the workload power | 3.65% on VDD, 5.86% on VSS | `flow_first` |
-| DRC, LVS, antennas | clean | 0 violations, clean, 0 violations | `flow_first` |
+| core clock, setup | 888.9 ps, no negative slack at SS and FF in four modes | met in all four modes at SS, TT and FF | `release_1_0` |
+| hold | no negative slack in four modes | -0.02 ps at FF on one scan link (`res_data[62]` to `u_result_port.entries[8].held[41]/SI`) in every mode; met at SS and TT | `release_1_0` |
+| slew, capacitance | Liberty's limits (0.32 ns) | no pin over at SS, TT and FF | `release_1_0` |
+| static IR drop | 2.4% at the workload power (3% at 1.25 times) | 1.23% on VDD and 1.12% on VSS (1.54% and 1.40% at 1.25 times) | `release_1_0` |
+| DRC, LVS | clean | 0 violations, clean; router 0 violations; the kit has no antenna rules | `release_1_0` |
+| RTL against netlist, equivalence | registers match | every register and macro input matches the RTL (16 constant registers that synthesis ties off listed under `[[retimed]]`); equiv passes | `release_1_0` |
 | sustained workload | at least 55% of peak | 93% (0.469 pixels a cycle with two lanes) | bench `+test=workload` |
 | resident latency | at most 24 cycles | 23 | bench `+test=latency` |
-| two-row and three-row peak | lanes/4 pixels a cycle | 100% and 100% of 0.5 | bench `+test=latency` |
-| BIST run | under 30,000 cycles on the final netlist | 2,582 on the RTL, the synthesized and the routed netlist | bench `+test=bist`, `gatesim` in `flow_first` |
-| cells | about 50,000 planned | 101,453 synthesized, 106,233 routed without taps or fill | `flow_first` |
-| die | 1.4 times wider than tall | 231.714 x 165.510 um, 1.4000 | `flow_first` |
-| utilization | 53% | 53.54% | `flow_first` |
-| SLVT share | at most 28% of cells | 7.49% | `flow_first` |
-| hold buffers | under 8% of cell area | 2.12% (4,335 buffers) | `flow_first` |
-| clock tree | macro clocks ahead of the registers | clk registers 294.6 to 333.9 ps at SS (spread 39.3 ps); macros 30.6 to 54.9 ps ahead, one 10.9 ps | `flow_first` |
-| scan chains | 16, lengths within 2%, lockups at clock changes | 16 of 828 or 829 flops, 2 lockups, all shift on the routed netlist | `flow_first` |
-| coverage | 90% of lines and branches | 100% and 100% | `flow_first`, `runs/coverage.rst` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `flow_first` |
-| power | estimate | 65.6 mW on the workload at SS, macros at their specified figures | `flow_first` |
+| two-row and three-row peak | 100% and 50% of lanes/4 pixels a cycle | 100% and 100% of 0.5 | bench `+test=latency` |
+| BIST run | under 30,000 cycles on the final netlist | 2,582 on the RTL, the synthesized and the routed netlist | bench `+test=bist`, `gatesim` in `release_1_0` |
+| cells | about 50,000 planned | 105,169 synthesized, 109,166 routed without taps or fill | `release_1_0` |
+| die | 1.4 times wider than tall, 38,650 to 38,800 um2 | 232.848 x 166.320 um, 1.4000, 38,727 um2 | `release_1_0` |
+| utilization | 53% within 2 points | 54.61% | `release_1_0` |
+| SLVT share | at most 28% of cells | 10.21% | `release_1_0` |
+| hold buffers | under 8% of cell area | 2.05% (4,358 buffers) | `release_1_0` |
+| clock tree | macro clocks ahead of the registers | clk registers 293.8 to 356.1 ps at SS (spread 62.3 ps); all ten macros 34.6 to 66.9 ps ahead | `release_1_0` |
+| scan chains | 16, lengths within 2%, lockups at clock changes | 16 of 907 or 908 flops, 2 lockups; all shift on the routed netlist | `release_1_0` |
+| coverage | 90% of lines and branches | 100% and 100% | `release_1_0`, `runs/coverage.rst` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `release_1_0` |
+| power | estimate | 67.8 mW at TT on the workload, macros at their specified figures | `release_1_0` |
 
 ## State
 
-The RTL is frozen (see the section on RTL freeze in the specification). The first full pass routed the block with no violation and produced GDS, and the whole sign-off ran in all four modes at SS, TT and FF. It passed every check of function, logic, layout and the decks except those listed in `signoff/pending`: setup by 4 ps on one path, hold in shift mode on the synchronizers' first stages, slew on 13 drivers, static IR drop along the south edge, and the register matching between the RTL and the netlist. The post-route repair for the first three (`make eco`, `flow/eco.tcl`) places its buffers, but its detailed routing rerouted the whole block in its trial and was stopped (`runs/eco_first.rst`). The drop needs a change of the grid at the floorplan. The design is not signed off.
+Closed in this release: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route); shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); slew; static IR drop (new outline, centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views); `u_luma_bank_1`'s clock tap.
 
-Deviations to know: the plan's 50,000 cells were an estimate, and the design is twice that; synthesis merges the ten BIST register sets at the macros into one; the testbench runs only the block's own `LANES = 2`, since a bench may not override parameters. The outline was fixed from the placed area, so utilization is 53.54%; 232.848 x 166.320 um would give 53% with the routed area.
+Open, in `signoff/pending`: hold -0.02 ps at FF on one scan link (`res_data[62]` to `u_result_port.entries[8].held[41]/SI`) in every mode. The post-route repair (`make eco`, `flow/eco.tcl`) repaired the flow's own hold to +0.4 ps with one buffer, but its detailed routing of 23 nets marked about a thousand violations in wiring it had not touched and was stopped, so the release layout is the router's. `signoff run --release` was not run, since an item is open.
+
+The `make signoff` run itself ended with the verdict of the pending list in the clone, which still held rows for slew, drop and RTL matching that this pass closed: the command failed those rows as having nothing under them. The committed list holds only the hold row.
+
+Deviations to know: the plan's 50,000 cells were an estimate, and the design is twice that; the testbench runs only the block's own `LANES = 2`, since a bench may not override parameters, and only that configuration is verified and signed off.
 
 ## Tools
 
