@@ -126,6 +126,8 @@ gatesim         pass     24 of 24 items, all runs on the synthesized and routed 
 mutants         pass     30 of 30 and 19 of 20
 rtl             pass (a) every register and macro input matches the RTL
 goals           pass     7 of 7, die area 38,727 um2
+faults          pass     14 of 14 damaged inputs caught
+record          written  18 figures to ``runs/signoff.csv``
 levels, antenna n/a
 frozen, rebuilt n/a
 =============== ======== =======================================================================
@@ -149,11 +151,11 @@ dark red at the 2.4% limit): ``runs/release_ir_vdd.png`` and
 Time
 ----
 
-The whole pass took {TOTAL} on 8 threads: 40 minutes to global route, 20
+The whole pass took 4 h 35 min on 8 threads: 40 minutes to global route, 20
 minutes waiting for memory (a stale DRC job of another run held 6.5 GB and
-the detailed router needs 40 GB), 105 minutes of detailed routing, 23
-minutes in the post-route repair, 33 minutes for finish, views and the own
-checks, and {SIGNOFF_TIME} for ``signoff run``.
+the detailed router needs 40 GB), 105 minutes of detailed routing, 26
+minutes in the post-route repair and 12 more in its second start, 33 minutes for finish, views and the own
+checks, and 45 minutes for ``signoff run``.
 
 Not done
 --------

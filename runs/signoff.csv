@@ -4,16 +4,16 @@ glenboro_tex,bench_peak_three_row_pct,100
 glenboro_tex,bench_peak_two_row_pct,100
 glenboro_tex,bench_resident_latency_cycles,23
 glenboro_tex,bench_workload_peak_pct,93
-glenboro_tex,cell_area_um2,14770.8
-glenboro_tex,core_area_um2,36653.6
-glenboro_tex,die_area_um2,38351
-glenboro_tex,excepted_endpoints,1172
-glenboro_tex,exceptions,21
-glenboro_tex,hold_slack_ns,-0.232804
+glenboro_tex,cell_area_um2,15362.3
+glenboro_tex,core_area_um2,37021.5
+glenboro_tex,die_area_um2,38727.3
+glenboro_tex,excepted_endpoints,1128
+glenboro_tex,exceptions,23
+glenboro_tex,hold_slack_ns,-2e-05
 glenboro_tex,max_delays_ns,0.8889
 glenboro_tex,period_ns,0.8889
-glenboro_tex,power_mw,65.582
-glenboro_tex,setup_slack_ns,-0.003961
-glenboro_tex,synth_cells,101453
-glenboro_tex,timed_endpoints,110863
-glenboro_tex,wire_length_um,579478
+glenboro_tex,power_mw,67.8237
+glenboro_tex,setup_slack_ns,0.007385
+glenboro_tex,synth_cells,105159
+glenboro_tex,timed_endpoints,120769
+glenboro_tex,wire_length_um,604398
