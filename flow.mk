@@ -69,8 +69,8 @@ finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS),eco,6_final.gds,$(ORFS) do-finish do-gds)
 
 # The repair after routing (flow/eco.tcl) starts from the router's own
-# 5_3_fillcell.odb and reroutes only the nets that it changes. Its result
-# replaces 5_route.odb, which finish reads.
+# 5_3_fillcell.odb and mends the last hold misses by threshold flavor alone,
+# which keeps every wire. Its result replaces 5_route.odb, which finish reads.
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),route,5_4_eco.odb,$(ECO_COMMAND))
 

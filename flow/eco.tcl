@@ -1,11 +1,31 @@
+# Post-route repair of the last hold misses at the fast corner, on the routed
+# database and without new routing.
+#
+# A hold miss left after detailed routing is mended by giving a cell on its
+# path a slower threshold flavor (SLVT to LVT, LVT to RVT): the launching
+# flop first, then the cells of the data path in order. Every flavor of an
+# ASAP7 cell has the same outline and the same pin shapes (checked below for
+# each swap), so the wiring stays as routed and only the GDS changes. No cell
+# is added, moved or resized, and no net is routed again.
+#
+# A swap stands only if every pin of the cell keeps at least
+# setup_keep ps of setup slack at the slow corner and no pin's hold slack
+# falls below the smaller of its value before and the margin. Timing comes
+# from the flow's own extraction of the routed wiring, read for each corner.
+
 # The constraints' port budgets are measured from the built tree when read.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_4_eco.sdc
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# hold slack sought at each endpoint, and setup slack that a swapped cell
+# keeps, in ps
+set hold_margin 3.0
+set setup_keep 20.0
+set max_rounds 4
 
 # Extraction reorders the wires that it reads, and the reordered wiring is
 # not the routed one: it has shorts, spacing and minimum area errors all over
@@ -26,192 +46,159 @@ proc read_extracted {odb name} {
     }
 }
 
+proc worst_slack {corner check} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay $check -scenes $corner] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
 proc report_figures {label} {
     foreach corner $::env(CORNERS) {
-        set figures {}
-        foreach check {max min} {
-            set worst 1e30
-            foreach path [find_timing_paths -path_delay $check -scenes $corner] {
-                set worst [expr {min($worst, [get_property $path slack])}]
-            }
-            lappend figures [format %.1f $worst]
-        }
-        puts "eco: $label $corner setup [lindex $figures 0] hold [lindex $figures 1]"
+        puts [format "eco: %s %s setup %.2f hold %.2f" $label $corner \
+            [worst_slack $corner max] [worst_slack $corner min]]
     }
     puts "eco: $label pins over their slew limit [sta::max_slew_violation_count]"
 }
 
-# A cell needs its nets routed again when it is new, moved or given another
-# footprint. A change of threshold flavor keeps every pin shape.
-proc footprint {inst} {
-    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}
+# The next slower flavor of a master, or "" when it has none.
+proc slower_master {name} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name -> base flavor]} { return "" }
+    set next [dict get {SL L L R R {}} $flavor]
+    if {$next eq ""} { return "" }
+    set master [$::db findMaster ${base}_ASAP7_75t_$next]
+    if {$master eq "NULL"} { return "" }
+    return $master
 }
 
-proc snapshot {} {
-    set cells [dict create]
-    foreach inst [$::block getInsts] {
-        dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [footprint $inst] [[$inst getMaster] getName]]
-    }
-    set nets [dict create]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# Two masters are interchangeable in the routed layout when their outlines
+# and every pin shape agree.
+proc pin_shapes {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
         }
-        dict set nets [$net getName] [lsort $pins]
+        lappend shapes [$mterm getName] [lsort $boxes]
     }
-    return [list $cells $nets]
+    return $shapes
 }
 
-proc cell_changes {before} {
-    set cells [lindex $before 0]
-    set changes [dict create added 0 swapped 0 removed 0 moved {}]
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells $name]} {
-            dict incr changes added
-            dict set changes moved $name 1
+# The worst setup slack at the slow corner and hold slack at the fast corner
+# over the signal pins of an instance.
+proc pin_slacks {cell} {
+    set setup 1e30
+    set hold 1e30
+    foreach pin [get_pins -of_objects $cell] {
+        set direction [get_property $pin direction]
+        if {$direction ne "input" && $direction ne "output"} continue
+        if {[get_property $pin is_register_clock]} continue
+        set s [get_property $pin slack_max]
+        set h [get_property $pin slack_min]
+        if {$s ne "" && $s < 1e29} { set setup [expr {min($setup, $s)}] }
+        if {$h ne "" && $h < 1e29} { set hold [expr {min($hold, $h)}] }
+    }
+    return [list $setup $hold]
+}
+
+# The cells of a path, launching cell first. A path object does not outlive
+# a change of the netlist, so the cells are taken before any swap.
+proc path_cells {path} {
+    set cells {}
+    set names {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+        set name [get_full_name $cell]
+        if {[lsearch -exact $names $name] >= 0} continue
+        lappend names $name
+        lappend cells $cell
+    }
+    return $cells
+}
+
+# Tries the cells of one hold path in order; returns the instance swapped,
+# or "" when none could be.
+proc mend_path {cells} {
+    global hold_margin setup_keep
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        set inst [sta::sta_to_db_inst $cell]
+        set old [$inst getMaster]
+        set new [slower_master [$old getName]]
+        if {$new eq ""} continue
+        if {[pin_shapes $old] ne [pin_shapes $new]} {
+            puts "eco: [$old getName] and [$new getName] differ in pin shapes, $name kept"
             continue
         }
-        lassign [dict get $cells $name] location orient base master
-        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient] || $base ne [footprint $inst]} {
-            dict set changes moved $name 1
-        } elseif {$master ne [[$inst getMaster] getName]} {
-            dict incr changes swapped
+        lassign [pin_slacks $cell] setup_before hold_before
+        replace_cell $cell [$new getName]
+        lassign [pin_slacks $cell] setup_after hold_after
+        if {$setup_after < $setup_keep || $hold_after < min($hold_before, $hold_margin)} {
+            replace_cell $cell [$old getName]
+            puts [format "eco: %s to %s refused: setup %.2f, hold %.2f to %.2f" \
+                $name [$new getName] $setup_after $hold_before $hold_after]
+            continue
         }
+        puts [format "eco: %s %s to %s, setup %.2f to %.2f, hold %.2f to %.2f" \
+            $name [$old getName] [$new getName] $setup_before $setup_after $hold_before $hold_after]
+        return $name
     }
-    dict for {name record} $cells {
-        if {[$::block findInst $name] eq "NULL"} { dict incr changes removed }
-    }
-    return $changes
+    return ""
 }
 
-proc report_cell_changes {before label} {
-    set changes [cell_changes $before]
-    set added [dict get $changes added]
-    puts "eco: $label cells added $added, moved or resized [expr {[dict size [dict get $changes moved]] - $added}], flavor swapped [dict get $changes swapped], removed [dict get $changes removed]"
-}
-
-# Destroys the wires of every net whose pins changed or moved since the
-# snapshot.
-proc release_changed_nets {before label} {
-    set nets [lindex $before 1]
-    set moved [dict get [cell_changes $before] moved]
-    set changed {}
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        set touched 0
-        foreach iterm [$net getITerms] {
-            set inst [[$iterm getInst] getName]
-            lappend pins "$inst/[[$iterm getMTerm] getName]"
-            if {[dict exists $moved $inst]} { set touched 1 }
-        }
-        set name [$net getName]
-        if {$touched || ![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
-            lappend changed $net
-        }
-    }
-    foreach net $changed {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: $label nets with changed pins [llength $changed]"
-}
-
-# The routed database keeps the global route guides of every net, and the
-# detailed router assigns tracks to each net that has guides, wired or not.
-# The guides of every net that keeps its wires are dropped, so that only the
-# nets without wires are routed. The global router also drops the wires of
-# the nets that it routes again.
-proc route_unwired_nets {label} {
-    set unwired 0
-    set unguided 0
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} {
-            $net clearGuides
-        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr unwired
-            if {![llength [$net getGuides]]} { incr unguided }
-        }
-    }
-    puts "eco: $label nets to route $unwired"
-    if {$unwired == 0} {
-        puts "eco: $label routing skipped"
-        return
-    }
-    if {$unguided} {
-        error "eco: $unguided nets without wires have no route guides"
-    }
-
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-        -drc_report_iter_step 5 -verbose 1
-    puts "eco: $label router violations [detailed_route_num_drvs]"
-}
-
-# Cells that keep their place and footprint are locked while the new and
-# resized ones are legalized around them.
-proc legalize_changed_cells {before} {
-    set cells [lindex $before 0]
-    set locked {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
-        lassign [dict get $cells $name] location orient base
-        if {$location eq [$inst getLocation] && $base eq [footprint $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement -verbose
+proc endpoint_object {name} {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} { set object [get_ports -quiet $name] }
+    return $object
 }
 
 read_extracted $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before
 report_figures before
 
-# repair
-remove_fillers
-set before [snapshot]
-global_route -start_incremental
-repair_design -slew_margin 20
-# hold to zero margin only, on the parasitics that sign-off reads too
-repair_timing -hold -hold_margin 0 -verbose
-legalize_changed_cells $before
-release_changed_nets $before repair
-global_route -end_incremental
-
-# Setup is repaired by threshold flavor alone, and after the incremental
-# global route: the global router drops the wires of every net on a cell
-# whose master changes, though a flavor swap keeps all its pin shapes.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap -repair_tns 0 -skip_crit_vt_swap -skip_last_gasp -verbose
-report_cell_changes $before repair
-report_figures repaired
-route_unwired_nets repair
-
-# antennas of the nets routed again; repair_antennas updates the global
-# routes of the nets that it gives diodes
-for {set round 1} {[check_antennas] && $round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
-    set before [snapshot]
-    repair_antennas
-    legalize_changed_cells $before
-    report_cell_changes $before "antenna $round"
-    release_changed_nets $before "antenna $round"
-    route_unwired_nets "antenna $round"
+set swapped {}
+set left {}
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    set endpoints {}
+    foreach corner $::env(CORNERS) {
+        foreach path [find_timing_paths -path_delay min -scenes $corner \
+                -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+            lappend endpoints [list $corner [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    puts "eco: round $round hold endpoints under $hold_margin ps: [llength $endpoints]"
+    if {![llength $endpoints]} break
+    set left {}
+    set changed 0
+    foreach item $endpoints {
+        lassign $item corner endpoint
+        # the path is found again, since an earlier swap may have mended it
+        set paths [find_timing_paths -to [endpoint_object $endpoint] -path_delay min \
+            -scenes $corner -slack_max $hold_margin]
+        if {![llength $paths]} continue
+        set name [mend_path [path_cells [lindex $paths 0]]]
+        if {$name eq ""} {
+            lappend left $endpoint
+        } else {
+            lappend swapped $name
+            incr changed
+        }
+    }
+    if {!$changed} break
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+puts "eco: flavor swaps [llength $swapped]"
+foreach name $left {
+    puts "eco: no swap mends the hold of $name"
+}
+report_figures repaired
+
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -58,7 +58,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the testbench, cov
 | Command | What it does |
 |---|---|
 | `make bench`, `make coverage`, `make mutants` | the testbench runs on the RTL, their coverage, the mutation check |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow into `build/flow/`; each stage runs again only when its inputs change, and `eco` repairs what is left after routing and reroutes only the nets that it changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow into `build/flow/`; each stage runs again only when its inputs change, and `eco` mends the last hold misses after routing by giving cells a slower threshold flavor, which keeps every wire |
 | `make check-floorplan` | the placed design and flow settings against the floorplan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | the landing checks above, in order |
