@@ -30,14 +30,16 @@ ci:
 	test $$failed -eq 0
 
 # the whole sign-off of the final layout, after the project's own checks of it;
-# SIGNOFF_RECORD=--record renews runs/signoff.csv
-SIGNOFF_RECORD ?=
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release
+# applies the release bars, under which no item may be open (a release
+# compares its figures with the record and cannot write it)
+SIGNOFF_FLAGS ?=
 
 signoff: finish
 	@passed=0; failed=0; \
 	for target in check-final views-readback check-shift-exceptions scan-sim-final four-state; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$target failed"; fi; \
 	done; \
-	if signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: signoff run failed"; fi; \
+	if signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: signoff run failed"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

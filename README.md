@@ -67,4 +67,4 @@ The test command is `make ci`, which `.ci/run` calls. It runs the testbench, cov
 | `make layout-report`, `make check-final` | the project's layout figures: utilization, ratio, SLVT share, hold buffers, clock arrivals, chains and pins |
 | `make check-shift-exceptions` | the proof that the shift-mode exceptions end only on registers whose capture no chain shifts out |
 | `make picture` | the floorplan picture above, from the final layout |
-| `make signoff` | the flow to GDS, the hand-off views and their read-back, the layout figures, the shift exception proof, the scan shift and four-state simulations, and `signoff run` on the whole design (about 3 hours on 8 threads; detailed routing needs 40 GB, so nothing else large may run beside it) |
+| `make signoff` | the flow to GDS, the hand-off views and their read-back, the layout figures, the shift exception proof, the scan shift and four-state simulations, and `signoff run` on the whole design (about 3 hours on 8 threads; detailed routing needs 40 GB, so nothing else large may run beside it); `SIGNOFF_FLAGS=--release` applies the release bars and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
