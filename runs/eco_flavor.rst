@@ -17,7 +17,7 @@ Run
 ---
 
 Run ``eco_flavor``: the script of commit ``25fd2b7`` with the command line of
-``make eco`` (8 threads) on the routed database of run ``release_1_0``
+``make eco`` (8 threads) on the routed database of run ``release_candidate``
 (``5_3_fillcell.odb`` of the release clone), then ``make finish`` and
 ``signoff run signoff/glenboro_tex.toml -j 4 --only slack`` on its result.
 The repair took 5 min 23 s, two extractions included; finish took 7 min and

@@ -1,16 +1,19 @@
 Release 1.0 pass
 ================
 
-One fresh clone of main ran the whole flow and the sign-off on 8 threads.
-The clone was made at commit ``886fae4`` and ran ``make grt``. Before
-``make signoff SIGNOFF_RECORD=--record`` continued from there, the clone was
-brought forward to ``f216e24`` (post-route repair settings, records and
-documents) and, while detailed routing ran, to ``3b7a3cd`` (shift-mode
-exceptions and crossing entries under the register names that synthesis
-now keeps). No input of a stage up to global routing changed between these
+Run ``release_1_0``. One fresh clone of main ran the whole flow and the
+sign-off with the release bars on 8 threads, and the sign-off's verdict was
+SIGNOFF PASS.
+
+The clone was made at commit ``da88e27`` and ran ``make grt`` and
+``make route``. Before ``make signoff SIGNOFF_FLAGS=--release`` continued
+from there, it was brought forward to ``416bfb8``, the release commit, whose
+changes are the post-route repair by threshold flavor (``flow/eco.tcl``),
+the flags of ``make signoff``, the removal of the last pending row, and
+records. No input of a stage up to detailed routing changed between the two
 commits, which the content keys of the stages confirm: ``make signoff``
-printed ``inputs unchanged`` for synthesis to global routing. The flow's
-own inputs are those of ``3b7a3cd``.
+printed ``inputs unchanged`` for synthesis to routing, and ran the repair,
+finish, the views and every check anew.
 
 Stages
 ------
@@ -18,52 +21,44 @@ Stages
 ============== ============ ==================================================
 stage          elapsed      result
 ============== ============ ==================================================
-synthesis      3 min 27 s   105,169 cells, 14,646 flops
-floorplan      2 min 31 s   scan flop replacement, macros, pins, grid
-placement      10 min 7 s   16 chains of 907 to 908 flops, 2 lockups
-clock tree     12 min 8 s   setup +19.6 ps, 4,163 hold buffers
-global route   9 min 44 s   no overflow (20.31%), setup +20.0 ps, hold +10.0 ps, 195 hold buffers
-detailed route 104 min 36 s 0 violations after 7 iterations, 40.0 GB peak
-post-route     stopped      12 slew and hold buffers, one SLVT swap; its routing stopped
-finish         5 min 20 s   fill, extraction, GDS from the routed database
+synthesis      3 min 39 s   105,159 cells in sign-off's count, 14,646 flops
+floorplan      2 min 15 s   scan flop replacement, macros, pins, grid
+placement      8 min 23 s   16 chains of 907 to 908 flops, 2 lockups
+clock tree     10 min 16 s
+global route   8 min 15 s   no overflow
+detailed route 92 min 44 s  0 violations after 7 iterations (32,749, 3,851,
+                            2,421, 59, 5, 5, 0), peak 38.8 GiB
+post-route     4 min        14 flavor swaps, no net routed again
+finish         5 min        fill, GDS from the repaired database
 ============== ============ ==================================================
 
-Global routing left setup at +20.0 ps and hold at +10.0 ps with the flow's
-constraints, so detailed routing started with timing met by its margin. It
-ran seven iterations (32,749, 3,851, 2,421, 59, 5, 5 and 0 violations),
-with 604,397 um of wire and 1,141,039 vias.
+Detailed routing gave the same violation counts in each iteration as run
+``release_candidate`` on the same inputs, and the post-route repair saw the
+same timing before it, so the routed database is that of the candidate.
 
 Post-route repair
 -----------------
 
-``flow/eco.tcl`` read the routed database with its own extraction::
+``flow/eco.tcl`` on the routed database with its own extraction (ps)::
 
-   eco: before slow setup 7.4 hold 11.2
-   eco: before fast setup 193.6 hold -0.0
-   eco: before pins over their slew limit 0
-   eco: repair cells added 12, moved or resized 0, flavor swapped 1, removed 0
-   eco: repaired slow setup 13.9 hold 11.3
-   eco: repaired fast setup 193.6 hold 0.4
-   eco: repair nets to route 23
+   eco: before slow setup 7.39 hold 11.17
+   eco: before fast setup 193.59 hold -0.02
+   eco: round 1 hold endpoints under 3.0 ps: 14
+   eco: round 2 hold endpoints under 3.0 ps: 0
+   eco: flavor swaps 14
+   eco: after slow setup 7.39 hold 12.41
+   eco: after fast setup 193.59 hold 3.06
+   eco: after pins over their slew limit 0
 
-Routing took 7.4 ps of the 20 ps margin at SS. The repair placed 11 buffers
-for the 20% slew margin and one hold buffer, and swapped one cell to SLVT.
-Its detailed routing of the 23 nets then reported 446 violations at 30% of
-its first pass and 1,054 at 80%, far more than 23 nets can carry, so it was
-marking wiring that it had not touched, as in run ``eco_incremental``. It
-was stopped at 80% (18 minutes in) to leave time for the sign-off, and
-finish read the router's database. ``make`` then started the repair a
-second time for the next target behind finish, since the failed stage had
-left no database; that run was stopped too, and the stage now leaves the
-router's database in its place (commit after this pass). The repair's
-routing is not solved: why the router marks untouched wiring in a fresh
-session is open.
+The swaps are those listed in ``runs/eco_flavor.rst``: 13 launching flops
+of scan links from LVT to RVT and the input buffer of ``axi_rdata[24]``.
 
 Layout figures
 --------------
 
 From ``scripts/layout_report.tcl`` on ``6_final.odb`` with the parasitics of
-the hand-off views (``make check-final``):
+the hand-off views (``make check-final``), equal to the candidate's in every
+line:
 
 ================================ =============================================
 die                              232.848 x 166.320 um (38,727 um2), ratio 1.4000
@@ -77,18 +72,17 @@ macro clocks ahead of the mean   34.6 to 66.9 ps at SS (u_luma_bank_1 35.7 ps)
 scan chains                      16 of 907 or 908 flops (0.11% apart), 2 lockups
 ================================ =============================================
 
-The outline was sized for the first pass's routed cell area (14,903 um2).
-Synthesis now keeps 1,308 more flops, so the routed cells take 15,495 um2
-and utilization is 54.61%, inside the specification's band of 53% within
-2 points. The die area is the specification's (38,650 to 38,800 um2).
+``make picture`` on this layout wrote a file equal byte for byte to
+``doc/layout.png``.
 
 Own checks on the final layout
 ------------------------------
 
-- ``make views`` wrote the views at SS, TT and FF in three modes, and
-  ``make views-readback`` passed all three corners (16, 12 and 12 items):
-  at least 77.3 ps of setup slack (``req_ready`` at SS) and 21.0 ps of hold
-  slack (register port inputs at FF) against the port budgets, in R0 and MY.
+- ``make views`` wrote the views at SS, TT and FF in three modes, each corner
+  in a session of its own, and ``make views-readback`` passed all three
+  corners (16, 12 and 12 items): at least 77.3 ps of setup slack
+  (``req_ready`` at SS) and 21.0 ps of hold slack (register port inputs at
+  FF) against the port budgets, in R0 and MY.
 - ``make check-shift-exceptions``: PASS, 6 synchronizer first stages proved
   on no chain and 43 access registers proved to shift SI.
 - ``make scan-sim-final``: PASS, 16 chains over 1,068 shift cycles.
@@ -97,8 +91,11 @@ Own checks on the final layout
 Sign-off
 --------
 
-``signoff run`` on the final layout (TT and the corners of each mode, 8
-threads), in the order of its report:
+``signoff run --release`` on the final layout (TT and the corners of each
+mode, 8 threads)::
+
+   SIGNOFF PASS glenboro_tex: 30 passed; not applicable: frozen, antenna,
+   rebuilt, levels
 
 =============== ======== =======================================================================
 check           result   figures
@@ -107,61 +104,53 @@ lock, size      pass
 placement       pass     taps, legal placement
 structure       pass
 grid            pass
-design, bench   pass     17 of 17 items; workload 93%, latency 23 cycles, BIST 2,582 cycles
-crossings       pass     15 of 15 entries, under the register names that synthesis keeps
-coverage        pass     100% of lines and branches
-lvs             pass
-equiv           pass
+design, bench   pass     14 and 17 items; workload 93%, latency 23 cycles, BIST 2,582 cycles
+crossings       pass     15 of 15 entries
+coverage        pass     100% of 1,577 lines and 583 branches
+lvs             pass     0 shorts, 0 of 109,001 nets open
+equiv           pass     14,579 registers, 159 outputs and 884 macro inputs proved
 parasitics      pass
-electrical      pass (a) no pin over its slew or capacitance limit at SS, TT and FF
-slack           open     setup met everywhere; hold -0.02 ps at FF in all four modes on one path
+electrical      pass     no pin over its slew or capacitance limit at SS, TT and FF
+slack           pass     90 of 90: setup +7.4 ps at SS, hold +3.06 ps at FF, +6.6 ps at TT,
+                         +12.4 ps at SS, in all four modes
 corners         pass
-power           pass     67.8 mW at TT, of which the macros 20.24 mW
+power           pass     67.82 mW at TT on the workload, of which the macros 20.24 mW
 macros          pass
-ir              pass (a) 1.23% on VDD, 1.12% on VSS (limit 2.4%)
+ir              pass     1.23% on VDD, 1.12% on VSS (limit 2.4%)
 sdc, clocks     pass     constrained and exceptions too, 23 exceptions with reasons
-routing         pass     0 router violations
-drc             pass
-gatesim         pass     24 of 24 items, all runs on the synthesized and routed netlists
+routing         pass     0 router violations, 0 opens, 0 shorts
+drc             pass     0 markers in the judged rules
+gatesim         pass     24 of 24, all runs on the synthesized and routed netlists
 mutants         pass     30 of 30 and 19 of 20
-rtl             pass (a) every register and macro input matches the RTL
+rtl             pass     every register and macro input matches the RTL
 goals           pass     7 of 7, die area 38,727 um2
 faults          pass     14 of 14 damaged inputs caught
-record          written  18 figures to ``runs/signoff.csv``
-levels, antenna n/a
+record          pass     20 of 20 figures within the record's bounds
 frozen, rebuilt n/a
+levels, antenna n/a
 =============== ======== =======================================================================
 
-The hold miss::
+The hold endpoint with the least slack is now ``request_data[47]`` to
+``descriptors[891]/SI`` at FF (+3.06 ps). A release compares its figures
+with ``runs/signoff.csv`` and cannot write it; the record was written by run
+``release_candidate`` and every figure of this run lies within its bounds.
 
-   fail hold/func/FF: -2e-05 ns (at least 0), res_data[62]$_DFF_P_/QN to
-   u_result_port.entries[8].held[41]$_DFF_P_/SI; 1 of 29981 endpoints miss
-
-(a) Every item of these checks passed. The report marks each check failed
-only by its stale row in the clone's pending list (slew, drop and RTL
-matching, which this pass closed): the command fails a row under which
-nothing fails. The committed list now holds only the hold row; the run was not
-repeated against it. ``signoff run --release`` was not run, since an item
-is open.
-
-Drop maps of the sign-off's analysis (worst drop in each 2 um bin, yellow to
-dark red at the 2.4% limit): ``runs/release_ir_vdd.png`` and
-``runs/release_ir_vss.png``.
+The command's notes, kept as they were printed: the DRC deck ran on 82 of the
+die's 408 windows (``--seed`` draws others) and does not judge 49,856 markers
+in 17 rules that stock blocks break too; the SRAM models are black boxes
+taken as their LEF pins; paths that touch the macros are timed with their
+typical views only; the RTL comparison holds with ``scan_en`` at 0, and 1,392
+of 44,937 compare points rest on 20,000 random cycles rather than a proof;
+mutant 90 (BIST fail reporting, unreachable without a faulty memory)
+survives.
 
 Time
 ----
 
-The whole pass took 4 h 35 min on 8 threads: 40 minutes to global route, 20
-minutes waiting for memory (a stale DRC job of another run held 6.5 GB and
-the detailed router needs 40 GB), 105 minutes of detailed routing, 26
-minutes in the post-route repair and 12 more in its second start, 33 minutes for finish, views and the own
-checks, and 45 minutes for ``signoff run``.
-
-Not done
---------
-
-- The post-route repair's routing: why the detailed router, on a routed
-  database in a fresh session, marks wiring that it did not touch is open.
-  A Vt swap of the launching flop, which keeps every pin and wire, is the
-  next step for the 0.02 ps.
-- The release bars (``--release``) were not run.
+The whole pass took 3 h 22 min on 8 threads: 35 minutes to global route,
+94 minutes of routing, then ``make signoff`` for 72 min 45 s (4 minutes of
+repair, 5 of finish, 12 of views, 8 of own checks and 43 of
+``signoff run``). No other large job ran beside the detailed router. The
+clean-clone test command (``.ci/run``, empty HOME) ran on ``416bfb8`` beside
+the sign-off's first checks and passed (ci: 4 passed, 0 failed) in 23 min
+11 s.

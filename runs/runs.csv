@@ -22,5 +22,6 @@ h_sdc_macro_power,2026-12-25,387e794,sign-off power (flow_first layout),,,,,,,,m
 rtl_match,2026-12-25,b7effcf,synthesis,,,,,,13643,105159,flops kept by name through synthesis; 14646 flops (+1308); rtl check on the synthesized netlist: macro inputs 0 of 884 differ (was 736); registers 0 differ (was 100); 1372 unmatched behind 16 constant tile_tags registers
 grt_margin,2026-12-25,81ac054,global route,20.0,0,10.0,0,,,106544,setup margin 20 ps at tree and global route; slew margin 20%; luma_bank_1 tap 338.9 to 312.0 ps (target 304.0)
 eco_incremental,2026-12-25,c4122d1,post-route repair (routing stopped at 70% of its first pass),7.1,,2.2,,,,,33 slew buffers and 8 SLVT swaps; 59 nets routed again from 4042 guides; 669 router violations at 30% against 1243125 in eco_first once extraction ran in a session of its own; setup and hold before routing are estimates; stopped at 39.2 GB for lack of memory
-release_1_0,2026-12-25,3b7a3cd,GDS and sign-off,met,,-0.02,0,0,15495,109166,fresh clone; make signoff on 8 threads; DRT 105 min 40.0 GB 0 violations; IR 1.23%/1.12%; rtl and equiv pass; hold -0.02 ps at FF on one scan link; post-route repair routing stopped
-eco_flavor,2026-12-25,25fd2b7,post-route repair (no routing),7.4,,3.06,,,,,on the routed database of release_1_0; 14 flavor swaps (13 launch flops LVT to RVT; one input buffer); no net routed again; sign-off --only slack on its layout: all items pass; hold +3.06 ps at FF
+release_candidate,2026-12-25,3b7a3cd,GDS and sign-off,met,,-0.02,0,0,15495,109166,fresh clone; make signoff on 8 threads; DRT 105 min 40.0 GB 0 violations; IR 1.23%/1.12%; rtl and equiv pass; hold -0.02 ps at FF on one scan link; post-route repair routing stopped
+eco_flavor,2026-12-25,25fd2b7,post-route repair (no routing),7.4,,3.06,,,,,on the routed database of release_candidate; 14 flavor swaps (13 launch flops LVT to RVT; one input buffer); no net routed again; sign-off --only slack on its layout: all items pass; hold +3.06 ps at FF
+release_1_0,2026-12-25,416bfb8,GDS and sign-off with the release bars,7.4,,3.06,0,0,15495,109166,fresh clone made at da88e27 and brought forward to 416bfb8 before the post-route repair; 8 threads; 3 h 22 min; DRT 92.7 min 38.8 GiB 0 violations; 14 flavor swaps; SIGNOFF PASS under --release (30 passed; 4 n/a); IR 1.23%/1.12%; power 67.82 mW

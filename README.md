@@ -8,16 +8,16 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`, `integrati
 
 ## Release 1.0
 
-Release 1.0 is commit `3b7a3cd`: its layout was built by one `make signoff` from a fresh clone on 8 threads (run `release_1_0`, recorded in `runs/release_1_0.rst`; the clone was made at `886fae4` and brought forward before the stages that the later commits change). The block is not signed off: the sign-off passed every check except hold, which misses by 0.02 ps at FF on one scan link. Only the `signoff` command's SIGNOFF PASS counts as signed off; what is still open stands in `signoff/pending` with its figure and cause, and is listed below.
+Release 1.0 is commit `416bfb8`. Its layout was built by one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone on 8 threads (run `release_1_0`, recorded in `runs/release_1_0.rst`; the clone was made at `da88e27`, routed, and brought forward to `416bfb8` before the post-route repair, since no input of the stages up to routing differs between the two). The `signoff` command's verdict under the release bars is **SIGNOFF PASS** (30 checks passed, 4 not applicable, nothing open). Only that verdict counts as signed off.
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. `release_1_0` is the release pass above, read by the layout report and by `signoff` at SS, TT and FF; `bench` is the testbench's `FIGURE` lines through `signoff`.
+Figures come from the runs named, each recorded in `runs/`. `release_1_0` is the release pass above (commit `416bfb8`), read by the layout report and by `signoff` at SS, TT and FF; `bench` is the testbench's `FIGURE` lines through `signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 888.9 ps, no negative slack at SS and FF in four modes | met in all four modes at SS, TT and FF | `release_1_0` |
-| hold | no negative slack in four modes | -0.02 ps at FF on one scan link (`res_data[62]` to `u_result_port.entries[8].held[41]/SI`) in every mode; met at SS and TT | `release_1_0` |
+| core clock, setup | 888.9 ps, no negative slack at SS and FF in four modes | +7.4 ps at SS; met in all four modes at SS, TT and FF | `release_1_0` |
+| hold | no negative slack in four modes | +3.06 ps at FF, +6.6 ps at TT, +12.4 ps at SS in all four modes, after 14 threshold-flavor swaps on the routed layout | `release_1_0` |
 | slew, capacitance | Liberty's limits (0.32 ns) | no pin over at SS, TT and FF | `release_1_0` |
 | static IR drop | 2.4% at the workload power (3% at 1.25 times) | 1.23% on VDD and 1.12% on VSS (1.54% and 1.40% at 1.25 times) | `release_1_0` |
 | DRC, LVS | clean | 0 violations, clean; router 0 violations; the kit has no antenna rules | `release_1_0` |
@@ -35,21 +35,19 @@ Figures come from the runs named, each recorded in `runs/`. `release_1_0` is the
 | scan chains | 16, lengths within 2%, lockups at clock changes | 16 of 907 or 908 flops, 2 lockups; all shift on the routed netlist | `release_1_0` |
 | coverage | 90% of lines and branches | 100% and 100% | `release_1_0`, `runs/coverage.rst` |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `release_1_0` |
-| power | estimate | 67.8 mW at TT on the workload, macros at their specified figures | `release_1_0` |
+| power | estimate | 67.82 mW at TT on the workload, of which the macros 20.24 mW | `release_1_0` |
 
 ## State
 
-Closed in this release: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route); shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); slew; static IR drop (new outline, centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views); `u_luma_bank_1`'s clock tap.
+Closed in this release: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route); hold, whose last 0.02 ps at FF on one scan link the post-route repair closes by giving 13 launching flops and one input buffer a slower threshold flavor, which keeps every wire (`flow/eco.tcl`, runs `eco_flavor` and `release_1_0`); shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); slew; static IR drop (new outline, centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views); `u_luma_bank_1`'s clock tap.
 
-Open, in `signoff/pending`: hold -0.02 ps at FF on one scan link (`res_data[62]` to `u_result_port.entries[8].held[41]/SI`) in every mode. The post-route repair (`make eco`, `flow/eco.tcl`) repaired the flow's own hold to +0.4 ps with one buffer, but its detailed routing of 23 nets marked about a thousand violations in wiring it had not touched and was stopped, so the release layout is the router's. `signoff run --release` was not run, since an item is open.
-
-The `make signoff` run itself ended with the verdict of the pending list in the clone, which still held rows for slew, drop and RTL matching that this pass closed: the command failed those rows as having nothing under them. The committed list holds only the hold row.
+Nothing is open: `signoff/pending` is empty and has been removed. The previous pass (run `release_candidate`, commit `3b7a3cd`, `runs/release_candidate.rst`) missed hold by 0.02 ps; its post-route repair added buffers and routed their nets again, and the detailed router, started on the routed database in a new session, marked about a thousand violations in wiring it had not touched. That routing problem is not solved; the repair no longer needs routing.
 
 Deviations to know: the plan's 50,000 cells were an estimate, and the design is twice that; the testbench runs only the block's own `LANES = 2`, since a bench may not override parameters, and only that configuration is verified and signed off.
 
 ## Tools
 
-The flow needs the machine's OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts as signed off. Open items stand in `signoff/pending`.
+The flow needs the machine's OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts as signed off. An open item would stand in `signoff/pending`, a row each with its figure and cause; at release 1.0 there is none.
 
 ## Commands
 
