@@ -132,8 +132,13 @@ levels, antenna n/a
 
 The hold endpoint with the least slack is now ``request_data[47]`` to
 ``descriptors[891]/SI`` at FF (+3.06 ps). A release compares its figures
-with ``runs/signoff.csv`` and cannot write it; the record was written by run
-``release_candidate`` and every figure of this run lies within its bounds.
+with ``runs/signoff.csv`` and cannot write it; the record then held the
+figures of run ``release_candidate``, and every figure of this run lay within
+its bounds. A second ``signoff run --record`` on the same layout in the same
+clone (8 threads, 43 minutes) then gave SIGNOFF PASS (29 checks passed;
+record not applicable as it writes) and renewed the record: hold slack from
+-0.00002 to 0.003063 ns and power from 67.8237 to 67.8232 mW, the other 16
+figures unchanged.
 
 The command's notes, kept as they were printed: the DRC deck ran on 82 of the
 die's 408 windows (``--seed`` draws others) and does not judge 49,856 markers
