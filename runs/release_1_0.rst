@@ -135,7 +135,7 @@ The hold endpoint with the least slack is now ``request_data[47]`` to
 with ``runs/signoff.csv`` and cannot write it; the record then held the
 figures of run ``release_candidate``, and every figure of this run lay within
 its bounds. A second ``signoff run --record`` on the same layout in the same
-clone (8 threads, 43 minutes) then gave SIGNOFF PASS (29 checks passed;
+clone (8 threads, 44 minutes) then gave SIGNOFF PASS (29 checks passed;
 record not applicable as it writes) and renewed the record: hold slack from
 -0.00002 to 0.003063 ns and power from 67.8237 to 67.8232 mW, the other 16
 figures unchanged.
