@@ -1,0 +1,127 @@
+"""Tally the windows that sign-off DRC runs judged and the markers they left.
+
+Each argument is the --out folder of a `signoff run --only drc`. A window is
+found from its clip: the shapes of the clipped layers lie within one tile of
+the die's grid and its halo of under a micron, and within no other.
+"""
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+BOUNDARY_LAYER = (235, 0)
+# layers that the clip cuts at the window and its halo; cells and long wires
+# reach beyond it
+CLIP_LAYERS = [(21, 0), (25, 0), (35, 0)]
+HALO_UM = 1.0
+
+
+def fail(message):
+    print(f"drc_windows: FAIL: {message}")
+    sys.exit(1)
+
+
+def read_window(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    die = None
+    clip = db.DBox()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        box = region.bbox().to_dtype(layout.dbu)
+        if (info.layer, info.datatype) == BOUNDARY_LAYER:
+            die = box
+        elif (info.layer, info.datatype) in CLIP_LAYERS:
+            clip += box
+    if die is None or clip.empty():
+        fail(f"{path} has no die boundary or no clipped layer")
+    return die, clip
+
+
+def tile(low, high, origin, pitch, count):
+    fits = [index for index in range(count)
+            if low >= origin + index * pitch - HALO_UM and high <= origin + (index + 1) * pitch + HALO_UM]
+    return fits[0] if len(fits) == 1 else None
+
+
+def judged_windows(folder):
+    drc = os.path.join(folder, "drc")
+    paths = glob.glob(os.path.join(drc, "window*.gds"))
+    if not paths:
+        fail(f"{drc} holds no window*.gds")
+    tiles = set()
+    grid = None
+    for path in sorted(paths, key=lambda name: int(re.findall(r"window(\d+)", name)[-1])):
+        log = path[:-4] + ".log"
+        if not os.path.exists(log) or "DECK FINISHED" not in open(log).read():
+            fail(f"{log} does not say that the deck finished")
+        die, clip = read_window(path)
+        columns = math.ceil(die.width() / WINDOW_UM)
+        rows = math.ceil(die.height() / WINDOW_UM)
+        width = die.width() / columns
+        height = die.height() / rows
+        column = tile(clip.left, clip.right, die.left, width, columns)
+        row = tile(clip.bottom, clip.top, die.bottom, height, rows)
+        if column is None or row is None:
+            fail(f"{path}: clipped shapes {clip} cover no single tile")
+        grid = (columns, rows, width, height)
+        tiles.add((column, row))
+    if len(tiles) != len(paths):
+        fail(f"{folder}: {len(paths)} windows fall on only {len(tiles)} tiles")
+    return grid, tiles
+
+
+def markers(folder):
+    report = os.path.join(folder, "report.json")
+    if not os.path.exists(report):
+        fail(f"{report} is missing")
+    checks = json.load(open(report))["checks"]
+    if "drc" not in checks:
+        fail(f"{report} has no drc check")
+    check = checks["drc"]
+    figures = check.get("figures", {})
+    if "drc_violations" not in figures or "drc_stock_markers" not in figures:
+        fail(f"{report} gives no drc_violations or drc_stock_markers")
+    return check["status"], figures["drc_violations"]["value"], figures["drc_stock_markers"]["value"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folders", nargs="+")
+    parser.add_argument("--json", help="write the windows of every run here")
+    arguments = parser.parse_args()
+
+    union = set()
+    grids = set()
+    runs = {}
+    for folder in arguments.folders:
+        grid, tiles = judged_windows(folder)
+        status, violations, stock = markers(folder)
+        grids.add(grid[:2])
+        new = len(tiles - union)
+        union |= tiles
+        runs[folder] = sorted(tiles)
+        print(f"{folder}: drc {status}, {len(tiles)} windows ({new} not judged before), "
+              f"{violations} violations, {stock} stock markers")
+    if len(grids) != 1:
+        fail(f"the runs cut the die differently: {sorted(grids)}")
+    columns, rows = grids.pop()
+    total = columns * rows
+    print(f"together: {len(union)} of {total} windows ({100.0 * len(union) / total:.1f}% of the die)")
+    if arguments.json:
+        with open(arguments.json, "w") as handle:
+            json.dump({"columns": columns, "rows": rows, "runs": runs}, handle, indent=1)
+
+
+if __name__ == "__main__":
+    main()
