@@ -18,7 +18,7 @@ WINDOW_UM = 10.0
 BOUNDARY_LAYER = (235, 0)
 # layers that the clip cuts at the window and its halo; cells and long wires
 # reach beyond it
-CLIP_LAYERS = [(21, 0), (25, 0), (35, 0)]
+CLIP_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]
 HALO_UM = 1.0
 
 
