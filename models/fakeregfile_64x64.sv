@@ -1,3 +1,7 @@
+`ifndef SYNTHESIS
+`include "models/macro_fault.sv"
+`endif
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -12,6 +16,9 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
 
+  // Planted faults exist in simulation only. A frontend that defines
+  // SYNTHESIS (Yosys's slang) reads the plain memory below.
+`ifdef SYNTHESIS
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
@@ -23,5 +30,47 @@ module fakeregfile_64x64 (
       rdata_out <= memory[raddr_in];
     end
   end
+`else
+  int number;
+
+  initial begin
+    number = macro_fault::number($sformatf("%m"));
+  end
+
+  always_ff @(posedge wclk) begin
+    if (!macro_fault::faulty(number)) begin
+      if (wen_in) begin
+        memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+      end
+    end else begin : write_with_faults
+      int word;
+      int slot;
+      logic [63:0] data;
+      word = macro_fault::reached(number, int'(waddr_in));
+      data = (wdata_in & wmask_in) | (memory[word] & ~wmask_in);
+      if (wen_in) begin
+        memory[word] <= macro_fault::written(number, word, memory[word], data);
+        slot = macro_fault::coupling(number, word, memory[word], data);
+        if (slot >= 0) begin
+          memory[macro_fault::word[slot]][macro_fault::bit_index[slot]] <= macro_fault::value[slot];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (!macro_fault::faulty(number)) begin
+      if (ren_in) begin
+        rdata_out <= memory[raddr_in];
+      end
+    end else begin : read_with_faults
+      int word;
+      word = macro_fault::reached(number, int'(raddr_in));
+      if (ren_in) begin
+        rdata_out <= macro_fault::read(number, word, memory[word]);
+      end
+    end
+  end
+`endif
 
 endmodule
