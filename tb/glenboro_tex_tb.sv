@@ -234,6 +234,7 @@ module glenboro_tex_tb;
   // BIST observation
   bit          bist_watch;
   longint      bist_start_cycle;
+  int          bist_idle_cycles;
   longint      bist_accepts [$];
   longint      bist_results [$];
 
@@ -1125,11 +1126,11 @@ module glenboro_tex_tb;
     end
   endtask
 
-  // starts a run, waits for done and returns the cycle count
-  task automatic run_bist(output int cycles);
-    logic [31:0] status;
+  // starts a run and waits for done; checks every field that does not depend on the result
+  task automatic run_bist_status(output logic [31:0] status);
     bit previous;
     int polls;
+    int cycles;
     longint start_cycle;
     write_bist_start(0, previous);
     write_bist_start(1, previous);
@@ -1140,6 +1141,12 @@ module glenboro_tex_tb;
     if (status[0]) begin
       fail("BIST_STATUS done still set just after a start");
     end
+    if (!status[0] && !status[2]) begin
+      fail($sformatf("BIST_STATUS %h just after a start, running is not set", status));
+    end
+    if (!status[0] && (status[1] || status[6:3] != 0 || status[24:8] != 0)) begin
+      fail($sformatf("BIST_STATUS %h just after a start, fail, macro or cycles is not zero", status));
+    end
     while (!status[0]) begin
       polls++;
       if (polls > 20) begin
@@ -1149,17 +1156,27 @@ module glenboro_tex_tb;
       read_bist_status(status);
     end
     cycles = int'(status[24:8]);
-    if (status[1]) begin
-      fail($sformatf("BIST reports a failure, first failing memory %0d", status[6:3]));
-    end
     if (status[2]) begin
       fail("BIST_STATUS running still set with done");
+    end
+    if (status[7]) begin
+      fail($sformatf("BIST_STATUS %h has bit 7 set", status));
     end
     if (cycles < MARCH_CYCLES) begin
       fail($sformatf("BIST took %0d cycles, fewer than March C- needs over 256 addresses", cycles));
     end
     if (longint'(cycles) > cycle - start_cycle + 4) begin
       fail($sformatf("BIST reports %0d cycles, but only %0d passed since its start", cycles, cycle - start_cycle));
+    end
+  endtask
+
+  // starts a run, waits for done and returns the cycle count
+  task automatic run_bist(output int cycles);
+    logic [31:0] status;
+    run_bist_status(status);
+    cycles = int'(status[24:8]);
+    if (status[1]) begin
+      fail($sformatf("BIST reports a failure, first failing memory %0d", status[6:3]));
     end
   endtask
 
@@ -1850,6 +1867,7 @@ module glenboro_tex_tb;
       end
     join
     $display("FIGURE bist_cycles %0d", bist_cycles);
+    bist_idle_cycles = bist_cycles;
     wait_cycles(50);
 
     // traffic after the run refetches every tile
@@ -1948,6 +1966,174 @@ module glenboro_tex_tb;
     run_bist(cycles);
     traffic.send_mixed(1, 200);
     wait_idle(10);
+
+    // faulty macros
+    test_bist_faults(0);
+  endtask
+
+  // BIST with faults planted in the macro models
+
+  function automatic int macro_depth(int macro);
+    return macro < 4 ? 256 : macro < 8 ? 128 : 64;
+  endfunction
+
+  function automatic string fault_name(macro_fault::kind_t kind);
+    case (kind)
+      macro_fault::STUCK_AT_0: return "stuck-at-0";
+      macro_fault::STUCK_AT_1: return "stuck-at-1";
+      macro_fault::NO_RISE: return "transition 0 to 1";
+      macro_fault::ADDRESS_ALIAS: return "address decoder";
+      macro_fault::COUPLING: return "idempotent coupling";
+      default: return "none";
+    endcase
+  endfunction
+
+  // the cell of each class in each macro, spread over words and bits and both
+  // ends of the address range
+  task automatic plant_class(int macro, macro_fault::kind_t kind, output string name);
+    int depth;
+    int word;
+    int bit_index;
+    int other_word;
+    int other_bit;
+    bit value;
+    depth = macro_depth(macro);
+    word = (macro * 37 + int'(kind) * 53 + 11) % depth;
+    bit_index = (macro * 11 + int'(kind) * 17 + 5) % 64;
+    if (kind == macro_fault::STUCK_AT_0) begin
+      word = macro % 2 == 0 ? 0 : depth - 1;
+    end
+    other_bit = (bit_index + 23) % 64;
+    value = macro % 2 == 0;
+    case (kind)
+      macro_fault::ADDRESS_ALIAS: begin
+        other_word = (word + depth / 2 + macro) % depth;
+        name = $sformatf("%s, address %0d reaches word %0d of macro %0d", fault_name(kind), word, other_word, macro);
+      end
+      macro_fault::COUPLING: begin
+        other_word = macro % 4 < 2 ? word + 1 : word - 1;
+        if (other_word < 0 || other_word >= depth) begin
+          other_word = macro % 4 < 2 ? word - 1 : word + 1;
+        end
+        name = $sformatf("%s, a rise of word %0d bit %0d sets word %0d bit %0d to %0d in macro %0d",
+                         fault_name(kind), other_word, other_bit, word, bit_index, value, macro);
+      end
+      default: begin
+        other_word = 0;
+        name = $sformatf("%s at word %0d bit %0d of macro %0d", fault_name(kind), word, bit_index, macro);
+      end
+    endcase
+    if (!macro_fault::plant(kind, macro, word, bit_index, other_word, other_bit, value)) begin
+      fail($sformatf("no room for the fault %s", name));
+    end
+  endtask
+
+  // Every field of a finished run on an idle block. The run does not stop at a
+  // mismatch, so a failing run takes as many cycles as a passing one.
+  function automatic void check_bist_result(string name, logic [31:0] status, bit expect_fail, int expect_macro);
+    if (status[1] != expect_fail) begin
+      fail($sformatf("BIST_STATUS %h with %s: fail is %0d", status, name, status[1]));
+    end
+    if (expect_fail && status[6:3] != 4'(expect_macro)) begin
+      fail($sformatf("BIST_STATUS %h with %s: first failing macro %0d, expected %0d", status, name, status[6:3], expect_macro));
+    end
+    if (status[24:8] != 17'(bist_idle_cycles)) begin
+      fail($sformatf("BIST_STATUS %h with %s: %0d cycles, the fault-free run on an idle block took %0d",
+                     status, name, status[24:8], bist_idle_cycles));
+    end
+    if (!status[0] || status[2] || status[7] || status[31:25] != 0) begin
+      fail($sformatf("BIST_STATUS %h with %s: done, running or a zero bit is wrong", status, name));
+    end
+  endfunction
+
+  // A core reset clears done, which the TAP sees only through its
+  // synchronizer, so a capture two TCK cycles later still shows done. The
+  // status is held until the next run ends, so that capture must still show
+  // the failing run.
+  task automatic read_bist_status_across_reset(string name, int expect_macro);
+    logic [3:0] captured;
+    logic [31:0] status;
+    tap_instruction(INSTRUCTION_BIST_STATUS, captured);
+    fork
+      tap_data(32'd0, 32, status);
+      begin
+        @(negedge tap_tck);
+        @(posedge tap_tck);
+        #5.0;
+        pulse_core_reset(4);
+      end
+    join
+    $display("bist %s, read across a core reset: BIST_STATUS %h", name, status);
+    if (status[0]) begin
+      check_bist_result($sformatf("%s, read across a core reset", name), status, 1, expect_macro);
+    end
+    wait_cycles(10);
+    traffic.descriptors[0] = traffic.make_descriptor(0, 64, 48, 0, 1, 1, 1, 0, 0, 0);
+    minimal_program();
+  endtask
+
+  // a run with the planted faults, then one without them and a burst of pixels
+  task automatic run_bist_fault(string name, bit expect_fail, int expect_macro, bit across_reset = 0);
+    logic [31:0] status;
+    run_bist_status(status);
+    check_bist_result(name, status, expect_fail, expect_macro);
+    $display("bist %s: BIST_STATUS %h (fail %0d, macro %0d, %0d cycles)", name, status, status[1], status[6:3], status[24:8]);
+    if (across_reset) begin
+      read_bist_status_across_reset(name, expect_macro);
+    end
+    macro_fault::clear();
+    run_bist_status(status);
+    check_bist_result("no fault", status, 0, 0);
+    traffic.send_mixed(1, 16);
+    wait_idle(10);
+  endtask
+
+  // one fault in each macro with the classes in turn, and two macros failing
+  // in one cycle; the whole campaign adds every class in every macro
+  task automatic test_bist_faults(bit whole);
+    string name;
+    for (int macro = 0; macro < macro_fault::MACROS; macro++) begin
+      for (int kind = int'(macro_fault::STUCK_AT_0); kind <= int'(macro_fault::COUPLING); kind++) begin
+        if (whole || kind - int'(macro_fault::STUCK_AT_0) == macro % 5) begin
+          plant_class(macro, macro_fault::kind_t'(kind), name);
+          run_bist_fault(name, 1, macro);
+        end
+      end
+    end
+
+    // the same word of two macros fails in one cycle: the lower number is reported
+    void'(macro_fault::plant(macro_fault::STUCK_AT_1, 6, 9, 40));
+    void'(macro_fault::plant(macro_fault::STUCK_AT_1, 2, 9, 5));
+    run_bist_fault("stuck-at-1 at word 9 of macros 2 and 6, failing in one cycle", 1, 2, 1);
+    if (!whole) begin
+      return;
+    end
+    void'(macro_fault::plant(macro_fault::NO_RISE, 9, 63, 0));
+    void'(macro_fault::plant(macro_fault::NO_RISE, 0, 63, 63));
+    run_bist_fault("transition fault at word 63 of macros 0 and 9, failing in one cycle", 1, 0);
+
+    // a higher number that fails first is reported
+    void'(macro_fault::plant(macro_fault::STUCK_AT_1, 7, 0, 17));
+    void'(macro_fault::plant(macro_fault::STUCK_AT_0, 1, 100, 17));
+    run_bist_fault("stuck-at-1 at word 0 of macro 7, failing before stuck-at-0 at word 100 of macro 1", 1, 7);
+
+    // Limit of March C- with all-zero and all-one words: both bits of one word
+    // are always written alike, so a rise of one that sets the other to 1
+    // leaves nothing to read back.
+    void'(macro_fault::plant(macro_fault::COUPLING, 5, 33, 40, 33, 12, 1'b1));
+    name = "limit of March C- with all-zero and all-one words, a rise of word 33 bit 12 sets bit 40 of the same word to 1 in macro 5";
+    run_bist_fault(name, 0, 0);
+  endtask
+
+  task automatic test_bist_campaign();
+    tap_logic_reset();
+    load_profile(0, mixing_profile());
+    load_descriptor(0, traffic.make_descriptor(0, 64, 48, 0, 1, 1, 1, 0, 0, 0));
+    run_bist(bist_idle_cycles);
+    $display("FIGURE bist_cycles %0d", bist_idle_cycles);
+    traffic.send_mixed(1, 16);
+    wait_idle(10);
+    test_bist_faults(1);
   endtask
 
   task automatic run_bist_start_only();
@@ -2331,6 +2517,7 @@ module glenboro_tex_tb;
       "axi": test_axi();
       "registers": test_registers();
       "bist": test_bist();
+      "bist_faults": test_bist_campaign();
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
       "reset_all": test_reset_all();
