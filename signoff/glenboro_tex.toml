@@ -65,11 +65,6 @@ module = "footprint"
 text = ["if (new_1 && new_2) begin"]
 reason = "texel 1's luma column or row is texel 0's plus one, or equal to it at a clamped edge, or 0 at a wrap seam, so its lower chroma neighbour is always one of texel 0's two neighbours in every format, siting and addressing mode, and the first three candidates are never all distinct"
 
-[[coverage.exclude]]
-module = "memory_bist"
-text = ["if (mismatch[k]) begin", "end else if (|mismatch && !run_fail) begin"]
-reason = "a mismatch needs a macro that reads back other than what March C- wrote, that is a faulty memory, and the BIST run holds off requests and fills so that no input writes a macro during it"
-
 # bumps of the fixed phase whose whole 16 um pad lies on the die, from
 # tclsh scripts/bump_sources.tcl 232.848 166.32
 [power]
