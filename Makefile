@@ -5,7 +5,7 @@ SIGNOFF_THREADS := 8
 
 include flow.mk
 
-.PHONY: ci bench coverage mutants function signoff
+.PHONY: ci bench coverage mutants function bist-faults signoff
 
 # function checks of the rtl and its testbench
 bench:
@@ -20,10 +20,27 @@ mutants:
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# the whole BIST fault campaign, every fault class in every macro, as a
+# variant of the bench on the rtl
+BIST_FAULTS_BUILD := $(CURDIR)/build/bist_faults
+BENCH_SOURCES = $(shell jq -r '.files[], .bench.files[]' design.json)
+
+bist-faults:
+	rm -rf $(BIST_FAULTS_BUILD)
+	mkdir -p $(BIST_FAULTS_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -j $(SIGNOFF_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  --Mdir $(BIST_FAULTS_BUILD)/obj --top-module glenboro_tex_tb -o bench -I$(CURDIR) \
+	  $(addprefix models/,$(addsuffix .sv,$(shell jq -r '.macros[]' design.json))) tb/clock_gate_cell.sv $(BENCH_SOURCES) \
+	  > $(BIST_FAULTS_BUILD)/build.log 2>&1 || (tail -n 20 $(BIST_FAULTS_BUILD)/build.log; exit 1)
+	$(BIST_FAULTS_BUILD)/obj/bench +test=bist_faults +period_ns=0.8889 > $(BIST_FAULTS_BUILD)/run.log 2>&1; \
+	  grep "^bist \|^BENCH\|^ERROR" $(BIST_FAULTS_BUILD)/run.log; \
+	  grep -q "^BENCH PASS$$" $(BIST_FAULTS_BUILD)/run.log && ! grep -q "^BENCH FAIL" $(BIST_FAULTS_BUILD)/run.log
+
 # the landing checks, in the order of their cost
 ci:
 	@passed=0; failed=0; \
-	for target in function place check-floorplan early; do \
+	for target in function bist-faults place check-floorplan early; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
