@@ -239,4 +239,51 @@ A second run needs ``start`` to be written to 0 and then to 1. A core reset (``r
 A failing macro
 ~~~~~~~~~~~~~~~
 
-A macro fails when any word it reads back differs from the expected word in any bit. The run continues to the end and then reports ``done`` and ``fail`` set, with ``macro`` holding the number of the first macro to fail. Where several macros fail in the same cycle, the lowest number is reported. The status is held until the next run ends. The testbench has no faulty memory model, so the failing case is described from the RTL and is not simulated.
+A macro fails when any word it reads back differs from the expected word in any bit. The run continues to the end and then reports ``done`` and ``fail`` set, with ``macro`` holding the number of the first macro to fail. Where several macros fail in the same cycle, the lowest number is reported. Because the engine does not stop at a mismatch, a failing run takes exactly as many cycles as a passing one, 2,582 on an idle block. The status is held until the next run ends.
+
+Fault coverage
+~~~~~~~~~~~~~~
+
+March C- detects, in any macro, word and bit, a cell stuck at 0 or 1, a cell that cannot rise or fall, an address that reaches another word instead of its own, and a coupling fault between cells of two different words, in which a transition of the aggressor cell forces or inverts the victim cell. Because every write gives all 64 bits of a word the same value, a fault that shows only when two bits of one word hold different values is not detected. Coupling and bridging between two bits of one word belong to this class, for example a rise of one bit that sets another bit of the same word to 1. Detecting them would need further data backgrounds, which the engine does not have.
+
+The macro models take faults that the testbench plants by macro number, word and bit. A model finds its own number from its instance name, so the same testbench plants faults in the RTL and in a flat netlist. While no fault is planted, a model behaves exactly as the plain memory.
+
+.. list-table:: Fault classes of the macro models
+   :header-rows: 1
+
+   * - Class
+     - Behaviour
+   * - stuck-at-0, stuck-at-1
+     - the cell reads its stuck value after any write
+   * - transition
+     - the cell keeps 0 when 1 is written
+   * - address decoder
+     - an access to one address reaches another word, and its own word is never reached
+   * - idempotent coupling
+     - a write that takes the aggressor cell from 0 to 1 sets the victim cell to a fixed value, in the word above or below or in the same word
+
+The run ``+test=bist`` plants one fault in each of the ten macros, the classes taken in turn, and then the same stuck-at-1 word in macros 2 and 6, which fail in the same cycle. ``make bist-faults`` runs the testbench on the RTL with ``+test=bist_faults``, which plants every class in every macro, two pairs of macros that fail in the same cycle (2 and 6, 0 and 9), a pair in which macro 7 fails before macro 1, and a coupling fault between bits 12 and 40 of one word. Every faulty run is followed by a run with the fault removed and a burst of 16 pixels checked against the reference model. After the run with macros 2 and 6, BIST_STATUS is also read across a core reset, in the two TCK cycles in which the TAP still sees ``done``, and must show the failing run.
+
+.. list-table:: Results of ``make bist-faults`` on the RTL
+   :header-rows: 1
+
+   * - Case
+     - Runs
+     - BIST_STATUS
+   * - one fault, each class in each macro
+     - 50
+     - ``done`` and ``fail`` set, ``macro`` the faulty macro, 2,582 cycles
+   * - two macros failing in the same cycle (2 and 6, 0 and 9)
+     - 2
+     - ``macro`` 2 and 0
+   * - macro 7 failing before macro 1
+     - 1
+     - ``macro`` 7
+   * - coupling between two bits of one word, a limit of the algorithm
+     - 1
+     - ``done`` set, ``fail`` clear, 2,582 cycles
+   * - the fault removed after each of the runs above
+     - 54
+     - ``done`` set, ``fail`` clear, 2,582 cycles
+
+``+test=bist`` passes with its eleven faulty runs, each with the same status as in this table, on the RTL and, from one random start, on the routed netlist of run ``release_1_0``.
