@@ -32,11 +32,7 @@ read_spef $spef
 # write_timing_model would count that cell's delay into every arc, clock
 # included. The clock source latency is left out.
 set ::clock_tree_built 1
-if {[info exists ::env(VIEW_SDC)]} {
-    read_sdc $::env(VIEW_SDC)
-} else {
-    read_sdc $views/glenboro_tex_model_$mode.sdc
-}
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
