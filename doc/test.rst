@@ -286,4 +286,4 @@ The run ``+test=bist`` plants one fault in each of the ten macros, the classes t
      - 54
      - ``done`` set, ``fail`` clear, 2,582 cycles
 
-``+test=bist`` passes with its eleven faulty runs, each with the same status as in this table, on the RTL and, from one random start, on the routed netlist of run ``release_1_0``.
+``+test=bist`` passes with its eleven faulty runs, each with the same status as in this table, on the RTL and, from one random start, on the synthesized and routed netlists of run ``release_1_0``.
