@@ -28,13 +28,15 @@ The views are written from the final database by ``make views-write``, one OpenR
    * - ``glenboro_tex_{slow,typical,fast}_clocks.csv``
      - mean clock arrival at the registers of each clock
    * - ``glenboro_tex_{func,shift,capture,bist}.sdc``
-     - the block's constraints of each mode
+     - the block's constraints of each mode, as plain SDC
    * - ``glenboro_tex_pins.csv``
      - every pin with its direction, edge, layer, centre and place along its edge, then the supply bump sites
    * - ``glenboro_tex_scan_chains.json``
      - chain description (see the test document)
 
 The kit has one set of extraction rules, so the three SPEF files carry the same parasitics. The BIST mode's port arcs are those of functional mode, and it has no model of its own.
+
+The constraints stand alone. The project's own constraint files find each clock's reference register with a helper script of the block's sign-off tool, which the chip team's tools do not have. ``make views-sdc`` (part of ``make views-write``) therefore runs ``flow/handoff_sdc.tcl`` in one OpenROAD session a mode, which reads those files on the final database with its SPEF and the SS, TT and FF libraries loaded together. It writes them out with each reference register's clock pin named literally (``set core [get_pins {...}]``, likewise ``register`` and ``tap``) and every budget as a number. The files keep the project's comments and the written reason of every exception, and contain only SDC commands and ``set``. Their first line names the database and its SHA-256, because the reference pins belong to that layout. ``make views-readback`` reads each file with nothing but the SDC commands defined and fails on any other command, ``source`` and procedures included. The timing models are written from the project's own constraint files, which stay with the logs in ``build/views_work`` and are not handed over.
 
 Placement
 ---------
@@ -161,7 +163,7 @@ The models are meant to be timed with propagated clocks, the clock reaching the 
 
 Inside the block, the signed-off layout (run ``release_1_0``) has at least +7.4 ps of setup slack at SS and +3.06 ps of hold slack at FF, on top of the 27 ps of setup and 8 ps of hold uncertainty that the block's constraints carry. The paths with the least hold slack are scan links, a flop's ``QN`` wired to the next flop's ``SI``. These figures hold for the block timed alone with its own parasitics. A top level that times the block flat, with its netlist and SPEF, drives the block's clock pins from its own tree and may read the internal hold slack some picoseconds apart from these figures, so such a top should keep at least the block's hold uncertainty on the block's clocks and time its internal hold paths again.
 
-Port budgets count from the mean arrival at the registers. An input budget is the latest time after that arrival at which the input may still change, and an output budget is the time before the next such arrival that the receiver may keep for itself. The minimum is 0 throughout, so an input may change and an output is held from the mean arrival on. A neighbour therefore meets the budgets when its own registers are clocked at the block's pin arrival plus the insertion delay above, and the chip's clock tree must balance to that point.
+Port budgets count from the mean arrival at the registers. In the hand-off constraints each budget names, with ``-reference_pin``, the clock pin of the register whose arrival lies nearest its clock's mean at SS, TT and FF together, so one file serves every corner. An input budget is the latest time after that arrival at which the input may still change, and an output budget is the time before the next such arrival that the receiver may keep for itself. The minimum is 0 throughout, so an input may change and an output is held from the mean arrival on. A neighbour therefore meets the budgets when its own registers are clocked at the block's pin arrival plus the insertion delay above, and the chip's clock tree must balance to that point.
 
 .. list-table:: Port budgets in the functional, capture and BIST modes
    :header-rows: 1
