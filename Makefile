@@ -23,7 +23,8 @@ function:
 # the whole BIST fault campaign, every fault class in every macro, as a
 # variant of the bench on the rtl
 BIST_FAULTS_BUILD := $(CURDIR)/build/bist_faults
-BENCH_SOURCES = $(shell jq -r '.files[], .bench.files[]' design.json)
+BENCH_SOURCES = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
+MACRO_MODELS = $(shell python3 -c 'import json; print(" ".join("models/" + name + ".sv" for name in json.load(open("design.json"))["macros"]))')
 
 bist-faults:
 	rm -rf $(BIST_FAULTS_BUILD)
@@ -31,11 +32,13 @@ bist-faults:
 	verilator --binary --timing --timescale 1ns/1ps -j $(SIGNOFF_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	  --Mdir $(BIST_FAULTS_BUILD)/obj --top-module glenboro_tex_tb -o bench -I$(CURDIR) \
-	  $(addprefix models/,$(addsuffix .sv,$(shell jq -r '.macros[]' design.json))) tb/clock_gate_cell.sv $(BENCH_SOURCES) \
+	  $(MACRO_MODELS) tb/clock_gate_cell.sv $(BENCH_SOURCES) \
 	  > $(BIST_FAULTS_BUILD)/build.log 2>&1 || (tail -n 20 $(BIST_FAULTS_BUILD)/build.log; exit 1)
 	$(BIST_FAULTS_BUILD)/obj/bench +test=bist_faults +period_ns=0.8889 > $(BIST_FAULTS_BUILD)/run.log 2>&1; \
-	  grep "^bist \|^BENCH\|^ERROR" $(BIST_FAULTS_BUILD)/run.log; \
-	  grep -q "^BENCH PASS$$" $(BIST_FAULTS_BUILD)/run.log && ! grep -q "^BENCH FAIL" $(BIST_FAULTS_BUILD)/run.log
+	  status=$$?; \
+	  grep "^bist \|^BENCH\|^ERROR\|%Error" $(BIST_FAULTS_BUILD)/run.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS$$" $(BIST_FAULTS_BUILD)/run.log && \
+	  ! grep -q "BENCH FAIL\|%Error" $(BIST_FAULTS_BUILD)/run.log
 
 # the landing checks, in the order of their cost
 ci:
@@ -54,7 +57,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: finish
 	@passed=0; failed=0; \
-	for target in check-final views-readback check-shift-exceptions scan-sim-final four-state; do \
+	for target in check-final views-readback check-shift-exceptions scan-sim-final four-state bist-faults; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$target failed"; fi; \
 	done; \
 	if signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: signoff run failed"; fi; \

@@ -165,6 +165,11 @@ command = "make check-shift-exceptions"
 says = "is on scan chain"
 needs = ["build/flow/results/asap7/glenboro_tex/base/6_final.v", "build/flow/results/asap7/glenboro_tex/base/scan_chains.json"]
 
+[[fault]]
+patch = "tests/cases/bist_highest_macro.patch"
+command = "make bist-faults"
+says = "first failing macro 6, expected 2"
+
 # registers that synthesis removes
 [[retimed]]
 registers = ["u_tile_tags.compare_used[0]", "u_tile_tags.compare_used[1]", "u_tile_tags.compare_used[2]", "u_tile_tags.compare_used[3]", "u_tile_tags.compare_used[4]", "u_tile_tags.resolve_used[0]", "u_tile_tags.resolve_used[1]", "u_tile_tags.resolve_used[2]", "u_tile_tags.resolve_used[3]", "u_tile_tags.resolve_used[4]", "u_tile_tags.chroma_same_column[0]", "u_tile_tags.chroma_same_column[4]", "u_tile_tags.chroma_same_column[8]", "u_tile_tags.chroma_same_row[0]", "u_tile_tags.chroma_same_row[4]", "u_tile_tags.chroma_same_row[8]"]
