@@ -1177,6 +1177,8 @@ module glenboro_tex_tb;
     cycles = int'(status[24:8]);
     if (status[1]) begin
       fail($sformatf("BIST reports a failure, first failing memory %0d", status[6:3]));
+    end else if (status[6:3] != 4'd0) begin
+      fail($sformatf("BIST_STATUS %h passes but names macro %0d", status, status[6:3]));
     end
   endtask
 
