@@ -33,6 +33,90 @@ proc read_text {path} {
     return $text
 }
 
+proc option {words name {default ""}} {
+    set index [lsearch -exact $words $name]
+    expr {$index < 0 ? $default : [lindex $words [expr {$index + 1}]]}
+}
+
+# plain SDC
+# A hand-off SDC is read in an interpreter that knows the SDC commands and
+# set, list and expr, and nothing else, so that a file that sources a script
+# or calls a procedure fails at that line as it would in the chip team's
+# tools. Each call is recorded, and a query gives its kind and patterns.
+set sdc_commands {
+    all_clocks all_inputs all_outputs all_registers create_clock create_generated_clock create_voltage_area
+    current_design current_instance get_cells get_clocks get_lib_cells get_lib_pins get_libs get_nets get_pins
+    get_ports group_path sdc_version set_case_analysis set_clock_gating_check set_clock_groups set_clock_latency
+    set_clock_sense set_clock_transition set_clock_uncertainty set_data_check set_disable_timing set_drive
+    set_driving_cell set_false_path set_fanout_load set_hierarchy_separator set_ideal_latency set_ideal_network
+    set_ideal_transition set_input_delay set_input_transition set_level_shifter_strategy
+    set_level_shifter_threshold set_load set_logic_dc set_logic_one set_logic_zero set_max_area
+    set_max_capacitance set_max_delay set_max_dynamic_power set_max_fanout set_max_leakage_power
+    set_max_time_borrow set_max_transition set_min_capacitance set_min_delay set_min_pulse_width
+    set_multicycle_path set_operating_conditions set_output_delay set_port_fanout_number set_propagated_clock
+    set_resistance set_sense set_timing_derate set_units set_voltage set_wire_load_min_block_size
+    set_wire_load_mode set_wire_load_model set_wire_load_selection_group
+}
+
+proc sdc_call {command args} {
+    global sdc_calls
+    lappend sdc_calls [list $command {*}$args]
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word in {-filter -of_objects}} {
+            incr index
+        } elseif {[string index $word 0] ne "-"} {
+            set patterns $word
+        }
+    }
+    switch $command {
+        get_ports { list PORTS $patterns [option $args -filter] }
+        all_inputs { list PORTS * "direction == input" }
+        all_outputs { list PORTS * "direction == output" }
+        get_pins { list PINS $patterns }
+        get_clocks { list CLOCK $patterns }
+        all_clocks { list CLOCK * }
+        default { if {[string match get_* $command]} { list OBJECTS $patterns } }
+    }
+}
+
+proc read_plain_sdc {path} {
+    global sdc_commands sdc_calls
+    set sdc_calls {}
+    set reader [interp create]
+    foreach command [$reader eval {info commands}] {
+        if {$command ni {set list expr}} { $reader hide $command }
+    }
+    foreach command $sdc_commands {
+        $reader alias $command sdc_call $command
+    }
+    set number 0
+    set first 1
+    set command ""
+    set fault ""
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        incr number
+        if {$command eq ""} { set first $number }
+        append command $line \n
+        if {[string index $line end] eq "\\" || ![info complete $command]} continue
+        if {[catch {$reader eval $command} message]} {
+            regsub {^invalid command name "(.*)"$} $message {\1 is no SDC command} message
+            set fault "[file tail $path] line $first: $message"
+            break
+        }
+        set command ""
+    }
+    close $channel
+    interp delete $reader
+    if {$fault eq "" && [string trim $command] ne ""} {
+        set fault "[file tail $path] line $first: command not complete at the end of the file"
+    }
+    if {$fault ne ""} { error $fault }
+    return $sdc_calls
+}
+
 # files
 set corner_files [list glenboro_tex_$corner.lib glenboro_tex_${corner}_shift.lib glenboro_tex_${corner}_capture.lib \
     glenboro_tex_$corner.spef glenboro_tex_${corner}_clocks.csv]
@@ -307,51 +391,24 @@ if {!$timed} {
     result 0 budgets "no timing model, clock insertion table or functional constraints for $corner"
 } else {
     # budgets from the block's constraints
-    # The mode's SDC is sourced in an interpreter of its own whose commands only
-    # record the clocks, budgets, drivers and loads.
-    interp create budget_reader
     set recorded {}
     set periods {}
-    proc record {args} {
-        global recorded
-        lappend recorded $args
+    set timing_faults {}
+    if {[catch {read_plain_sdc $views/glenboro_tex_func.sdc} calls]} {
+        lappend timing_faults $calls
+        set calls {}
     }
-    proc option {words name {default ""}} {
-        set index [lsearch -exact $words $name]
-        expr {$index < 0 ? $default : [lindex $words [expr {$index + 1}]]}
+    foreach call $calls {
+        set words [lassign $call command]
+        switch $command {
+            create_clock { dict set periods [option $words -name] [option $words -period] }
+            set_input_delay { lappend recorded [list input {*}$words] }
+            set_output_delay { lappend recorded [list output {*}$words] }
+            set_driving_cell { lappend recorded [list driver {*}$words] }
+            set_load { lappend recorded [list load {*}$words] }
+            set_clock_uncertainty { lappend recorded [list uncertainty {*}$words] }
+        }
     }
-    proc sdc_create_clock {args} {
-        global periods
-        dict set periods [option $args -name] [option $args -period]
-    }
-    proc sdc_ports {args} {
-        set filter [option $args -filter]
-        set patterns [lindex $args end]
-        list PORTS $patterns $filter
-    }
-    proc sdc_period {object property} {
-        global periods
-        dict get $periods [lindex $object 1]
-    }
-    foreach {command target} {
-        create_clock sdc_create_clock get_ports sdc_ports get_property sdc_period
-        set_input_delay {record input} set_output_delay {record output} set_driving_cell {record driver}
-        set_load {record load} set_clock_uncertainty {record uncertainty}
-    } {
-        budget_reader alias $command {*}$target
-    }
-    budget_reader alias get_clocks list CLOCK
-    budget_reader alias all_clocks list CLOCK *
-    budget_reader alias all_inputs list PORTS * "direction == input"
-    budget_reader alias all_outputs list PORTS * "direction == output"
-    budget_reader alias at_mean_arrival list -clock
-    budget_reader eval {
-        rename source tcl_source
-        proc source {path} {}
-        proc unknown {args} {}
-    }
-    budget_reader eval [list tcl_source $views/glenboro_tex_func.sdc]
-    interp delete budget_reader
 
     # clock insertion from the views
     set arrival {}
@@ -423,7 +480,6 @@ if {!$timed} {
 
     # boundary slack
     file delete $work/paths_$corner.txt
-    set timing_faults {}
     puts [format "views_readback: %s: %-44s %-6s %-7s %8s %10s %10s" $corner "ports" "kind" "clock" "budget" "setup ps" "hold ps"]
     dict for {patterns group} $groups {
         lassign $group kind clock budget targets
@@ -542,7 +598,6 @@ set netlist_ports [lsort [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $header]]
 set model_ports [lsort [dict keys $ports]]
 set scan_flops [llength [regexp -all -inline {\mSDFH[A-Za-z0-9_]*} $netlist]]
 result [expr {$netlist_ports eq $model_ports && $scan_flops > 0}] netlist "[llength $netlist_ports] ports, [expr {$netlist_ports eq $model_ports ? {the same as the abstract's} : {not the abstract's}}], $scan_flops scan flops"
-unset netlist
 
 set chains [read_text $views/glenboro_tex_scan_chains.json]
 set chain_faults {}
@@ -555,12 +610,52 @@ foreach {match scan_in scan_out length} $lengths {
 set counts [lmap {match scan_in scan_out length} $lengths { set length }]
 result [expr {[llength $counts] == 16 && ![llength $chain_faults]}] chains "[llength $counts] chains of [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts] flops[expr {[llength $chain_faults] ? {: } : {}}][join $chain_faults {; }]"
 
+# constraints as plain SDC
+# Every budget must count from a register's clock pin, named literally, and
+# each such register must be an instance of the hand-off netlist.
 set sdc_faults {}
+set references {}
 foreach mode {func shift capture bist} {
-    set text [read_text $views/glenboro_tex_$mode.sdc]
-    if {![regexp {set_driving_cell} $text] || ![regexp {create_clock -name clk} $text]} { lappend sdc_faults $mode }
+    set name glenboro_tex_$mode.sdc
+    if {[catch {read_plain_sdc $views/$name} calls]} {
+        lappend sdc_faults $calls
+        continue
+    }
+    set channel [open $views/$name]
+    gets $channel header
+    close $channel
+    if {![string match "# generated by *" $header]} { lappend sdc_faults "$name does not open with its generated-by line" }
+    set clocks {}
+    set driven 0
+    set unreferenced 0
+    foreach call $calls {
+        set words [lassign $call command]
+        switch $command {
+            create_clock { lappend clocks [option $words -name] }
+            set_driving_cell { set driven 1 }
+            set_input_delay - set_output_delay {
+                if {!("-max" in $words || "-min" in $words)} continue
+                set pin [option $words -reference_pin]
+                if {[lindex $pin 0] ne "PINS"} {
+                    incr unreferenced
+                } else {
+                    dict set references [lindex $pin 1] $mode
+                }
+            }
+        }
+    }
+    if {[lsort $clocks] ne {cfg_clk clk tap_tck}} { lappend sdc_faults "$name creates the clocks [join [lsort $clocks] {, }]" }
+    if {!$driven} { lappend sdc_faults "$name sets no driving cell" }
+    if {$unreferenced} { lappend sdc_faults "$name has $unreferenced port budgets without a reference pin" }
 }
-result [expr {![llength $sdc_faults]}] sdc "four modes with clocks and drivers[expr {[llength $sdc_faults] ? ", not: [join $sdc_faults {, }]" : {}}]"
+dict for {pin mode} $references {
+    set instance [file dirname $pin]
+    if {[string first "\\$instance " $netlist] < 0 && [string first " $instance (" $netlist] < 0} {
+        lappend sdc_faults "glenboro_tex_$mode.sdc refers to $pin, whose instance is not in the netlist"
+    }
+}
+result [expr {![llength $sdc_faults]}] sdc "four modes read as plain SDC, with clocks, drivers and [dict size $references] reference pins in the netlist[expr {[llength $sdc_faults] ? ": [join $sdc_faults {; }]" : {}}]"
+unset netlist
 
 set channel [open $views/glenboro_tex.gds rb]
 set head [read $channel 4]

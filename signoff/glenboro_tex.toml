@@ -259,3 +259,11 @@ reason = "BIST start from the TAP and its done and running flags back, each a le
 scheme = "qualified"
 from = ["status_fail", "status_macro", "status_cycles"]
 reason = "the status is loaded in the cycle before done rises and held until the next run ends, and the TAP takes it only while its synchronized done is high"
+
+# hand-off constraints that a plain SDC reader cannot read
+[[fault]]
+name = "views_sdc_source"
+build = "tclsh tests/cases/views_sdc_source.tcl"
+command = "make views-readback"
+says = "source is no SDC command"
+needs = ["build/views/glenboro_tex.lef", "build/views/glenboro_tex.v", "build/views/glenboro_tex.gds", "build/views/glenboro_tex_pins.csv", "build/views/glenboro_tex_scan_chains.json", "build/views/glenboro_tex_func.sdc", "build/views/glenboro_tex_shift.sdc", "build/views/glenboro_tex_capture.sdc", "build/views/glenboro_tex_bist.sdc", "build/views/glenboro_tex_slow.lib", "build/views/glenboro_tex_slow_shift.lib", "build/views/glenboro_tex_slow_capture.lib", "build/views/glenboro_tex_slow.spef", "build/views/glenboro_tex_slow_clocks.csv", "build/views/glenboro_tex_typical.lib", "build/views/glenboro_tex_typical_shift.lib", "build/views/glenboro_tex_typical_capture.lib", "build/views/glenboro_tex_typical.spef", "build/views/glenboro_tex_typical_clocks.csv", "build/views/glenboro_tex_fast.lib", "build/views/glenboro_tex_fast_shift.lib", "build/views/glenboro_tex_fast_capture.lib", "build/views/glenboro_tex_fast.spef", "build/views/glenboro_tex_fast_clocks.csv"]
