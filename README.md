@@ -51,18 +51,19 @@ The flow needs the machine's OpenROAD-flow-scripts with its ASAP7 platform (`$FL
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It runs the testbench, coverage and the mutation check through `signoff`, the flow through placement with its constraint and supply checks, the floorplan check, and `signoff run --early` on the placed database.
+The test command is `make ci`, which `.ci/run` calls. It runs the testbench, coverage and the mutation check through `signoff`, the BIST fault campaign, the flow through placement with its constraint and supply checks, the floorplan check, and `signoff run --early` on the placed database.
 
 | Command | What it does |
 |---|---|
 | `make bench`, `make coverage`, `make mutants` | the testbench runs on the RTL, their coverage, the mutation check |
+| `make bist-faults` | the BIST fault campaign on the RTL: every fault class planted in every macro, pairs of failing macros and one fault that March C- cannot see, each checked against `BIST_STATUS` and followed by a passing run and checked pixels |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow into `build/flow/`; each stage runs again only when its inputs change, and `eco` mends the last hold misses after routing by giving cells a slower threshold flavor, which keeps every wire |
 | `make check-floorplan` | the placed design and flow settings against the floorplan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | the landing checks above, in order |
-| `make views` | GDS, LEF, netlist, SPEF and timing models at SS, TT and FF in functional, shift and capture mode, the constraints of each mode, the pin table and the scan chain description, in `build/views/` |
-| `make views-readback` | the views read back as the chip team reads them, placed at the bump phase in R0 and MY and timed against the port budgets |
+| `make views` | GDS, LEF, netlist, SPEF and timing models at SS, TT and FF in functional, shift and capture mode, the constraints of each mode, the pin table and the scan chain description, in `build/views/`; `make views-sdc` writes the four mode SDCs alone, as plain SDC with each clock's reference register and every budget written out |
+| `make views-readback` | the views read back as the chip team reads them, placed at the bump phase in R0 and MY and timed against the port budgets; it fails on an SDC that sources a file or calls a procedure |
 | `make layout-report`, `make check-final` | the project's layout figures: utilization, ratio, SLVT share, hold buffers, clock arrivals, chains and pins |
 | `make check-shift-exceptions` | the proof that the shift-mode exceptions end only on registers whose capture no chain shifts out |
 | `make picture` | the floorplan picture above, from the final layout |
-| `make signoff` | the flow to GDS, the hand-off views and their read-back, the layout figures, the shift exception proof, the scan shift and four-state simulations, and `signoff run` on the whole design (about 3 hours on 8 threads; detailed routing needs 40 GB, so nothing else large may run beside it); `SIGNOFF_FLAGS=--release` applies the release bars and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, the hand-off views and their read-back, the layout figures, the shift exception proof, the scan shift and four-state simulations, the BIST fault campaign, and `signoff run` on the whole design (about 3 hours on 8 threads; detailed routing needs 40 GB, so nothing else large may run beside it); `SIGNOFF_FLAGS=--release` applies the release bars and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
