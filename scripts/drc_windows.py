@@ -74,7 +74,7 @@ def judged_windows(folder):
         row = tile(clip.bottom, clip.top, die.bottom, height, rows)
         if column is None or row is None:
             fail(f"{path}: clipped shapes {clip} cover no single tile")
-        grid = (columns, rows, width, height)
+        grid = (columns, rows, die.width(), die.height())
         tiles.add((column, row))
     if len(tiles) != len(paths):
         fail(f"{folder}: {len(paths)} windows fall on only {len(tiles)} tiles")
@@ -95,10 +95,43 @@ def markers(folder):
     return check["status"], figures["drc_violations"]["value"], figures["drc_stock_markers"]["value"]
 
 
+def macro_boxes(def_path, lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    units = None
+    boxes = []
+    for line in open(def_path):
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = float(words[3])
+        elif len(words) > 2 and words[0] == "-" and words[2] in sizes:
+            if units is None or "(" not in words:
+                fail(f"{def_path}: cannot place {words[1]}")
+            at = words.index("(")
+            x, y = float(words[at + 1]) / units, float(words[at + 2]) / units
+            width, height = sizes[words[2]]
+            if words[at + 4] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        fail(f"{def_path} places none of the macros {sorted(sizes)}")
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+")
     parser.add_argument("--json", help="write the windows of every run here")
+    parser.add_argument("--def", dest="def_path", help="the final DEF, to count the windows that lie mostly over macros apart")
+    parser.add_argument("--lef", nargs="*", default=[], help="the macros' LEF, for their sizes")
+    parser.add_argument("--map", action="store_true", help="print the die's windows, north up: the number of runs that judged each, . for none")
     arguments = parser.parse_args()
 
     union = set()
@@ -107,7 +140,7 @@ def main():
     for folder in arguments.folders:
         grid, tiles = judged_windows(folder)
         status, violations, stock = markers(folder)
-        grids.add(grid[:2])
+        grids.add(grid)
         new = len(tiles - union)
         union |= tiles
         runs[folder] = sorted(tiles)
@@ -115,9 +148,30 @@ def main():
               f"{violations} violations, {stock} stock markers")
     if len(grids) != 1:
         fail(f"the runs cut the die differently: {sorted(grids)}")
-    columns, rows = grids.pop()
+    columns, rows, *die_size = grids.pop()
     total = columns * rows
     print(f"together: {len(union)} of {total} windows ({100.0 * len(union) / total:.1f}% of the die)")
+    if arguments.def_path:
+        boxes = macro_boxes(arguments.def_path, arguments.lef)
+        width = die_size[0] / columns
+        height = die_size[1] / rows
+        open_tiles = set()
+        for column in range(columns):
+            for row in range(rows):
+                left, bottom = column * width, row * height
+                covered = sum(max(0.0, min(box[2], left + width) - max(box[0], left)) *
+                              max(0.0, min(box[3], bottom + height) - max(box[1], bottom)) for box in boxes)
+                if covered < 0.5 * width * height:
+                    open_tiles.add((column, row))
+        print(f"{len(boxes)} macros; windows less than half under macros: {len(union & open_tiles)} of "
+              f"{len(open_tiles)} judged ({100.0 * len(union & open_tiles) / len(open_tiles):.1f}%)")
+    if arguments.map:
+        for row in reversed(range(rows)):
+            line = ""
+            for column in range(columns):
+                count = sum((column, row) in map(tuple, tiles) for tiles in runs.values())
+                line += "." if count == 0 else (str(count) if count < 10 else "+")
+            print(line)
     if arguments.json:
         with open(arguments.json, "w") as handle:
             json.dump({"columns": columns, "rows": rows, "runs": runs}, handle, indent=1)
