@@ -1,0 +1,76 @@
+DRC beyond the sampled windows
+==============================
+
+Run ``drc_seeds``. The sign-off's ``drc`` cuts the die into 24 x 17 windows
+of 9.70 x 9.78 um and runs the flow's KLayout deck on a fifth of them, 82 of
+408, drawn at random. The release pass judged one draw, so four fifths of the
+layout had never been through the deck. Further draws come from ``--seed``.
+
+``signoff run signoff/glenboro_tex.toml --only drc --seed N`` ran for seeds 1
+to 8 on the routed layout of run ``release_1_0``, each with its own
+``--out`` and 2 or 3 threads, beside other work (15 to 23 minutes each). The
+GDS of run ``release_1_1`` is equal to it object for object (``strmcmp``
+found no difference), so every draw holds for release 1.1 too.
+``scripts/drc_windows.py`` reads which window each run judged from the clip
+that the run left for it (``drc/window*.gds``: the metal and via shapes lie
+within one tile and its halo of under a micron, and within no other) and
+fails on a clip that fits no single tile or a window whose deck did not
+finish. It was seen to fail on a copy of a window whose log lacked the
+deck's last line.
+
+Results
+-------
+
+============== ========= ========== ============ ==================
+draw           windows   new        violations   stock markers
+============== ========= ========== ============ ==================
+release 1.0    82        82         0            49,856 (17 rules)
+seed 1         82        65         0            49,729
+seed 2         82        49         0            50,104
+seed 3         82        33         0            50,280
+seed 4         82        19         0            52,701
+seed 5         82        17         0            52,756
+seed 6         82        13         0            50,190
+seed 7         82        16         0            51,434
+seed 8         82        12         0            52,624
+============== ========= ========== ============ ==================
+
+Together the nine draws judged 306 of the 408 windows (75.0% of the die),
+and 303 of the 356 windows that lie less than half under a macro (85.1%).
+No run found a marker in a rule that the sign-off judges, so there was
+nothing to fix in the flow. The markers that it does not judge lie in the
+17 rules that stock blocks break too (the ``V*.M*.AUX.2`` via rules carry 80%
+of them, then ``M1.S.2``, ``LIG.S.4-5``, ``M4.S.5`` and ``V1.S.4``), about
+600 a window in every draw.
+
+The draws favour the core. The number of draws that judged each window,
+north up, from ``scripts/drc_windows.py`` with ``--map`` (``.`` for none)::
+
+   .1121.11...1.....112111.
+   213312...132123221111342
+   333322122644.33431323322
+   115322342411232454322331
+   ..331433341314.332522111
+   1432233423323242541125.3
+   21332323342443323.1.4531
+   ..32221123455533242.131.
+   ..322242534535411231.1..
+   ..26352331.45122..122...
+   ..2343324312234242233...
+   ...111132322.3331133111.
+   ...131242332.211225412..
+   ..1.3.12322...2222412...
+   ....12131.133421...2....
+   ..1.....123433512.1..2..
+   .....1..21161111..1.....
+
+Most windows never judged lie over the luma banks on the west and east
+edges and along the south edge, where the chroma banks stand. Each further draw now adds 12 to 16 new
+windows, so judging the whole die this way would take many more runs.
+
+Not covered
+-----------
+
+102 windows, 53 of them mostly outside the macros, have not been through
+the deck. The deck does not judge the 17 stock rules, and the macros are
+black boxes taken as their LEF pins.
