@@ -16,12 +16,12 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - Quads in plain raster order over a frame wider than 128 texels give each tag set more tiles per quad row than it has ways, so tiles are fetched again for every quad row and a 256x256 frame reaches only 44.7% of peak.
      - serious
      - The sustained workload is 512x64 in 2x2 quads within 16x16-pixel screen tiles, the order the texture pipe sends. Fill beats are buffered and written in idle bank cycles.
-     - ``+test=workload``, figure ``workload_peak_pct``: passes, 93% of peak, in run ``release_1_0`` (bench on the RTL, gate-level on the synthesized and routed netlists)
+     - ``+test=workload``, figure ``workload_peak_pct``: passes, 93% of peak, in run ``release_1_1`` (bench on the RTL, gate-level on the synthesized and routed netlists)
    * - R2
      - At a wrap seam, tiles of one footprint can share a tag set and both take the same victim, and two words of one footprint row can fall in one bank.
      - serious
      - Tags are indexed by wrapped tile coordinates and every distinct tile is looked up (R12). The footprint unit flags a bank collision and the pixel takes the seam plan (R13).
-     - ``+test=seams``: passes in run ``release_1_0`` (bench on the RTL, gate-level on the synthesized and routed netlists)
+     - ``+test=seams``: passes in run ``release_1_1`` (bench on the RTL, gate-level on the synthesized and routed netlists)
    * - R3
      - With three lanes a pixel's texels take two cycles, so the peak is 0.5 and not 0.75 pixels per cycle.
      - minor
@@ -31,74 +31,89 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - A core reset alone in mid-burst leaves the L1 with its burst, whose old beats then fill a newly allocated way.
      - serious
      - ``rst_n`` is the ARESETn of the AXI interface, shared with the L1 as AXI4 requires. The integration notes say so and the testbench's L1 drops its bursts on ``rst_n``.
-     - ``+test=reset_core``: passes in run ``release_1_0`` (bench on the RTL, gate-level on the synthesized and routed netlists)
+     - ``+test=reset_core``: passes in run ``release_1_1`` (bench on the RTL, gate-level on the synthesized and routed netlists)
    * - R5
      - A BIST start with pixels queued switches the macros under them, and afterwards tags still point at tiles that March C- overwrote.
      - serious
      - A BIST start drains like a register write and waits for outstanding fills. At its end every tag is invalid and the queue and counts are clear.
-     - ``+test=bist``: passes in run ``release_1_0`` (bench on the RTL, gate-level on the synthesized and routed netlists)
+     - ``+test=bist``: passes in run ``release_1_1`` (bench on the RTL, gate-level on the synthesized and routed netlists)
    * - R6
      - ``cfg_rst_n`` alone during a draining write lets the next access take the old write's acknowledge.
      - serious
      - After ``cfg_rst_n`` the register port forwards nothing until the synchronised acknowledge and busy flag are both low. An interrupted write may still be applied.
-     - ``+test=reset_cfg``: passes in run ``release_1_0`` (bench on the RTL, gate-level on the synthesized and routed netlists)
+     - ``+test=reset_cfg``: passes in run ``release_1_1`` (bench on the RTL, gate-level on the synthesized and routed netlists)
    * - R7
      - A reset arriving between clock edges leaves a registered ready high for one edge, so a request is accepted and lost.
      - minor
      - Superseded by R14. The ready outputs and ``cfg_ack`` are registered and cleared by the synchronised reset, and the interface document states which accepted requests a reset discards.
-     - ``+test=reset_core``, ``+test=reset_cfg``: both pass in run ``release_1_0`` (bench on the RTL, gate-level on the synthesized and routed netlists)
+     - ``+test=reset_core``, ``+test=reset_cfg``: both pass in run ``release_1_1`` (bench on the RTL, gate-level on the synthesized and routed netlists)
    * - R8
      - The kit's macro Liberty charges 1.345 pJ a clock edge, so the grid would carry 56.5 mW of macro current where 20.2 mW is specified.
      - serious
      - The flow and sign-off read a run-time copy of each macro's Liberty without internal power.
-     - sign-off power run of ``release_1_0``: the macros draw 20.24 mW against the specified 20.2 mW, the rest being switching on their output nets. The 1.3 mW more of run ``flow_first`` was the macros' leakage, which the run-time views now leave out too (run ``macro_power``)
+     - sign-off power run of ``release_1_1``: the macros draw 20.24 mW against the specified 20.2 mW, the rest being switching on their output nets. The 1.3 mW more of run ``flow_first`` was the macros' leakage, which the run-time views now leave out too (run ``macro_power``)
    * - R9
      - The bumps that land on a copy depend on its offset against the bump array, so one analysis at one offset bounds nothing.
      - serious
      - The integration notes fix the block's origin at one phase of the 96 um pattern, and the IR analysis feeds the grid at those bumps.
-     - sign-off IR run of ``release_1_0`` at the centred phase with 20 bumps (run ``ir_grid``): 1.23% on VDD and 1.12% on VSS against 2.4%. A copy in MY meets the same bumps, checked by ``scripts/bump_sources.tcl``, and the hand-off read-back placed the abstract in R0 and MY
+     - sign-off IR run of ``release_1_1`` at the centred phase with 20 bumps (run ``ir_grid``): 1.23% on VDD and 1.12% on VSS against 2.4%. A copy in MY meets the same bumps, checked by ``scripts/bump_sources.tcl``, and the hand-off read-back placed the abstract in R0 and MY
    * - R10
      - The core was sized at 53% and the same outline was called the die, so a core margin moved both utilisation and ratio.
      - minor
      - The die carries the 1.4 ratio and utilisation is counted over the core inside it.
-     - the floorplan check in CI: passes (ratio 1.4000 in run ``release_1_0``)
+     - the floorplan check in CI: passes (ratio 1.4000 in run ``release_1_1``)
    * - R11
      - The chroma row stacked below the luma columns left 17 um for the north logic, and pairs were called back to back where their pins face each other.
      - minor
      - The luma columns run from the south edge beside the chroma row. Pairs are face to face and each macro's orientation is listed.
-     - the floorplan check in CI: passes; the layout picture of run ``release_1_0`` shows the luma columns from the south edge beside the chroma row
+     - the floorplan check in CI: passes; the layout picture of run ``release_1_1`` shows the luma columns from the south edge beside the chroma row
    * - R12
      - At a wrap seam inside a tile (1920x1080 4:2:0 with vertical wrap and midpoint siting needs chroma rows 539 and 0), two different tiles have the same unwrapped tile coordinates and set, so one is missed or both take one victim. At chroma width 17 a footprint spans three tile columns.
      - serious
      - The set comes from wrapped tile coordinates. The lookup resolves every distinct tile of the footprint (up to nine chroma tiles, four in one set), allocating one a cycle and counting each way as it resolves, so no tile of the footprint evicts another.
-     - ``+test=seams``: passes in run ``release_1_0`` (bench on the RTL, gate-level on the synthesized and routed netlists)
+     - ``+test=seams``: passes in run ``release_1_1`` (bench on the RTL, gate-level on the synthesized and routed netlists)
    * - R13
      - A 20x20 4:2:0 texture with wrap needs four different words from one chroma bank at its corner, and a 12x9 4:2:2 texture four luma words from one bank, where the plan allowed at most three cycles.
      - serious
      - A footprint that any bank cannot serve in the normal plan takes the seam plan, nine cycles that read one luma texel and one chroma cell each. Seam pixels are rare enough that the throughput does not move.
-     - ``+test=seams``: passes in run ``release_1_0`` (bench on the RTL, gate-level on the synthesized and routed netlists)
+     - ``+test=seams``: passes in run ``release_1_1`` (bench on the RTL, gate-level on the synthesized and routed netlists)
    * - R14
      - An asynchronous reset assertion reaches ``req_ready``, ``res_valid`` and ``cfg_ack`` between the neighbour's clock edges, so a running neighbour can see a request both taken and not taken, or a metastable valid.
      - serious
      - Both edges of ``rst_n`` and ``cfg_rst_n`` are synchronised, and the handshake outputs and every synchronous reset are driven from the result. ``axi_arvalid`` alone comes from a register that the raw pin clears, because its neighbour is reset by the same pin. The reset's start and its minimum length are specified.
-     - ``+test=reset_core``, ``+test=reset_cfg``: both pass in run ``release_1_0`` (bench on the RTL, gate-level on the synthesized and routed netlists)
+     - ``+test=reset_core``, ``+test=reset_cfg``: both pass in run ``release_1_1`` (bench on the RTL, gate-level on the synthesized and routed netlists)
    * - R15
      - A BIST ``start`` bit left high across a core reset would restart the run as soon as the reset ends.
      - minor
      - The BIST engine remembers the start bit as high on reset, so a run needs a new rising edge.
-     - ``+test=bist``: passes in run ``release_1_0`` (bench on the RTL, gate-level on the synthesized and routed netlists)
+     - ``+test=bist``: passes in run ``release_1_1`` (bench on the RTL, gate-level on the synthesized and routed netlists)
    * - R16
      - A tile filled with an error response stays resident, so later pixels on it report the error without a new fetch.
      - minor
      - The interface states that the flag describes the address and lasts until the tile is replaced or its descriptor rewritten.
-     - ``+test=axi``: passes in run ``release_1_0`` (bench on the RTL, gate-level on the synthesized and routed netlists)
+     - ``+test=axi``: passes in run ``release_1_1`` (bench on the RTL, gate-level on the synthesized and routed netlists)
    * - R17
      - A victim way lost its ready bit one cycle after its pixel left the lookup. A pixel that reached the head through the bypass of an empty queue was then issued on the old tile's words.
      - serious
      - The ready bit is cleared in the cycle of the allocation.
-     - ``+test=registers``, ``+test=reset_core``, ``+test=random`` (seven runs failed before the fix): pass in run ``release_1_0`` (bench on the RTL, gate-level on the synthesized and routed netlists)
+     - ``+test=registers``, ``+test=reset_core``, ``+test=random`` (seven runs failed before the fix): pass in run ``release_1_1`` (bench on the RTL, gate-level on the synthesized and routed netlists)
    * - R18
      - With ``axi_arvalid`` gated by the raw ``rst_n``, the pin-to-pin path carries both port budgets in the test modes, and missed by 84 ps in capture mode.
      - minor
      - ``axi_arvalid`` comes from a register that ``rst_n`` clears asynchronously.
      - run ``place_ci``: passes, no path from a reset pin to a handshake output
+   * - R19
+     - The BIST's failure path was never simulated: the testbench had no faulty memory, so ``fail`` and the failing-macro number were never seen, coverage excluded the mismatch branches and a mutant in fail reporting survived.
+     - serious
+     - The macro models take planted faults (stuck-at-0 and 1, transition, address decoder, idempotent coupling) by macro, word and bit. The test document states which classes March C- with solid data detects, and that faults between bits of one word are a limit of the algorithm.
+     - ``+test=bist`` (one fault in each macro and a same-cycle pair, bench and gate-level in run ``release_1_1``) and ``make bist-faults`` (every class in every macro, run ``bist_faults`` and run ``release_1_1``): pass; coverage 100% with no BIST exclusion and control mutants 20 of 20 in run ``release_1_1``
+   * - R20
+     - The hand-off SDCs sourced the sign-off tool's helper to find each clock's reference register, which a chip team's tools do not have.
+     - serious
+     - ``make views-sdc`` writes each mode's SDC as plain SDC from the final database, each clock's reference register pin and every budget written out, the comments and exception reasons kept, under a generated-by line.
+     - ``make views-readback``, which reads each SDC with only the SDC commands defined: passes in run ``release_1_1``; its damaged input (a ``source`` line) is caught by the fault row ``views_sdc_source``
+   * - R21
+     - The sign-off's DRC judges a fifth of the die's 10 um windows in one run, so most of the layout was never checked by the deck.
+     - minor
+     - Further draws of windows (``--seed``) on the release layout, tallied by ``scripts/drc_windows.py``.
+     - run ``drc_seeds``: no marker in a judged rule in any of nine draws, which together judged 306 of the 408 windows (75.0%) and 303 of the 356 windows mostly outside the macros; 102 windows are still unjudged

@@ -119,7 +119,7 @@ The chip's IR limit of 3% a rail at 1.25 times the sustained-workload power is s
      - 0.79%
      - 0.98%
      - 0.99%
-   * - ``release_1_0``
+   * - ``release_1_1``
      - this outline, grid and phase, routed, sign-off analysis
      - 1.23%
      - 1.12%
@@ -133,7 +133,7 @@ Clocks
 
 ``clk``, ``cfg_clk`` and ``tap_tck`` are asynchronous to each other. Each enters on the west edge and has its own tree. The insertion delay below is the mean arrival of the clock's rising edge at its registers, counted from the block's pin with a sharp edge, as the timing model sees it.
 
-.. list-table:: Mean clock arrival at the registers, the views of run ``release_1_0``
+.. list-table:: Mean clock arrival at the registers, the views of run ``release_1_1``
    :header-rows: 1
 
    * - Clock
@@ -157,11 +157,11 @@ Clocks
      - 59.5 ps
      - 50.8 ps
 
-The block's sign-off constraints drive every input, clocks included, from a ``BUFx4_ASAP7_75t_R``, whose delay raises the same mean for ``clk`` by about 20 ps at SS. The timing models carry the spread of each tree, macro clock pins included, as ``min_clock_tree_path`` and ``max_clock_tree_path`` on its clock pin (``clk`` at SS from 236.7 to 339.9 ps in run ``release_1_0``).
+The block's sign-off constraints drive every input, clocks included, from a ``BUFx4_ASAP7_75t_R``, whose delay raises the same mean for ``clk`` by about 20 ps at SS. The timing models carry the spread of each tree, macro clock pins included, as ``min_clock_tree_path`` and ``max_clock_tree_path`` on its clock pin (``clk`` at SS from 236.7 to 339.9 ps in run ``release_1_1``).
 
 The models are meant to be timed with propagated clocks, the clock reaching the block's pin at its own latency. With an ideal clock, OpenSTA puts the block's clock pin ahead of the ideal edge by the model's shortest clock tree path for setup and its longest for hold, which differ from the mean that the budgets count from by up to 58 ps at SS.
 
-Inside the block, the signed-off layout (run ``release_1_0``) has at least +7.4 ps of setup slack at SS and +3.06 ps of hold slack at FF, on top of the 27 ps of setup and 8 ps of hold uncertainty that the block's constraints carry. The paths with the least hold slack are scan links, a flop's ``QN`` wired to the next flop's ``SI``. These figures hold for the block timed alone with its own parasitics. A top level that times the block flat, with its netlist and SPEF, drives the block's clock pins from its own tree and may read the internal hold slack some picoseconds apart from these figures, so such a top should keep at least the block's hold uncertainty on the block's clocks and time its internal hold paths again.
+Inside the block, the signed-off layout (run ``release_1_1``) has at least +7.4 ps of setup slack at SS and +3.06 ps of hold slack at FF, on top of the 27 ps of setup and 8 ps of hold uncertainty that the block's constraints carry. The paths with the least hold slack are scan links, a flop's ``QN`` wired to the next flop's ``SI``. These figures hold for the block timed alone with its own parasitics. A top level that times the block flat, with its netlist and SPEF, drives the block's clock pins from its own tree and may read the internal hold slack some picoseconds apart from these figures, so such a top should keep at least the block's hold uncertainty on the block's clocks and time its internal hold paths again.
 
 Port budgets count from the mean arrival at the registers. In the hand-off constraints each budget names, with ``-reference_pin``, the clock pin of the register whose arrival lies nearest its clock's mean at SS, TT and FF together, so one file serves every corner. An input budget is the latest time after that arrival at which the input may still change, and an output budget is the time before the next such arrival that the receiver may keep for itself. The minimum is 0 throughout, so an input may change and an output is held from the mean arrival on. A neighbour therefore meets the budgets when its own registers are clocked at the block's pin arrival plus the insertion delay above, and the chip's clock tree must balance to that point.
 
@@ -201,7 +201,7 @@ Port budgets count from the mean arrival at the registers. In the hand-off const
      - 40% of the period
      - 40% of the period
 
-Read back against these budgets with propagated clocks, the models of the release layout (run ``release_1_0``) leave at least 77.3 ps of setup slack (``req_ready`` at SS) and 21.0 ps of hold slack (the register port inputs at FF) at every port with a budget. The resets are bounded inside the block and have no budget.
+Read back against these budgets with propagated clocks, the models of the release layout (run ``release_1_1``) leave at least 77.3 ps of setup slack (``req_ready`` at SS) and 21.0 ps of hold slack (the register port inputs at FF) at every port with a budget. The resets are bounded inside the block and have no budget.
 
 Every budget is at least 40% of its clock's period, which binds in shift mode, where ``clk`` and ``cfg_clk`` run at 10 ns and their budgets become 4 ns. ``tap_tdo`` changes on the falling edge of ``tap_tck``. The block is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output (10 fF on the AXI outputs), with 27 ps of setup and 8 ps of hold uncertainty. The timing models are written without the driving cell, because write_timing_model would otherwise count its delay into every arc, the clock's included.
 

@@ -320,7 +320,7 @@ M1 and M2 rails                     1 mV       0.1 mV over 2.7 um to an M5 strap
 total                               14 mV (2.0%)
 =================================== ========== =====================================================
 
-The mesh's sheet resistance for each net is 0.401 ohm/sq x 6 / 1.8 = 1.34 ohm/sq in each direction, against 6.0 for the earlier 1.6 um pairs at 24 um. Each bump is modelled by five feed points along each of the two M9 straps under its pad. The quick estimate of ``scripts/ir_estimate.tcl`` on the placed database, with each cell at its master's mean workload power scaled to the workload's total, gives 0.78% on VDD and 0.79% on VSS (run ``ir_grid``). The same estimate read 3.51% and 5.15% on the first pass's routed grid, where the sign-off's analysis read 3.65% and 5.86%, so it reads up to an eighth low. The sign-off's analysis of the routed block reads 1.23% on VDD and 1.12% on VSS (run ``release_1_0``), which is 1.54% and 1.40% at 1.25 times the workload power.
+The mesh's sheet resistance for each net is 0.401 ohm/sq x 6 / 1.8 = 1.34 ohm/sq in each direction, against 6.0 for the earlier 1.6 um pairs at 24 um. Each bump is modelled by five feed points along each of the two M9 straps under its pad. The quick estimate of ``scripts/ir_estimate.tcl`` on the placed database, with each cell at its master's mean workload power scaled to the workload's total, gives 0.78% on VDD and 0.79% on VSS (run ``ir_grid``). The same estimate read 3.51% and 5.15% on the first pass's routed grid, where the sign-off's analysis read 3.65% and 5.86%, so it reads up to an eighth low. The sign-off's analysis of the routed block reads 1.23% on VDD and 1.12% on VSS (run ``release_1_1``), which is 1.54% and 1.40% at 1.25 times the workload power.
 
 The core clock enters on the west edge, and its tree is an H-tree of ``BUFx12`` built with the wire model of M5. Each macro has a clock buffer of its own beside it, fed from the tree net whose arrival places the macro's clock about 50 ps ahead of the registers' mean, so that most of the macros' 50 ps input hold comes from clock arrival. The tree and the repair after it see the constraints read again with the tree built, so that port budgets follow its insertion delay. Hold buffers must stay under 8% of the cell area, and SLVT cells at most 28% of the cells.
 

@@ -8,7 +8,7 @@ Scan chains
 
 The chains are stitched in placement order. The die is cut into 16 vertical strips of equal flop count, and chain i runs up strip i and back to its pins on the south edge. Every flop is an ``SDFHx*`` scan flop whose shift path goes from ``QN`` to the next flop's ``SI``, so a chain of odd length delivers its ``scan_in`` bits inverted. A ``DLLx1`` lockup latch is placed wherever a chain passes from one clock to the other, and is not counted in the length.
 
-.. list-table:: Chains of the release pass (run ``release_1_0``)
+.. list-table:: Chains of the release pass (run ``release_1_1``)
    :header-rows: 1
 
    * - Chain
@@ -80,7 +80,7 @@ Shift
 2. Pulse ``clk`` and ``cfg_clk`` together, in phase, at up to 100 MHz. ``scan_in`` is changed and ``scan_out`` is strobed at the falling edge.
 3. Stop the clocks before ``scan_en`` changes.
 
-Every clock gate is open while ``scan_en`` is high. The shift mode times the chains with both clocks at 10 ns and the test ports at 40% of the period. The shift simulation on the routed netlist of run ``release_1_0`` passed all 16 chains over 1,068 shift cycles with exactly this setup.
+Every clock gate is open while ``scan_en`` is high. The shift mode times the chains with both clocks at 10 ns and the test ports at 40% of the period. The shift simulation on the routed netlist of run ``release_1_1`` passed all 16 chains over 1,068 shift cycles with exactly this setup.
 
 Capture
 ~~~~~~~
@@ -286,4 +286,4 @@ The run ``+test=bist`` plants one fault in each of the ten macros, the classes t
      - 54
      - ``done`` set, ``fail`` clear, 2,582 cycles
 
-``+test=bist`` passes with its eleven faulty runs, each with the same status as in this table, on the RTL and, from one random start, on the synthesized and routed netlists of run ``release_1_0``.
+``+test=bist`` passes with its eleven faulty runs, each with the same status as in this table, on the RTL and, through the sign-off's gatesim from three random starts and from all ones, on the synthesized and routed netlists of run ``release_1_1``. ``make bist-faults`` passed again in that run.

@@ -169,3 +169,38 @@ outline 232.848 x 166.320 um and the grid of this bump phase, are not built
 yet. On the first pass's outline, 1.134 um narrower, the phase centres the
 columns only to within 0.567 um, and the MY check passed because each
 supply pin still lies inside its 16 um pad.
+
+Stand-alone constraints
+-----------------------
+
+Up to release 1.0 the mode SDCs of the views were the project's constraint
+files concatenated, and they sourced the sign-off's helper to find each
+clock's reference register. ``flow/handoff_sdc.tcl`` (``make views-sdc``)
+now reads each mode's constraints with the helper on the final database,
+with SS, TT and FF loaded together so that one register serves every corner,
+and writes them as plain SDC: each clock's reference register pin and every
+budget as a literal, the comments and exception reasons kept, under a line
+that names the generator, ``6_final.odb`` and its SHA-256. The
+model-extraction constraints and the logs moved out of the views folder.
+
+``make views-readback`` now reads each SDC in an interpreter that knows only
+the SDC commands with ``set``, ``list`` and ``expr``, so a ``source`` or a
+procedure call fails at its line, and wants the generated-by line, the three
+clocks, the drivers and a reference pin in the netlist on every budget. Its
+budget reader also finds the ports of a ``get_ports`` with ``-filter``, so
+the AXI outputs are now timed with their 10 fF load. The fault row
+``views_sdc_source`` puts the helper's ``source`` back into the shift SDC,
+and the read-back then fails with ``source is no SDC command``.
+
+On the release 1.0 layout, a session that read only the written func SDC
+and one that read the project's files with the helper, both with the three
+corners loaded, gave the same ``write_sdc`` output, port slack and clock
+properties. With SS alone, as the sign-off times, the helper picks another
+register nearest the SS mean (``descriptors[1263]`` against
+``texel_set[0]``), which moves the core ports' slack by about 2 ps (for
+example ``req_valid`` setup 52.69 to 54.75 ps) and leaves internal slack
+unchanged. In run ``release_1_1`` the read-back passed all three corners
+(16, 12 and 12 items), with at least 77.3 ps of setup (``req_ready`` at SS)
+and 21.0 ps of hold (register port inputs at FF), as before. The AXI rows
+changed with the load: ``axi_arvalid`` at SS from 249.2/131.0 to
+236.3/141.1 ps, ``axi_rready`` from 114.4/284.2 to 113.0/285.7 ps.

@@ -6,48 +6,55 @@ Glenboro-TEX is the YCbCr sampler of a GPU texture unit. It takes pixel requests
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`, `integration.rst`, `design_review.rst`), the RTL in `rtl/`, the macro models in `models/`, the testbench and its reference model in `tb/`, the constraints by mode in `constraints/`, the flow in `flow/` and `flow.mk`, the project's own checks in `scripts/`, and the run records in `runs/`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `416bfb8`. Its layout was built by one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone on 8 threads (run `release_1_0`, recorded in `runs/release_1_0.rst`; the clone was made at `da88e27`, routed, and brought forward to `416bfb8` before the post-route repair, since no input of the stages up to routing differs between the two). The `signoff` command's verdict under the release bars is **SIGNOFF PASS** (30 checks passed, 4 not applicable, nothing open). Only that verdict counts as signed off.
+Release 1.1 is commit `37e6d72`. Its layout was built by one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone on 8 threads in 3 h 23 min (run `release_1_1`, recorded in `runs/release_1_1.rst`; the clone was made at `d8a6bd6`, routed, and brought forward to `37e6d72` before the post-route repair, since no input of the stages up to routing differs between the two). The `signoff` command's verdict under the release bars is **SIGNOFF PASS** (30 checks passed, 4 not applicable, nothing open). Only that verdict counts as signed off. The layout is that of release 1.0 (`416bfb8`, run `release_1_0`): the GDS files are equal object for object, and every recorded figure is unchanged.
+
+Changes since 1.0:
+
+- The BIST's failure path is simulated. The macro models take planted faults, `+test=bist` plants one in each macro and a pair that fail in one cycle, and `make bist-faults` plants every class in every macro and one that March C- cannot see (run `bist_faults`). Coverage keeps 100% without its BIST exclusion, and the control mutants rise from 19 of 20 to 20 of 20.
+- The hand-off SDCs stand alone: `make views-sdc` writes them as plain SDC with each clock's reference register and every budget written out, and `make views-readback` fails on one that sources a file or calls a procedure.
+- The sign-off's DRC ran on eight more window draws of the release layout, with no marker in a judged rule, and nine draws together judged 75% of the die (run `drc_seeds`).
+- The release record gives each mode's worst setup and hold path at SS and FF.
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. `release_1_0` is the release pass above (commit `416bfb8`), read by the layout report and by `signoff` at SS, TT and FF; `bench` is the testbench's `FIGURE` lines through `signoff`.
+Figures come from the runs named, each recorded in `runs/`. `release_1_1` is the release pass above (commit `37e6d72`), read by the layout report and by `signoff` at SS, TT and FF; `bench` is the testbench's `FIGURE` lines through `signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 888.9 ps, no negative slack at SS and FF in four modes | +7.4 ps at SS; met in all four modes at SS, TT and FF | `release_1_0` |
-| hold | no negative slack in four modes | +3.06 ps at FF, +6.6 ps at TT, +12.4 ps at SS in all four modes, after 14 threshold-flavor swaps on the routed layout | `release_1_0` |
-| slew, capacitance | Liberty's limits (0.32 ns) | no pin over at SS, TT and FF | `release_1_0` |
-| static IR drop | 2.4% at the workload power (3% at 1.25 times) | 1.23% on VDD and 1.12% on VSS (1.54% and 1.40% at 1.25 times) | `release_1_0` |
-| DRC, LVS | clean | 0 violations, clean; router 0 violations; the kit has no antenna rules | `release_1_0` |
-| RTL against netlist, equivalence | registers match | every register and macro input matches the RTL (16 constant registers that synthesis ties off listed under `[[retimed]]`); equiv passes | `release_1_0` |
+| core clock, setup | 888.9 ps, no negative slack at SS and FF in four modes | +7.4 ps at SS; met in all four modes at SS, TT and FF | `release_1_1` |
+| hold | no negative slack in four modes | +3.06 ps at FF, +6.6 ps at TT, +12.4 ps at SS in all four modes, after 14 threshold-flavor swaps on the routed layout | `release_1_1` |
+| slew, capacitance | Liberty's limits (0.32 ns) | no pin over at SS, TT and FF | `release_1_1` |
+| static IR drop | 2.4% at the workload power (3% at 1.25 times) | 1.23% on VDD and 1.12% on VSS (1.54% and 1.40% at 1.25 times) | `release_1_1` |
+| DRC, LVS | clean | 0 violations, clean; router 0 violations; the kit has no antenna rules; 0 violations in 306 of 408 windows over nine draws of the deck's windows | `release_1_1`, `drc_seeds` |
+| RTL against netlist, equivalence | registers match | every register and macro input matches the RTL (16 constant registers that synthesis ties off listed under `[[retimed]]`); equiv passes | `release_1_1` |
 | sustained workload | at least 55% of peak | 93% (0.469 pixels a cycle with two lanes) | bench `+test=workload` |
 | resident latency | at most 24 cycles | 23 | bench `+test=latency` |
 | two-row and three-row peak | 100% and 50% of lanes/4 pixels a cycle | 100% and 100% of 0.5 | bench `+test=latency` |
-| BIST run | under 30,000 cycles on the final netlist | 2,582 on the RTL, the synthesized and the routed netlist | bench `+test=bist`, `gatesim` in `release_1_0` |
-| cells | about 50,000 planned | 105,169 synthesized, 109,166 routed without taps or fill | `release_1_0` |
-| die | 1.4 times wider than tall, 38,650 to 38,800 um2 | 232.848 x 166.320 um, 1.4000, 38,727 um2 | `release_1_0` |
-| utilization | 53% within 2 points | 54.61% | `release_1_0` |
-| SLVT share | at most 28% of cells | 10.21% | `release_1_0` |
-| hold buffers | under 8% of cell area | 2.05% (4,358 buffers) | `release_1_0` |
-| clock tree | macro clocks ahead of the registers | clk registers 293.8 to 356.1 ps at SS (spread 62.3 ps); all ten macros 34.6 to 66.9 ps ahead | `release_1_0` |
-| scan chains | 16, lengths within 2%, lockups at clock changes | 16 of 907 or 908 flops, 2 lockups; all shift on the routed netlist | `release_1_0` |
-| coverage | 90% of lines and branches | 100% and 100% | `release_1_0`, `runs/coverage.rst` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `release_1_0` |
-| power | estimate | 67.82 mW at TT on the workload, of which the macros 20.24 mW | `release_1_0` |
+| BIST run | under 30,000 cycles on the final netlist | 2,582 on the RTL, the synthesized and the routed netlist, failing or not; every planted fault class reported with its macro | bench `+test=bist`, `gatesim` in `release_1_1`, `bist_faults` |
+| cells | about 50,000 planned | 105,169 synthesized, 109,166 routed without taps or fill | `release_1_1` |
+| die | 1.4 times wider than tall, 38,650 to 38,800 um2 | 232.848 x 166.320 um, 1.4000, 38,727 um2 | `release_1_1` |
+| utilization | 53% within 2 points | 54.61% | `release_1_1` |
+| SLVT share | at most 28% of cells | 10.21% | `release_1_1` |
+| hold buffers | under 8% of cell area | 2.05% (4,358 buffers) | `release_1_1` |
+| clock tree | macro clocks ahead of the registers | clk registers 293.8 to 356.1 ps at SS (spread 62.3 ps); all ten macros 34.6 to 66.9 ps ahead | `release_1_1` |
+| scan chains | 16, lengths within 2%, lockups at clock changes | 16 of 907 or 908 flops, 2 lockups; all shift on the routed netlist | `release_1_1` |
+| coverage | 90% of lines and branches | 100% and 100% (no exclusion for the BIST) | `release_1_1`, `runs/coverage.rst` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `release_1_1` |
+| power | estimate | 67.82 mW at TT on the workload, of which the macros 20.24 mW | `release_1_1` |
 
 ## State
 
-Closed in this release: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route); hold, whose last 0.02 ps at FF on one scan link the post-route repair closes by giving 13 launching flops and one input buffer a slower threshold flavor, which keeps every wire (`flow/eco.tcl`, runs `eco_flavor` and `release_1_0`); shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); slew; static IR drop (new outline, centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views); `u_luma_bank_1`'s clock tap.
+Release 1.1 adds no change to the layout. Closed in release 1.0 and kept: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route); hold, whose last 0.02 ps at FF on one scan link the post-route repair closes by giving 13 launching flops and one input buffer a slower threshold flavor, which keeps every wire (`flow/eco.tcl`, runs `eco_flavor`, `release_1_0` and `release_1_1`); shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); slew; static IR drop (new outline, centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views); `u_luma_bank_1`'s clock tap.
 
-Nothing is open: `signoff/pending` is empty and has been removed. The previous pass (run `release_candidate`, commit `3b7a3cd`, `runs/release_candidate.rst`) missed hold by 0.02 ps; its post-route repair added buffers and routed their nets again, and the detailed router, started on the routed database in a new session, marked about a thousand violations in wiring it had not touched. That routing problem is not solved; the repair no longer needs routing.
+Nothing is open: there is no `signoff/pending`. Known limits: March C- with all-zero and all-one words does not detect faults between bits of one word (`doc/test.rst`); 102 of the 408 DRC windows have not been judged by the deck in any draw (`runs/drc_seeds.rst`); the hand-off SDC names one reference register for all corners, where the sign-off picks one for each, which moves core port slack at SS by about 2 ps. Earlier, the pass `release_candidate` (commit `3b7a3cd`) missed hold by 0.02 ps; its post-route repair added buffers and routed their nets again, and the detailed router, started on the routed database in a new session, marked about a thousand violations in wiring it had not touched. That routing problem is not solved; the repair no longer needs routing.
 
 Deviations to know: the plan's 50,000 cells were an estimate, and the design is twice that; the testbench runs only the block's own `LANES = 2`, since a bench may not override parameters, and only that configuration is verified and signed off.
 
 ## Tools
 
-The flow needs the machine's OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts as signed off. An open item would stand in `signoff/pending`, a row each with its figure and cause; at release 1.0 there is none.
+The flow needs the machine's OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts as signed off. An open item would stand in `signoff/pending`, a row each with its figure and cause; at release 1.1 there is none.
 
 ## Commands
 
