@@ -53,6 +53,9 @@ Own checks on the final layout
 - ``make four-state``: PASS, 7 control outputs known from 22.9 ns.
 - ``make bist-faults``: BENCH PASS, 54 faulty and 54 passing BIST runs.
 
+``make picture`` in the same clone afterwards wrote a file equal byte for
+byte to ``doc/layout.png``.
+
 Sign-off
 --------
 
