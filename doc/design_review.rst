@@ -116,4 +116,4 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - The sign-off's DRC judges a fifth of the die's 10 um windows in one run, so most of the layout was never checked by the deck.
      - minor
      - Further draws of windows (``--seed``) on the release layout, tallied by ``scripts/drc_windows.py``.
-     - run ``drc_seeds``: no marker in a judged rule in any of nine draws, which together judged 306 of the 408 windows (75.0%) and 303 of the 356 windows mostly outside the macros; 102 windows are still unjudged
+     - run ``drc_seeds``: no marker in a judged rule in any of fourteen draws, which together judged 321 of the 408 windows (78.7%) and 317 of the 356 windows mostly outside the macros; 87 windows are still unjudged, and the last draws add almost none

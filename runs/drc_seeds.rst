@@ -7,7 +7,7 @@ of 9.70 x 9.78 um and runs the flow's KLayout deck on a fifth of them, 82 of
 layout had never been through the deck. Further draws come from ``--seed``.
 
 ``signoff run signoff/glenboro_tex.toml --only drc --seed N`` ran for seeds 1
-to 8 on the routed layout of run ``release_1_0``, each with its own
+to 13 on the routed layout of run ``release_1_0``, each with its own
 ``--out`` and 2 or 3 threads, beside other work (15 to 23 minutes each). The
 GDS of run ``release_1_1`` is equal to it object for object (``strmcmp``
 found no difference), so every draw holds for release 1.1 too.
@@ -33,10 +33,15 @@ seed 5         82        17         0            52,756
 seed 6         82        13         0            50,190
 seed 7         82        16         0            51,434
 seed 8         82        12         0            52,624
+seed 9         82        5          0            52,240
+seed 10        82        3          0            52,320
+seed 11        82        4          0            50,537
+seed 12        82        2          0            49,550
+seed 13        82        1          0            52,681
 ============== ========= ========== ============ ==================
 
-Together the nine draws judged 306 of the 408 windows (75.0% of the die),
-and 303 of the 356 windows that lie less than half under a macro (85.1%).
+Together the fourteen draws judged 321 of the 408 windows (78.7% of the die),
+and 317 of the 356 windows that lie less than half under a macro (89.0%).
 No run found a marker in a rule that the sign-off judges, so there was
 nothing to fix in the flow. The markers that it does not judge lie in the
 17 rules that stock blocks break too (the ``V*.M*.AUX.2`` via rules carry 80%
@@ -44,33 +49,35 @@ of them, then ``M1.S.2``, ``LIG.S.4-5``, ``M4.S.5`` and ``V1.S.4``), about
 600 a window in every draw.
 
 The draws favour the core. The number of draws that judged each window,
-north up, from ``scripts/drc_windows.py`` with ``--map`` (``.`` for none)::
+north up, from ``scripts/drc_windows.py`` with ``--map`` (``.`` for none,
+``+`` for ten or more)::
 
-   .1121.11...1.....112111.
-   213312...132123221111342
-   333322122644.33431323322
-   115322342411232454322331
-   ..331433341314.332522111
-   1432233423323242541125.3
-   21332323342443323.1.4531
-   ..32221123455533242.131.
-   ..322242534535411231.1..
-   ..26352331.45122..122...
-   ..2343324312234242233...
-   ...111132322.3331133111.
-   ...131242332.211225412..
-   ..1.3.12322...2222412...
-   ....12131.133421...2....
-   ..1.....123433512.1..2..
-   .....1..21161111..1.....
+   .3132.11...1.1..1123412.
+   2435224..243145333131474
+   446424332755144553436542
+   157733555633652477423463
+   ..4727636536452484725421
+   153244344443326257133714
+   3445452456454443421.6831
+   ..44452223766835254.232.
+   ..444453766759443341.2..
+   ..2668455326634312332...
+   ..4454326712246563245...
+   ...213333322.3532255111.
+   ..2142353432.221436412..
+   ..1.3134432..13343634...
+   ....141442236642...2....
+   ..2....2344645732.2..2..
+   .....2..32191222..1.....
 
 Most windows never judged lie over the luma banks on the west and east
-edges and along the south edge, where the chroma banks stand. Each further draw now adds 12 to 16 new
-windows, so judging the whole die this way would take many more runs.
+edges and along the south edge, where the chroma banks stand. The last five
+draws added 5, 3, 4, 2 and 1 new windows, so the sampling seldom or never
+reaches the rest, and further seeds would not judge the whole die.
 
 Not covered
 -----------
 
-102 windows, 53 of them mostly outside the macros, have not been through
+87 windows, 39 of them mostly outside the macros, have not been through
 the deck. The deck does not judge the 17 stock rules, and the macros are
 black boxes taken as their LEF pins.

@@ -77,7 +77,7 @@ equiv           pass     14,579 registers, 159 outputs and 884 macro inputs prov
 rtl             pass     every register and macro input matches the RTL
 lvs             pass     0 shorts, 0 of 109,001 nets open
 drc             pass     0 markers in the judged rules, 82 of 408 windows (run ``drc_seeds``
-                         adds eight draws on the same layout)
+                         adds thirteen draws on the same layout)
 routing         pass     0 router violations
 slack           pass     90 of 90: setup +7.4 ps at SS, hold +3.06 ps at FF, +6.6 ps at TT,
                          +12.4 ps at SS, in all four modes

@@ -26,5 +26,5 @@ release_candidate,2026-12-25,3b7a3cd,GDS and sign-off,met,,-0.02,0,0,15495,10916
 eco_flavor,2026-12-25,25fd2b7,post-route repair (no routing),7.4,,3.06,,,,,on the routed database of release_candidate; 14 flavor swaps (13 launch flops LVT to RVT; one input buffer); no net routed again; sign-off --only slack on its layout: all items pass; hold +3.06 ps at FF
 release_1_0,2026-12-25,416bfb8,GDS and sign-off with the release bars,7.4,,3.06,0,0,15495,109166,fresh clone made at da88e27 and brought forward to 416bfb8 before the post-route repair; 8 threads; 3 h 22 min; DRT 92.7 min 38.8 GiB 0 violations; 14 flavor swaps; SIGNOFF PASS under --release (30 passed; 4 n/a); IR 1.23%/1.12%; power 67.82 mW
 bist_faults,2026-12-26,d352055,RTL and hand-built gate-level simulation,,,,,,,,make bist-faults: 54 faulty and 54 passing BIST runs pass (every class in every macro; lowest of two same-cycle failures reported; intra-word coupling undetected as expected); coverage 100%/100% of 1582 lines and 587 branches without the BIST exclusion; mutants 30/30 and 20/20 (mutant 90 killed by +test=bist); damaged input bist_highest_macro caught
-drc_seeds,2026-12-26,782261a,sign-off DRC on further window draws,,,,,0,,,signoff --only drc --seed 1 to 8 on the layout of release_1_0 (GDS equal to release_1_1 by strmcmp); 0 violations in judged rules in every draw; 306 of 408 windows judged over nine draws (75.0%); 303 of 356 windows mostly outside the macros (85.1%)
+drc_seeds,2026-12-26,782261a,sign-off DRC on further window draws,,,,,0,,,signoff --only drc --seed 1 to 13 on the layout of release_1_0 (GDS equal to release_1_1 by strmcmp); 0 violations in judged rules in every draw; 321 of 408 windows judged over fourteen draws (78.7%); 317 of 356 windows mostly outside the macros (89.0%)
 release_1_1,2026-12-26,37e6d72,GDS and sign-off with the release bars,7.4,,3.06,0,0,15495,109166,fresh clone made at d8a6bd6 and brought forward to 37e6d72 before the post-route repair; 8 threads; 3 h 23 min; DRT 87.4 min 38.6 GiB 0 violations; GDS equal to release_1_0 (strmcmp); 14 flavor swaps; SIGNOFF PASS under --release (30 passed; 4 n/a); coverage 100%/100% of 1582/587 without BIST exclusion; mutants 30/30 and 20/20; faults 16/16; make bist-faults pass; stand-alone hand-off SDCs read back

@@ -14,7 +14,7 @@ Changes since 1.0:
 
 - The BIST's failure path is simulated. The macro models take planted faults, `+test=bist` plants one in each macro and a pair that fail in one cycle, and `make bist-faults` plants every class in every macro and one that March C- cannot see (run `bist_faults`). Coverage keeps 100% without its BIST exclusion, and the control mutants rise from 19 of 20 to 20 of 20.
 - The hand-off SDCs stand alone: `make views-sdc` writes them as plain SDC with each clock's reference register and every budget written out, and `make views-readback` fails on one that sources a file or calls a procedure.
-- The sign-off's DRC ran on eight more window draws of the release layout, with no marker in a judged rule, and nine draws together judged 75% of the die (run `drc_seeds`).
+- The sign-off's DRC ran on thirteen more window draws of the release layout, with no marker in a judged rule, and fourteen draws together judged 79% of the die's windows and 89% of those mostly outside the macros (run `drc_seeds`).
 - The release record gives each mode's worst setup and hold path at SS and FF.
 
 ## Targets and results
@@ -27,7 +27,7 @@ Figures come from the runs named, each recorded in `runs/`. `release_1_1` is the
 | hold | no negative slack in four modes | +3.06 ps at FF, +6.6 ps at TT, +12.4 ps at SS in all four modes, after 14 threshold-flavor swaps on the routed layout | `release_1_1` |
 | slew, capacitance | Liberty's limits (0.32 ns) | no pin over at SS, TT and FF | `release_1_1` |
 | static IR drop | 2.4% at the workload power (3% at 1.25 times) | 1.23% on VDD and 1.12% on VSS (1.54% and 1.40% at 1.25 times) | `release_1_1` |
-| DRC, LVS | clean | 0 violations, clean; router 0 violations; the kit has no antenna rules; 0 violations in 306 of 408 windows over nine draws of the deck's windows | `release_1_1`, `drc_seeds` |
+| DRC, LVS | clean | 0 violations, clean; router 0 violations; the kit has no antenna rules; 0 violations in 321 of 408 windows over fourteen draws of the deck's windows | `release_1_1`, `drc_seeds` |
 | RTL against netlist, equivalence | registers match | every register and macro input matches the RTL (16 constant registers that synthesis ties off listed under `[[retimed]]`); equiv passes | `release_1_1` |
 | sustained workload | at least 55% of peak | 93% (0.469 pixels a cycle with two lanes) | bench `+test=workload` |
 | resident latency | at most 24 cycles | 23 | bench `+test=latency` |
@@ -48,7 +48,7 @@ Figures come from the runs named, each recorded in `runs/`. `release_1_1` is the
 
 Release 1.1 adds no change to the layout. Closed in release 1.0 and kept: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route); hold, whose last 0.02 ps at FF on one scan link the post-route repair closes by giving 13 launching flops and one input buffer a slower threshold flavor, which keeps every wire (`flow/eco.tcl`, runs `eco_flavor`, `release_1_0` and `release_1_1`); shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); slew; static IR drop (new outline, centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views); `u_luma_bank_1`'s clock tap.
 
-Nothing is open: there is no `signoff/pending`. Known limits: March C- with all-zero and all-one words does not detect faults between bits of one word (`doc/test.rst`); 102 of the 408 DRC windows have not been judged by the deck in any draw (`runs/drc_seeds.rst`); the hand-off SDC names one reference register for all corners, where the sign-off picks one for each, which moves core port slack at SS by about 2 ps. Earlier, the pass `release_candidate` (commit `3b7a3cd`) missed hold by 0.02 ps; its post-route repair added buffers and routed their nets again, and the detailed router, started on the routed database in a new session, marked about a thousand violations in wiring it had not touched. That routing problem is not solved; the repair no longer needs routing.
+Nothing is open: there is no `signoff/pending`. Known limits: March C- with all-zero and all-one words does not detect faults between bits of one word (`doc/test.rst`); 87 of the 408 DRC windows, 39 of them mostly outside the macros, have not been judged by the deck in any draw (`runs/drc_seeds.rst`); the hand-off SDC names one reference register for all corners, where the sign-off picks one for each, which moves core port slack at SS by about 2 ps. Earlier, the pass `release_candidate` (commit `3b7a3cd`) missed hold by 0.02 ps; its post-route repair added buffers and routed their nets again, and the detailed router, started on the routed database in a new session, marked about a thousand violations in wiring it had not touched. That routing problem is not solved; the repair no longer needs routing.
 
 Deviations to know: the plan's 50,000 cells were an estimate, and the design is twice that; the testbench runs only the block's own `LANES = 2`, since a bench may not override parameters, and only that configuration is verified and signed off.
 
