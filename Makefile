@@ -4,6 +4,7 @@ SIGNOFF_THREADS := 8
 .DEFAULT_GOAL := ci
 
 include flow.mk
+include eco.mk
 
 .PHONY: ci bench coverage mutants function bist-faults signoff
 

@@ -142,13 +142,18 @@ The TAP has a 4-bit instruction register that captures ``0001``. ``tap_tdi`` and
      - 32 bits, read only
      - the status below
      -
+   * - ``BIST_MODE``
+     - ``1010``
+     - 1 bit, ``zero_only``
+     - the current ``zero_only``
+     - loads ``zero_only``
    * - ``BYPASS``
      - ``1111`` and every other code
      - 1 bit
      - 0
      -
 
-``start`` is cleared by ``tap_trst_n`` and in Test-Logic-Reset.
+``start`` and ``zero_only`` are cleared by ``tap_trst_n`` and in Test-Logic-Reset. ``zero_only`` chooses the run that the next start begins: 0, the default, runs all seven data backgrounds, and 1 runs the all-zero background alone. The engine takes ``zero_only`` in the cycle in which it sees the start, so it must be written before ``start`` rises.
 
 .. list-table:: BIST_STATUS
    :header-rows: 1
@@ -171,16 +176,49 @@ The TAP has a 4-bit instruction register that captures ``0001``. ``tap_tdi`` and
    * - 24:8
      - ``cycles``
      - ``clk`` cycles from the start to ``done``, saturating at 131,071
-   * - 31:25, 7
+   * - 27:25
+     - ``background``
+     - number of the data background in which the first mismatch was seen
+   * - 31:28, 7
      - zero
      -
 
-``fail``, ``macro`` and ``cycles`` read zero while ``done`` is low, because the TAP takes them only while its synchronized ``done`` is high.
+``fail``, ``macro``, ``cycles`` and ``background`` read zero while ``done`` is low, because the TAP takes them only while its synchronized ``done`` is high. A passing run reports ``macro`` 0 and ``background`` 0.
 
-March C-
-~~~~~~~~
+March C- over data backgrounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All ten macros are tested at once with one address sequence of 256 words. A chroma macro takes part in addresses 0 to 127 and a queue macro in 0 to 63, and sits out the rest of each sweep. The words are all zeros or all ones. The six elements run in this order:
+All ten macros are tested at once with one address sequence of 256 words. A chroma macro takes part in addresses 0 to 127 and a queue macro in 0 to 63, and sits out the rest of each sweep. March C- runs once for each of seven data backgrounds, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Background
+     - Bit i of the word
+     - Word
+   * - 0
+     - 0
+     - ``0x0000_0000_0000_0000``
+   * - 1
+     - bit 0 of i
+     - ``0xAAAA_AAAA_AAAA_AAAA``
+   * - 2
+     - bit 1 of i
+     - ``0xCCCC_CCCC_CCCC_CCCC``
+   * - 3
+     - bit 2 of i
+     - ``0xF0F0_F0F0_F0F0_F0F0``
+   * - 4
+     - bit 3 of i
+     - ``0xFF00_FF00_FF00_FF00``
+   * - 5
+     - bit 4 of i
+     - ``0xFFFF_0000_FFFF_0000``
+   * - 6
+     - bit 5 of i
+     - ``0xFFFF_FFFF_0000_0000``
+
+In each pass, 0 stands for the background word and 1 for its complement. The six elements run in this order:
 
 1. up, write 0
 2. up, read 0 and write 1
@@ -189,7 +227,7 @@ All ten macros are tested at once with one address sequence of 256 words. A chro
 5. down, read 1 and write 0
 6. up, read 0
 
-A read and its write take one cycle each, so the March takes 256 + 4 x 512 + 256 = 2,560 cycles. Each read is compared with its expected word when it leaves the macro's read register, three cycles after the access. The engine does not stop at a mismatch.
+A read and its write take one cycle each, so the elements take 256 + 4 x 512 + 256 = 2,560 cycles. Each read is compared with its expected word when it leaves the macro's read register, three cycles after the access, by a compare unit beside that macro's read register. The unit takes the expected word from the data register that the wrapper already holds for the macro's write port. The engine changes its data word only for a write, so when a read leaves the read register the wrapper's data register holds the complement of the expected word, written by the access after the read. Element 6 has no writes, so two cycles without an access precede it, and in the second the engine loads the complement of the background. Each pass ends with a flush of 7 cycles in which its last reads are compared, so that the background number is still that of the pass when a mismatch is recorded. A pass takes 2,569 cycles. The engine does not stop at a mismatch.
 
 A run goes through these steps:
 
@@ -205,12 +243,9 @@ A run goes through these steps:
    * - enter
      - 4
      - the wrappers' select registers switch the macros to the BIST side
-   * - March C-
-     - 2,560
-     - the six elements above
-   * - flush
-     - 7
-     - the last reads are compared
+   * - passes
+     - 7 x 2,569, or 2,569 with ``zero_only``
+     - the six elements, the two cycles before element 6 and the flush, for each background
    * - leave
      - 4
      - the macros return to the functional side
@@ -221,30 +256,32 @@ A run goes through these steps:
      - 1
      - the status is loaded and ``done`` rises
 
-On an idle block a run takes 2,582 cycles. The testbench run ``+test=bist`` reports exactly 2,582 on the RTL, the synthesized netlist and the routed netlist of run ``flow_first``, against the limit of 30,000.
+On an idle block a run of all seven backgrounds takes 17,998 cycles, against the limit of 30,000, and a run of background 0 alone takes 2,584.
 
 Running the BIST
 ~~~~~~~~~~~~~~~~
 
 The block must be in functional operation, with ``test_mode`` and ``scan_en`` low, ``rst_n`` high and ``clk`` running at speed. Pixel traffic may continue up to the start, and requests accepted before the start are completed.
 
-1. Reset the TAP (``tap_trst_n`` low, or five ``tap_tck`` cycles with ``tap_tms`` high, while ``tap_tms`` is held high as ``tap_trst_n`` rises).
+1. Reset the TAP (``tap_trst_n`` low, or five ``tap_tck`` cycles with ``tap_tms`` high, while ``tap_tms`` is held high as ``tap_trst_n`` rises). ``zero_only`` is then 0, so the run covers all seven backgrounds. For a run of background 0 alone, load ``BIST_MODE`` (shift ``0, 1, 0, 1``) and shift and update 1.
 2. Load ``BIST_CTRL`` (shift ``0, 0, 0, 1`` into the instruction register).
 3. Shift and update 0, then shift and update 1. The run starts on the update that takes ``start`` from 0 to 1, once that edge has passed the two-stage synchronizer into ``clk``.
 4. Load ``BIST_STATUS`` and capture and shift its 32 bits until ``done`` is set. A read just after the start shows ``done`` clear and ``running`` set.
-5. Read ``fail``, ``macro`` and ``cycles`` from the same word.
+5. Read ``fail``, ``macro``, ``background`` and ``cycles`` from the same word.
 
-A second run needs ``start`` to be written to 0 and then to 1. A core reset (``rst_n``) aborts a run, and a run is not restarted until ``start`` has been written to 0 and then to 1, because the engine's record of the previous ``start`` resets to one. A TAP reset alone clears ``start`` but lets a run finish, and its status can then be read.
+A second run needs ``start`` to be written to 0 and then to 1. A core reset (``rst_n``) aborts a run, and a run is not restarted until ``start`` has been written to 0 and then to 1, because the engine's record of the previous ``start`` resets to one. A TAP reset alone clears ``start`` and ``zero_only`` but lets a run finish, and its status can then be read.
 
 A failing macro
 ~~~~~~~~~~~~~~~
 
-A macro fails when any word it reads back differs from the expected word in any bit. The run continues to the end and then reports ``done`` and ``fail`` set, with ``macro`` holding the number of the first macro to fail. Where several macros fail in the same cycle, the lowest number is reported. Because the engine does not stop at a mismatch, a failing run takes exactly as many cycles as a passing one, 2,582 on an idle block. The status is held until the next run ends.
+A macro fails when any word it reads back differs from the expected word in any bit. The run continues to the end and then reports ``done`` and ``fail`` set, with ``macro`` holding the number of the first macro to fail and ``background`` the background in which it failed. Where several macros fail in the same cycle, the lowest number is reported. A fault that shows in several backgrounds is reported with the first of them, since the status keeps the first failing cycle. Because the engine does not stop at a mismatch, a failing run takes exactly as many cycles as a passing run of the same choice, 17,998 or 2,584 on an idle block. The status is held until the next run ends.
 
 Fault coverage
 ~~~~~~~~~~~~~~
 
-March C- detects, in any macro, word and bit, a cell stuck at 0 or 1, a cell that cannot rise or fall, an address that reaches another word instead of its own, and a coupling fault between cells of two different words, in which a transition of the aggressor cell forces or inverts the victim cell. Because every write gives all 64 bits of a word the same value, a fault that shows only when two bits of one word hold different values is not detected. Coupling and bridging between two bits of one word belong to this class, for example a rise of one bit that sets another bit of the same word to 1. Detecting them would need further data backgrounds, which the engine does not have.
+March C- detects, in any macro, word and bit, a cell stuck at 0 or 1, a cell that cannot rise or fall, an address that reaches another word instead of its own, and a coupling fault between cells of two different words, in which a transition of the aggressor cell forces or inverts the victim cell. These need only background 0. The further backgrounds detect idempotent coupling between two bits a and v of one word. Any two bit numbers differ in some bit k, so background k + 1 gives the two bits different values, while background 0 gives them the same value. Each background is written with its complement, so in each pass the aggressor both rises and falls while the victim is written with the same value as the aggressor in background 0 and with the opposite value in background k + 1. A transition of a that forces v to 0 or to 1 is hidden where v is written with that value anyway, and is read back wrong in the other kind of background. Both directions (a below or above v) and both forced values are therefore detected.
+
+March C- never reads a word twice without writing it in between, and has no pause. A deceptive read-destructive fault, in which a read returns the stored value and then inverts the cell, and a data-retention fault are therefore not detected.
 
 The macro models take faults that the testbench plants by macro number, word and bit. A model finds its own number from its instance name, so the same testbench plants faults in the RTL and in a flat netlist. While no fault is planted, a model behaves exactly as the plain memory.
 

@@ -1,0 +1,103 @@
+# functional ECO bist_backgrounds on the routed database of the release
+# The release's RTL, bench and scripts stay as they are. The change is the
+# patches in eco/bist_backgrounds, applied to a copy of the sources, and the
+# copy is synthesized and brought into the released layout cell by cell.
+ECO := bist_backgrounds
+ECO_BUILD := $(CURDIR)/build/eco/$(ECO)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/glenboro_tex/base
+ECO_CONFIG := signoff/glenboro_tex_$(ECO).toml
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_PREFIX := eco_bb
+
+ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	WORK_HOME=$(ECO_FLOW) \
+	FLOW_DIR=$(FLOW_DIR) FLOW_BUILD=$(ECO_FLOW) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+.PHONY: eco-source eco-function eco-synth eco-import eco-place eco-route eco-repair eco-finish eco-views eco-signoff
+
+# the patched copy; its design.json names the copy's files from the
+# project's root, as the sign-off reads them
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb models design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	sed -i 's|`include "models/|`include "build/eco/$(ECO)/source/models/|' $(ECO_SOURCE)/models/*.sv
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); prefix = "build/eco/$(ECO)/source/"; \
+	  design["files"] = [prefix + path for path in design["files"]]; \
+	  design["bench"]["files"] = [prefix + path for path in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE)/design.json $(ECO_BUILD)/design.json
+
+eco-function: eco-source
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
+# synthesis of the patched copy with the release's script
+ECO_SYNTH_INPUTS = $(wildcard $(ECO_SOURCE)/rtl/*.sv) flow/setup.tcl flow/config.mk flow/synth.mk $(wildcard flow/synth*.tcl) $(FLOW_BUILD)/glenboro_tex.sdc
+
+eco-synth: eco-source $(FLOW_BUILD)/glenboro_tex.sdc
+	mkdir -p $(ECO_FLOW)
+	tclsh flow/setup.tcl $(ECO_SOURCE) $(ECO_FLOW)
+	cp $(FLOW_BUILD)/glenboro_tex.sdc $(ECO_FLOW)/glenboro_tex.sdc
+	@key=$$(cat $(ECO_SYNTH_INPUTS) | sha256sum | cut -c1-16); \
+	if [ -f $(ECO_RESULTS)/1_2_yosys.v ] && [ "$$key" = "$$(cat $(ECO_FLOW)/synth.key 2>/dev/null)" ]; then \
+	  echo "eco-synth: inputs unchanged, 1_2_yosys.v kept"; \
+	else \
+	  rm -f $(ECO_FLOW)/synth.key $(ECO_RESULTS)/1_*; \
+	  $(ECO_ORFS) synth && echo "$$key" > $(ECO_FLOW)/synth.key; \
+	fi
+	@grep -h "Chip area" $(ECO_FLOW)/reports/asap7/glenboro_tex/base/synth_stat.txt $(FLOW_BUILD)/reports/asap7/glenboro_tex/base/synth_stat.txt || true
+
+# Each step below keeps its database in the ECO's results and runs again when
+# the content of its inputs or of the step before it changes.
+define eco_stage
+	@key=$$(cat $(2) $(if $(3),$(ECO_FLOW)/$(3).key) | sha256sum | cut -c1-16); \
+	if [ -f $(ECO_RESULTS)/$(4) ] && [ "$$key" = "$$(cat $(ECO_FLOW)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, $(4) kept"; \
+	else \
+	  rm -f $(ECO_FLOW)/$(1).key; \
+	  echo "$(1): running"; \
+	  $(5) && echo "$$key" > $(ECO_FLOW)/$(1).key; \
+	fi
+endef
+
+ECO_IMPORT_INPUTS = flow/eco_plan.py flow/eco_import.py $(ECO_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.odb $(SCAN_CHAINS)
+
+ECO_IMPORT = mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/reports $(ECO_FLOW)/logs && \
+	python3 flow/eco_plan.py --old $(FLOW_RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
+	  --libs $(ECO_LIBERTY) --macro-libs $(wildcard $(FLOW_BUILD)/macros/*.lib) \
+	  --out $(ECO_RESULTS)/eco_plan.json --work $(ECO_FLOW)/plan > $(ECO_FLOW)/logs/eco_1_plan.log 2>&1 && \
+	grep -v "^eco_plan: changed" $(ECO_FLOW)/logs/eco_1_plan.log && \
+	openroad -python -no_splash -exit flow/eco_import.py $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_plan.json \
+	  $(SCAN_CHAINS) $(ECO_PREFIX) $(ECO_RESULTS)/eco_1_import.odb $(ECO_RESULTS)/scan_chains.json \
+	  $(ECO_RESULTS)/eco_import.json > $(ECO_FLOW)/logs/eco_1_import.log 2>&1; \
+	status=$$?; grep "^eco_import" $(ECO_FLOW)/logs/eco_1_import.log | grep -v " on chain "; test $$status -eq 0 && \
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_1_import.sdc
+
+eco-import: eco-synth finish
+	$(call eco_stage,eco_import,$(ECO_IMPORT_INPUTS),,eco_1_import.odb,$(ECO_IMPORT))
+
+eco-place: eco-import
+	$(call eco_stage,eco_place,flow/eco_place.tcl,eco_import,eco_2_place.odb,$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_place.tcl RUN_LOG_NAME_STEM=eco_2_place ECO_ADDED=$(ECO_RESULTS)/eco_import.added)
+
+eco-route: eco-place
+	$(call eco_stage,eco_route,flow/eco_route.tcl,eco_place,eco_3_route.odb,$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_3_route)
+
+# the release's post-route repair (flow/eco.tcl) on the routed ECO
+ECO_REPAIR = cp $(ECO_RESULTS)/eco_3_route.odb $(ECO_RESULTS)/5_3_fillcell.odb && \
+	cp $(ECO_RESULTS)/eco_3_route.sdc $(ECO_RESULTS)/5_4_eco.sdc && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb && \
+	cp $(ECO_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_route.sdc
+
+eco-repair: eco-route
+	$(call eco_stage,eco_repair,flow/eco.tcl,eco_route,5_route.odb,$(ECO_REPAIR))
+
+eco-finish: eco-repair
+	$(call eco_stage,eco_finish,$(FINISH_INPUTS),eco_repair,6_final.gds,$(ECO_ORFS) do-finish do-gds)

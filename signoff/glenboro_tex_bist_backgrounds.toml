@@ -1,0 +1,167 @@
+include = "signoff/glenboro_tex.limits.toml"
+design = "build/eco/bist_backgrounds/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/bist_backgrounds/flow/results/asap7/glenboro_tex/base/1_2_yosys.v"
+odb = "build/eco/bist_backgrounds/flow/results/asap7/glenboro_tex/base/6_final.odb"
+gds = "build/eco/bist_backgrounds/flow/results/asap7/glenboro_tex/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/glenboro_tex.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/glenboro_tex.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc", "constraints/glenboro_tex.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc", "constraints/glenboro_tex.sdc"]
+
+# run-time copy of the kit view without internal power, so that each macro
+# draws exactly its specified power
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { slow = "build/flow/macros/fakeram_256x64.lib", typical = "build/flow/macros/fakeram_256x64.lib", fast = "build/flow/macros/fakeram_256x64.lib" }
+model = ["build/eco/bist_backgrounds/source/models/fakeram_256x64.sv"]
+
+# run-time copy of the kit view without internal power, so that each macro
+# draws exactly its specified power
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { slow = "build/flow/macros/fakeram7_128x64.lib", typical = "build/flow/macros/fakeram7_128x64.lib", fast = "build/flow/macros/fakeram7_128x64.lib" }
+model = ["build/eco/bist_backgrounds/source/models/fakeram7_128x64.sv"]
+
+# run-time copy of the kit view without internal power, so that each macro
+# draws exactly its specified power
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { slow = "build/flow/macros/fakeregfile_64x64.lib", typical = "build/flow/macros/fakeregfile_64x64.lib", fast = "build/flow/macros/fakeregfile_64x64.lib" }
+model = ["build/eco/bist_backgrounds/source/models/fakeregfile_64x64.sv"]
+
+# scan flops and chains are added after synthesis; functional mode holds the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after synthesis and the chains are stitched after global placement"
+
+# coverage points that no input reaches
+[[coverage.exclude]]
+module = "config_registers"
+text = ["default: begin"]
+reason = "the access sequence's state register is reset to its start state and is only ever loaded with one of its eight named states, so the default arm for the eight unused codes is reached by no input"
+
+[[coverage.exclude]]
+module = "footprint"
+text = ["if (new_1 && new_2) begin"]
+reason = "texel 1's luma column or row is texel 0's plus one, or equal to it at a clamped edge, or 0 at a wrap seam, so its lower chroma neighbour is always one of texel 0's two neighbours in every format, siting and addressing mode, and the first three candidates are never all distinct"
+
+# bumps of the fixed phase whose whole 16 um pad lies on the die, from
+# tclsh scripts/bump_sources.tcl 232.848 166.32
+[power]
+sources.VDD = [["M9", 18.924, 5.160], ["M9", 18.924, 8.160], ["M9", 18.924, 11.160], ["M9", 18.924, 14.160], ["M9", 18.924, 17.160], ["M9", 24.924, 5.160], ["M9", 24.924, 8.160], ["M9", 24.924, 11.160], ["M9", 24.924, 14.160], ["M9", 24.924, 17.160], ["M9", 18.924, 101.160], ["M9", 18.924, 104.160], ["M9", 18.924, 107.160], ["M9", 18.924, 110.160], ["M9", 18.924, 113.160], ["M9", 24.924, 101.160], ["M9", 24.924, 104.160], ["M9", 24.924, 107.160], ["M9", 24.924, 110.160], ["M9", 24.924, 113.160], ["M9", 66.924, 53.160], ["M9", 66.924, 56.160], ["M9", 66.924, 59.160], ["M9", 66.924, 62.160], ["M9", 66.924, 65.160], ["M9", 72.924, 53.160], ["M9", 72.924, 56.160], ["M9", 72.924, 59.160], ["M9", 72.924, 62.160], ["M9", 72.924, 65.160], ["M9", 66.924, 149.160], ["M9", 66.924, 152.160], ["M9", 66.924, 155.160], ["M9", 66.924, 158.160], ["M9", 66.924, 161.160], ["M9", 72.924, 149.160], ["M9", 72.924, 152.160], ["M9", 72.924, 155.160], ["M9", 72.924, 158.160], ["M9", 72.924, 161.160], ["M9", 114.924, 5.160], ["M9", 114.924, 8.160], ["M9", 114.924, 11.160], ["M9", 114.924, 14.160], ["M9", 114.924, 17.160], ["M9", 120.924, 5.160], ["M9", 120.924, 8.160], ["M9", 120.924, 11.160], ["M9", 120.924, 14.160], ["M9", 120.924, 17.160], ["M9", 114.924, 101.160], ["M9", 114.924, 104.160], ["M9", 114.924, 107.160], ["M9", 114.924, 110.160], ["M9", 114.924, 113.160], ["M9", 120.924, 101.160], ["M9", 120.924, 104.160], ["M9", 120.924, 107.160], ["M9", 120.924, 110.160], ["M9", 120.924, 113.160], ["M9", 162.924, 53.160], ["M9", 162.924, 56.160], ["M9", 162.924, 59.160], ["M9", 162.924, 62.160], ["M9", 162.924, 65.160], ["M9", 168.924, 53.160], ["M9", 168.924, 56.160], ["M9", 168.924, 59.160], ["M9", 168.924, 62.160], ["M9", 168.924, 65.160], ["M9", 162.924, 149.160], ["M9", 162.924, 152.160], ["M9", 162.924, 155.160], ["M9", 162.924, 158.160], ["M9", 162.924, 161.160], ["M9", 168.924, 149.160], ["M9", 168.924, 152.160], ["M9", 168.924, 155.160], ["M9", 168.924, 158.160], ["M9", 168.924, 161.160], ["M9", 210.924, 5.160], ["M9", 210.924, 8.160], ["M9", 210.924, 11.160], ["M9", 210.924, 14.160], ["M9", 210.924, 17.160], ["M9", 216.924, 5.160], ["M9", 216.924, 8.160], ["M9", 216.924, 11.160], ["M9", 216.924, 14.160], ["M9", 216.924, 17.160], ["M9", 210.924, 101.160], ["M9", 210.924, 104.160], ["M9", 210.924, 107.160], ["M9", 210.924, 110.160], ["M9", 210.924, 113.160], ["M9", 216.924, 101.160], ["M9", 216.924, 104.160], ["M9", 216.924, 107.160], ["M9", 216.924, 110.160], ["M9", 216.924, 113.160]]
+sources.VSS = [["M9", 15.924, 53.160], ["M9", 15.924, 56.160], ["M9", 15.924, 59.160], ["M9", 15.924, 62.160], ["M9", 15.924, 65.160], ["M9", 21.924, 53.160], ["M9", 21.924, 56.160], ["M9", 21.924, 59.160], ["M9", 21.924, 62.160], ["M9", 21.924, 65.160], ["M9", 15.924, 149.160], ["M9", 15.924, 152.160], ["M9", 15.924, 155.160], ["M9", 15.924, 158.160], ["M9", 15.924, 161.160], ["M9", 21.924, 149.160], ["M9", 21.924, 152.160], ["M9", 21.924, 155.160], ["M9", 21.924, 158.160], ["M9", 21.924, 161.160], ["M9", 63.924, 5.160], ["M9", 63.924, 8.160], ["M9", 63.924, 11.160], ["M9", 63.924, 14.160], ["M9", 63.924, 17.160], ["M9", 69.924, 5.160], ["M9", 69.924, 8.160], ["M9", 69.924, 11.160], ["M9", 69.924, 14.160], ["M9", 69.924, 17.160], ["M9", 63.924, 101.160], ["M9", 63.924, 104.160], ["M9", 63.924, 107.160], ["M9", 63.924, 110.160], ["M9", 63.924, 113.160], ["M9", 69.924, 101.160], ["M9", 69.924, 104.160], ["M9", 69.924, 107.160], ["M9", 69.924, 110.160], ["M9", 69.924, 113.160], ["M9", 111.924, 53.160], ["M9", 111.924, 56.160], ["M9", 111.924, 59.160], ["M9", 111.924, 62.160], ["M9", 111.924, 65.160], ["M9", 117.924, 53.160], ["M9", 117.924, 56.160], ["M9", 117.924, 59.160], ["M9", 117.924, 62.160], ["M9", 117.924, 65.160], ["M9", 111.924, 149.160], ["M9", 111.924, 152.160], ["M9", 111.924, 155.160], ["M9", 111.924, 158.160], ["M9", 111.924, 161.160], ["M9", 117.924, 149.160], ["M9", 117.924, 152.160], ["M9", 117.924, 155.160], ["M9", 117.924, 158.160], ["M9", 117.924, 161.160], ["M9", 159.924, 5.160], ["M9", 159.924, 8.160], ["M9", 159.924, 11.160], ["M9", 159.924, 14.160], ["M9", 159.924, 17.160], ["M9", 165.924, 5.160], ["M9", 165.924, 8.160], ["M9", 165.924, 11.160], ["M9", 165.924, 14.160], ["M9", 165.924, 17.160], ["M9", 159.924, 101.160], ["M9", 159.924, 104.160], ["M9", 159.924, 107.160], ["M9", 159.924, 110.160], ["M9", 159.924, 113.160], ["M9", 165.924, 101.160], ["M9", 165.924, 104.160], ["M9", 165.924, 107.160], ["M9", 165.924, 110.160], ["M9", 165.924, 113.160], ["M9", 207.924, 53.160], ["M9", 207.924, 56.160], ["M9", 207.924, 59.160], ["M9", 207.924, 62.160], ["M9", 207.924, 65.160], ["M9", 213.924, 53.160], ["M9", 213.924, 56.160], ["M9", 213.924, 59.160], ["M9", 213.924, 62.160], ["M9", 213.924, 65.160], ["M9", 207.924, 149.160], ["M9", 207.924, 152.160], ["M9", 207.924, 155.160], ["M9", 207.924, 158.160], ["M9", 207.924, 161.160], ["M9", 213.924, 149.160], ["M9", 213.924, 152.160], ["M9", 213.924, 155.160], ["M9", 213.924, 158.160], ["M9", 213.924, 161.160]]
+
+# registers that synthesis removes
+[[retimed]]
+registers = ["u_tile_tags.compare_used[0]", "u_tile_tags.compare_used[1]", "u_tile_tags.compare_used[2]", "u_tile_tags.compare_used[3]", "u_tile_tags.compare_used[4]", "u_tile_tags.resolve_used[0]", "u_tile_tags.resolve_used[1]", "u_tile_tags.resolve_used[2]", "u_tile_tags.resolve_used[3]", "u_tile_tags.resolve_used[4]", "u_tile_tags.chroma_same_column[0]", "u_tile_tags.chroma_same_column[4]", "u_tile_tags.chroma_same_column[8]", "u_tile_tags.chroma_same_row[0]", "u_tile_tags.chroma_same_row[4]", "u_tile_tags.chroma_same_row[8]"]
+reason = "constant next state without a reset: bits 0 to 4 of used_tiles are the four luma tiles and the first chroma tile, which every footprint uses, and a diagonal entry compares a chroma coordinate with itself, so synthesis replaces these flops by ties"
+
+# scan lockup latches between clock domains
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to another"
+
+# ports that the interface fixes or ignores
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every burst has the length that ARLEN gives and the fill engine counts its beats, and AXI4 puts RLAST on exactly the last of them, so RLAST carries nothing that the count does not"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "RRESP bit 1 alone tells SLVERR and DECERR from OKAY, and EXOKAY never comes because the block issues no exclusive access"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the registers are 32-bit words at byte addresses, and the register port ignores the two low address bits"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize", "axi_arburst"]
+reason = "every fill is an INCR burst of 16-byte beats, 8 or 16 beats long, from the start of a tile of 128 or 256 bytes"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[46]", "res_data[47]"]
+reason = "reserved bits of the result, zero"
+
+# clock-domain crossings
+# Registers that drive a net between two units take that net's name in the
+# netlist (cfg_request rather than u_register_port.request).
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["axi_arvalid"]
+reason = "AXI4 needs ARVALID low throughout ARESETn, so rst_n clears the ARVALID register asynchronously. It is released while the synchronized reset still holds the register's input low, so a release near a clock edge loads the value that the register already holds."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+to = ["u_reset_sync.first_stage", "u_cfg_reset_sync.first_stage"]
+modes = ["func", "bist"]
+reason = "each reset is asserted and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["capture", "shift"]
+reason = "in test mode each reset synchronizer passes its pin to its last stage, and the tester drives both resets as data that the test modes' constraints time"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously and asks for tap_tms high while tap_trst_n rises. The TAP then stays in Test-Logic-Reset, where every TAP register loads its reset value again, so a release near a tap_tck edge changes no state."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_request", "cfg_acknowledge", "cfg_busy"]
+reason = "four-phase handshake of the register port: the request into the core, and its acknowledge and busy flag back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_request_write", "cfg_request_address", "cfg_request_data"]
+reason = "the access is held in the cfg_clk domain from before the request rises until the acknowledge returns, and the core takes it only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_read_data"]
+reason = "the read word is written before the core raises the acknowledge and held until the next access, and the register port takes it only while its synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start", "status_done", "status_running"]
+reason = "BIST start from the TAP and its done and running flags back, each a level that is held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_fail", "status_macro", "status_cycles", "status_background"]
+reason = "the status is loaded in the cycle before done rises and held until the next run ends, and the TAP takes it only while its synchronized done is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_zero_only"]
+reason = "the run choice is written through the TAP before start rises and held while the run starts, and the engine takes it only in the cycle in which its synchronized start rises"
