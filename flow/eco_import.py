@@ -162,6 +162,7 @@ def resolve(reference):
 
 created = []
 released = []
+removed_area = 0
 
 # imported cones
 for cell in plan["cells"]:
@@ -236,6 +237,22 @@ for endpoint in plan["changed_endpoints"]:
         released.append(old)
     counter["endpoints rewired"] += 1
 
+# a load on the chain: a scan input, a lockup latch, or a buffer of the
+# shift path (hold buffers sit between links) that leads to one
+def leads_to_scan_input(iterm, depth=0):
+    inst = iterm.getInst()
+    master = inst.getMaster().getName()
+    if iterm.getMTerm().getName() == "SI" or master.startswith("DLL"):
+        return True
+    if depth > 8 or is_flop(inst):
+        return False
+    inputs = [i for i in inst.getITerms() if i.isInputSignal()]
+    output_pin = output_iterm(inst)
+    if len(inputs) != 1 or output_pin is None or output_pin.getNet() is None:
+        return False
+    return any(leads_to_scan_input(i, depth + 1) for i in loads(output_pin.getNet()))
+
+
 # removed flops leave their chains closed behind them
 chain_of = {}
 for chain in chains["chains"]:
@@ -254,7 +271,7 @@ for name in plan["removed_flops"]:
         if any(lockup["after"] == name for lockup in chain["lockups"]):
             fail(f"removed flop {name} comes before a lockup latch")
         upstream = scan_in.getNet()
-        downstream = [i for i in loads(output_pin.getNet()) if i.getMTerm().getName() == "SI" or i.getInst().getMaster().getName().startswith("DLL")]
+        downstream = [i for i in loads(output_pin.getNet()) if leads_to_scan_input(i)]
         ports = list(output_pin.getNet().getBTerms())
         if len(downstream) + len(ports) != 1:
             fail(f"removed flop {name} drives {len(downstream)} scan inputs and {len(ports)} ports")
@@ -269,14 +286,15 @@ for name in plan["removed_flops"]:
         net = iterm.getNet()
         if net is not None and iterm.isInputSignal() and iterm.getSigType() == "SIGNAL":
             released.append(net)
+    removed_area += inst.getMaster().getWidth() * inst.getMaster().getHeight()
     odb.dbInst_destroy(inst)
     counter["flops removed"] += 1
 
 # dead gates behind the released nets
 removed_cells = []
-work = list(released)
+work = [net.getName() for net in released if net is not None]
 while work:
-    net = work.pop()
+    net = block.findNet(work.pop())
     if net is None or net.isSpecial() or net.getSigType() != "SIGNAL":
         continue
     if loads(net) or list(net.getBTerms()):
@@ -287,8 +305,9 @@ while work:
             continue
         for iterm in source.getITerms():
             if iterm.isInputSignal() and iterm.getNet() is not None and iterm.getSigType() == "SIGNAL":
-                work.append(iterm.getNet())
+                work.append(iterm.getNet().getName())
         removed_cells.append(unescape(source.getName()))
+        removed_area += source.getMaster().getWidth() * source.getMaster().getHeight()
         odb.dbInst_destroy(source)
         counter["cells swept"] += 1
     odb.dbNet_destroy(net)
@@ -369,11 +388,11 @@ for net in block.getNets():
         counter["empty nets removed"] += 1
 
 area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in created) / 1e6
-swept_area = 0.0
 report = {
     "cells_added": [unescape(i.getName()) for i in created],
     "cells_removed": removed_cells + plan["removed_flops"],
     "area_added_um2": area,
+    "area_removed_um2": removed_area / 1e6,
     "counts": dict(counter),
     "chains": {c["chain"]: c["length"] for c in chains["chains"]},
 }
@@ -385,5 +404,5 @@ with open(output_chains, "w") as handle:
     json.dump(chains, handle, indent=1)
 for key, value in sorted(counter.items()):
     print(f"eco_import: {key} {value}")
-print(f"eco_import: cell area added {area:.2f} um2")
+print(f"eco_import: cell area added {area:.2f} um2, removed {removed_area / 1e6:.2f} um2, net {area - removed_area / 1e6:.2f} um2")
 odb.write_db(db, output)
