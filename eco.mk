@@ -83,8 +83,14 @@ ECO_IMPORT = mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/reports $(ECO_FLOW)/logs && \
 eco-import: eco-synth finish
 	$(call eco_stage,eco_import,$(ECO_IMPORT_INPUTS),,eco_1_import.odb,$(ECO_IMPORT))
 
+ECO_PLACE = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_place.tcl RUN_LOG_NAME_STEM=eco_2_place ECO_ADDED=$(ECO_RESULTS)/eco_import.added && \
+	openroad -python -no_splash -exit flow/eco_release.py $(ECO_RESULTS)/eco_2_place.odb $(ECO_RESULTS)/eco_import.added \
+	  $(ECO_RESULTS)/eco_2_release.odb > $(ECO_FLOW)/logs/eco_2_release.log 2>&1; \
+	status=$$?; grep "^eco" $(ECO_FLOW)/logs/eco_2_release.log; test $$status -eq 0 && \
+	cp $(ECO_RESULTS)/eco_2_place.sdc $(ECO_RESULTS)/eco_2_release.sdc
+
 eco-place: eco-import
-	$(call eco_stage,eco_place,flow/eco_place.tcl,eco_import,eco_2_place.odb,$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_place.tcl RUN_LOG_NAME_STEM=eco_2_place ECO_ADDED=$(ECO_RESULTS)/eco_import.added)
+	$(call eco_stage,eco_place,flow/eco_place.tcl flow/eco_release.py,eco_import,eco_2_release.odb,$(ECO_PLACE))
 
 eco-route: eco-place
 	$(call eco_stage,eco_route,flow/eco_route.tcl,eco_place,eco_3_route.odb,$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_3_route)

@@ -1,7 +1,7 @@
 # detailed routing of the nets that the ECO left without wires, antenna
 # repair on them, and filler
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_2_place.odb eco_2_place.sdc
+load_design eco_2_release.odb eco_2_release.sdc
 set block [ord::get_db_block]
 
 proc route {label} {
