@@ -24,8 +24,13 @@ function:
 # the whole BIST fault campaign, every fault class in every macro, as a
 # variant of the bench on the rtl
 BIST_FAULTS_BUILD := $(CURDIR)/build/bist_faults
-BENCH_SOURCES = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
-MACRO_MODELS = $(shell python3 -c 'import json; print(" ".join("models/" + name + ".sv" for name in json.load(open("design.json"))["macros"]))')
+# The release's bench runs the campaign in one part. The ECO's bench deals
+# its cases to BIST_FAULTS_PARTS runs side by side (+part, +parts).
+BIST_FAULTS_PARTS := 1
+BIST_FAULTS_DESIGN := design.json
+BIST_FAULTS_MODELS := models
+BENCH_SOURCES = $(shell python3 -c 'import json; design = json.load(open("$(BIST_FAULTS_DESIGN)")); print(" ".join(design["files"] + design["bench"]["files"]))')
+MACRO_MODELS = $(shell python3 -c 'import json; print(" ".join("$(BIST_FAULTS_MODELS)/" + name + ".sv" for name in json.load(open("$(BIST_FAULTS_DESIGN)"))["macros"]))')
 
 bist-faults:
 	rm -rf $(BIST_FAULTS_BUILD)
@@ -35,22 +40,30 @@ bist-faults:
 	  --Mdir $(BIST_FAULTS_BUILD)/obj --top-module glenboro_tex_tb -o bench -I$(CURDIR) \
 	  $(MACRO_MODELS) tb/clock_gate_cell.sv $(BENCH_SOURCES) \
 	  > $(BIST_FAULTS_BUILD)/build.log 2>&1 || (tail -n 20 $(BIST_FAULTS_BUILD)/build.log; exit 1)
-	$(BIST_FAULTS_BUILD)/obj/bench +test=bist_faults +period_ns=0.8889 > $(BIST_FAULTS_BUILD)/run.log 2>&1; \
-	  status=$$?; \
-	  grep "^bist \|^BENCH\|^ERROR\|%Error" $(BIST_FAULTS_BUILD)/run.log; \
-	  test $$status -eq 0 && grep -q "^BENCH PASS$$" $(BIST_FAULTS_BUILD)/run.log && \
-	  ! grep -q "BENCH FAIL\|%Error" $(BIST_FAULTS_BUILD)/run.log
+	status=0; pids=""; \
+	for part in $$(seq 0 $$(($(BIST_FAULTS_PARTS) - 1))); do \
+	  $(BIST_FAULTS_BUILD)/obj/bench +test=bist_faults +part=$$part +parts=$(BIST_FAULTS_PARTS) +period_ns=0.8889 \
+	    > $(BIST_FAULTS_BUILD)/run_$$part.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for part in $$(seq 0 $$(($(BIST_FAULTS_PARTS) - 1))); do \
+	  log=$(BIST_FAULTS_BUILD)/run_$$part.log; \
+	  grep "^bist \|^BENCH\|^ERROR\|%Error" $$log; \
+	  grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL\|%Error" $$log || status=1; \
+	done; \
+	test $$status -eq 0
 
 # the landing checks, in the order of their cost
 ci:
 	@passed=0; failed=0; \
-	for target in function bist-faults place check-floorplan early; do \
+	for target in function bist-faults eco-function place check-floorplan early; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off of the final layout, after the project's own checks of it;
+# the whole sign-off of the final layout, after the project's own checks of
+# it, and then of the ECO on that layout (eco.mk);
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release
 # applies the release bars, under which no item may be open (a release
 # compares its figures with the record and cannot write it)
@@ -62,5 +75,6 @@ signoff: finish
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$target failed"; fi; \
 	done; \
 	if signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: signoff run failed"; fi; \
+	if $(MAKE) --no-print-directory eco-signoff; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: eco-signoff failed"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

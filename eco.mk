@@ -107,3 +107,56 @@ eco-repair: eco-route
 
 eco-finish: eco-repair
 	$(call eco_stage,eco_finish,$(FINISH_INPUTS),eco_repair,6_final.gds,$(ECO_ORFS) do-finish do-gds)
+
+# the ECO's hand-off views, read back as the release's are
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_VIEW_FLAGS := VIEW_OUT=$(ECO_VIEWS) VIEW_WORK=$(ECO_BUILD)/views_work VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
+	VIEW_GDS=$(ECO_RESULTS)/6_final.gds VIEW_CHAINS=$(ECO_RESULTS)/scan_chains.json VIEW_VARS=$(FLOW_RESULTS)/vars.tcl
+
+eco-views: eco-finish $(FLOW_RESULTS)/vars.tcl
+	$(MAKE) --no-print-directory views-write $(ECO_VIEW_FLAGS)
+
+eco-views-readback:
+	$(MAKE) --no-print-directory views-readback READBACK_VIEWS=$(ECO_VIEWS) READBACK_WORK=$(ECO_BUILD)/views_readback
+
+# the top keeps the release's placement only if the abstract's outline and
+# pins are the release's
+eco-lef-compare: eco-views views
+	python3 scripts/lef_compare.py $(VIEWS)/glenboro_tex.lef $(ECO_VIEWS)/glenboro_tex.lef
+
+eco-check-final: eco-views
+	FLOW_VARS=$(FLOW_RESULTS)/vars.tcl CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(ECO_RESULTS)/6_final.sdc \
+	SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.json REPORT=$(ECO_FLOW)/reports/layout_report.txt \
+	SLOW_SPEF=$(ECO_VIEWS)/glenboro_tex_slow.spef FAST_SPEF=$(ECO_VIEWS)/glenboro_tex_fast.spef \
+	$(OPENROAD_CHECK) scripts/layout_report.tcl
+
+eco-check-shift-exceptions: eco-finish
+	$(MAKE) --no-print-directory check-shift-exceptions SHIFT_NETLIST=$(ECO_RESULTS)/6_final.v SHIFT_CHAINS=$(ECO_RESULTS)/scan_chains.json
+
+eco-scan-sim-final: eco-finish
+	python3 scripts/scan_shift.py --chains $(ECO_RESULTS)/scan_chains.json --odb $(ECO_RESULTS)/6_final.odb --work $(ECO_BUILD)/scan_shift
+
+eco-four-state:
+	$(MAKE) --no-print-directory four-state FOUR_STATE_PATCH=$(CURDIR)/eco/$(ECO)/rtl.patch
+
+# the whole BIST fault campaign on the patched copy
+eco-bist-faults: eco-source
+	$(MAKE) --no-print-directory bist-faults BIST_FAULTS_BUILD=$(ECO_BUILD)/bist_faults BIST_FAULTS_DESIGN=$(ECO_BUILD)/design.json BIST_FAULTS_MODELS=build/eco/$(ECO)/source/models BIST_FAULTS_PARTS=$(SIGNOFF_THREADS)
+
+# the ECO's own checks and its sign-off, after the release's
+eco-signoff: eco-finish
+	@passed=0; failed=0; \
+	for target in eco-frozen eco-check-final eco-views-readback eco-lef-compare eco-check-shift-exceptions eco-scan-sim-final eco-four-state eco-bist-faults; do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "eco-signoff: $$target failed"; fi; \
+	done; \
+	if signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "eco-signoff: signoff run failed"; fi; \
+	echo "eco-signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The frozen table names what the ECO plans to add and remove. The committed
+# file must equal the one written from this run's import report.
+ECO_FROZEN := signoff/glenboro_tex_$(ECO).frozen.toml
+
+eco-frozen: eco-import
+	python3 flow/eco_frozen.py $(ECO_RESULTS)/eco_import.json $(ECO_BUILD)/frozen.toml
+	diff -q $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml

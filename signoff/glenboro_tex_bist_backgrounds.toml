@@ -1,4 +1,4 @@
-include = "signoff/glenboro_tex.limits.toml"
+include = ["signoff/glenboro_tex.limits.toml", "signoff/glenboro_tex_bist_backgrounds.frozen.toml"]
 design = "build/eco/bist_backgrounds/design.json"
 patience = 4
 
@@ -165,3 +165,24 @@ reason = "the status is loaded in the cycle before done rises and held until the
 scheme = "qualified"
 from = ["bist_zero_only"]
 reason = "the run choice is written through the TAP before start rises and held while the run starts, and the engine takes it only in the cycle in which its synchronized start rises"
+
+# the ECO's own bounds, from the plan in the specification
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "cells_removed"
+max = 600
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3500
