@@ -120,8 +120,8 @@ eco-views-readback:
 	$(MAKE) --no-print-directory views-readback READBACK_VIEWS=$(ECO_VIEWS) READBACK_WORK=$(ECO_BUILD)/views_readback
 
 # the top keeps the release's placement only if the abstract's outline and
-# pins are the release's
-eco-lef-compare: eco-views views
+# pins are the release's (both views built before)
+eco-lef-compare:
 	python3 scripts/lef_compare.py $(VIEWS)/glenboro_tex.lef $(ECO_VIEWS)/glenboro_tex.lef
 
 eco-check-final: eco-views
@@ -139,8 +139,8 @@ eco-scan-sim-final: eco-finish
 eco-four-state:
 	$(MAKE) --no-print-directory four-state FOUR_STATE_PATCH=$(CURDIR)/eco/$(ECO)/rtl.patch
 
-# the whole BIST fault campaign on the patched copy
-eco-bist-faults: eco-source
+# the whole BIST fault campaign on the patched copy (made by eco-source)
+eco-bist-faults:
 	$(MAKE) --no-print-directory bist-faults BIST_FAULTS_BUILD=$(ECO_BUILD)/bist_faults BIST_FAULTS_DESIGN=$(ECO_BUILD)/design.json BIST_FAULTS_MODELS=build/eco/$(ECO)/source/models BIST_FAULTS_PARTS=$(SIGNOFF_THREADS)
 
 # the ECO's own checks and its sign-off, after the release's

@@ -296,31 +296,43 @@ The macro models take faults that the testbench plants by macro number, word and
      - the cell keeps 0 when 1 is written
    * - address decoder
      - an access to one address reaches another word, and its own word is never reached
-   * - idempotent coupling
+   * - idempotent coupling, rise
      - a write that takes the aggressor cell from 0 to 1 sets the victim cell to a fixed value, in the word above or below or in the same word
+   * - idempotent coupling, fall
+     - a write that takes the aggressor cell from 1 to 0 sets the victim cell to a fixed value, in the word above or below or in the same word
+   * - deceptive read-destructive
+     - a read returns the stored value and then inverts the cell
 
-The run ``+test=bist`` plants one fault in each of the ten macros, the classes taken in turn, and then the same stuck-at-1 word in macros 2 and 6, which fail in the same cycle. ``make bist-faults`` runs the testbench on the RTL with ``+test=bist_faults``, which plants every class in every macro, two pairs of macros that fail in the same cycle (2 and 6, 0 and 9), a pair in which macro 7 fails before macro 1, and a coupling fault between bits 12 and 40 of one word. Every faulty run is followed by a run with the fault removed and a burst of 16 pixels checked against the reference model. After the run with macros 2 and 6, BIST_STATUS is also read across a core reset, in the two TCK cycles in which the TAP still sees ``done``, and must show the failing run.
+The run ``+test=bist`` makes seven runs of all seven backgrounds: one on the idle block, and one for each of backgrounds 1 to 6 with a coupling fault between two bits of one word that only that background detects. The one for background 6 is a rise of bit 0 that sets bit 32 to 1, in macro 3. During each of these runs ``zero_only`` is written to 1, and the run must still take the full count. The other faulty runs choose background 0 alone: one fault in each of the ten macros, the classes taken in turn, and then the same stuck-at-1 word in macros 2 and 6, which fail in the same cycle. Every faulty run is followed by a run with the fault removed and a burst of 16 pixels checked against the reference model. After the run with macros 2 and 6, ``BIST_STATUS`` is also read across a core reset, in the two TCK cycles in which the TAP still sees ``done``. That read must show ``done`` and the failing run, and a read after the lag must be all zero.
 
-.. list-table:: Results of ``make bist-faults`` on the RTL
+``make bist-faults`` runs the testbench with ``+test=bist_faults``, in full runs only. It plants every class above in every macro, with coupling to the word above or below for both transitions, two pairs of macros that fail in the same cycle (2 and 6, 0 and 9), a pair in which macro 7 fails before macro 1, the coupling between bits 12 and 40 of one word that release 1.1 passed, and coupling between two bits of one word in every macro for the pairs at distance 1, 2, 4, 8, 16 and 32 and for bits 0 and 63, with the aggressor below and above the victim, for both forced values and for a rise and a fall of the aggressor. The expected background of each case comes from a model of the March in the testbench. The cases are dealt round-robin to ``+parts`` runs of the testbench side by side (``+part`` selects one).
+
+.. list-table:: Results of ``make bist-faults`` on the patched RTL
    :header-rows: 1
 
    * - Case
      - Runs
      - BIST_STATUS
-   * - one fault, each class in each macro
-     - 50
-     - ``done`` and ``fail`` set, ``macro`` the faulty macro, 2,582 cycles
+   * - one fault, each earlier class and coupling fall to the word above or below, in each macro
+     - 60
+     - ``done`` and ``fail`` set, ``macro`` the faulty macro, ``background`` 0, 17,998 cycles
    * - two macros failing in the same cycle (2 and 6, 0 and 9)
      - 2
      - ``macro`` 2 and 0
    * - macro 7 failing before macro 1
      - 1
      - ``macro`` 7
-   * - coupling between two bits of one word, a limit of the algorithm
+   * - coupling from bit 12 to bit 40 of one word in macro 5
      - 1
-     - ``done`` set, ``fail`` clear, 2,582 cycles
+     - ``fail`` set, ``macro`` 5, ``background`` 3
+   * - coupling between two bits of one word, 7 pairs, 2 directions, 2 values, rise and fall, 10 macros
+     - 560
+     - ``fail`` set, ``macro`` the faulty macro, ``background`` the model's
+   * - deceptive read-destructive (macros 1 and 8), a limit of the algorithm
+     - 2
+     - ``done`` set, ``fail`` clear, 17,998 cycles
    * - the fault removed after each of the runs above
-     - 54
-     - ``done`` set, ``fail`` clear, 2,582 cycles
+     - 626
+     - ``done`` set, ``fail`` clear, 17,998 cycles
 
-``+test=bist`` passes with its eleven faulty runs, each with the same status as in this table, on the RTL and, through the sign-off's gatesim from three random starts and from all ones, on the synthesized and routed netlists of run ``release_1_1``. ``make bist-faults`` passed again in that run.
+A two-bit coupling whose forced value is the opposite of the aggressor's new value already fails in background 0, and the rest fail in the first background that gives the two bits different values.

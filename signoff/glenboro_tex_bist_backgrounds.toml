@@ -186,3 +186,17 @@ max = 100
 [[goal]]
 figure = "nets_rerouted"
 max = 3500
+
+# the ECO's own checks, each failing on its damaged input
+[[fault]]
+name = "eco_last_background"
+build = "python3 tests/cases/eco_last_background.py"
+command = "make eco-bist-faults"
+says = "the specification gives 17998"
+
+[[fault]]
+name = "eco_lef_pin"
+build = "python3 tests/cases/eco_lef_pin.py"
+command = "make eco-lef-compare"
+says = "pin axi_rvalid differs"
+needs = ["build/views/glenboro_tex.lef", "build/eco/bist_backgrounds/views/glenboro_tex.lef"]
