@@ -158,5 +158,5 @@ eco-signoff: eco-finish
 ECO_FROZEN := signoff/glenboro_tex_$(ECO).frozen.toml
 
 eco-frozen: eco-import
-	python3 flow/eco_frozen.py $(ECO_RESULTS)/eco_import.json $(ECO_BUILD)/frozen.toml
+	python3 flow/eco_frozen.py $(ECO_RESULTS)/eco_import.json $(ECO_PREFIX) $(ECO_BUILD)/frozen.toml
 	diff -q $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml

@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
-# usage: eco_frozen.py IMPORT_REPORT.json OUT.toml
+# usage: eco_frozen.py IMPORT_REPORT.json PREFIX OUT.toml
 import json
 import sys
 
-report_path, output = sys.argv[1:3]
+report_path, prefix, output = sys.argv[1:4]
 with open(report_path) as handle:
     report = json.load(handle)
-prefix = report["prefix"]
 flops = [name for name in report["cells_added"] if not name.startswith(prefix + "_")]
 removed = sorted(report["cells_removed"])
 names = [f"{prefix}_*"] + flops + removed + ["FILLER_*"]

@@ -389,7 +389,6 @@ for net in block.getNets():
 
 area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in created) / 1e6
 report = {
-    "prefix": prefix,
     "cells_added": [unescape(i.getName()) for i in created],
     "cells_removed": removed_cells + plan["removed_flops"],
     "area_added_um2": area,
