@@ -92,8 +92,22 @@ ECO_PLACE = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_place.tcl RUN_LOG_NAME_ST
 eco-place: eco-import
 	$(call eco_stage,eco_place,flow/eco_place.tcl flow/eco_release.py,eco_import,eco_2_release.odb,$(ECO_PLACE))
 
+# The wired nets are held as special wiring in a scratch design read from
+# DEF, where the router cannot move them; the nets that it routes there are
+# spliced back into the ECO's DEF, which is read into the routed database.
+ECO_ROUTE = openroad -python -no_splash -exit flow/eco_hold.py $(ECO_RESULTS)/eco_2_release.odb \
+	  $(ECO_RESULTS)/eco_3_held.odb $(ECO_RESULTS)/eco_3_routed.nets > $(ECO_FLOW)/logs/eco_3_hold.log 2>&1 && \
+	grep "^eco" $(ECO_FLOW)/logs/eco_3_hold.log && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_3_def ECO_DEF_ODB=eco_2_release > /dev/null && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_3_def ECO_DEF_ODB=eco_3_held > /dev/null && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_3_route && \
+	python3 flow/eco_splice.py $(ECO_RESULTS)/eco_2_release.def $(ECO_RESULTS)/eco_3_routed.def \
+	  $(ECO_RESULTS)/eco_3_routed.nets $(ECO_RESULTS)/eco_3_spliced.def && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route_merge.tcl RUN_LOG_NAME_STEM=eco_3_merge && \
+	cp $(ECO_RESULTS)/eco_2_release.sdc $(ECO_RESULTS)/eco_3_route.sdc
+
 eco-route: eco-place
-	$(call eco_stage,eco_route,flow/eco_route.tcl,eco_place,eco_3_route.odb,$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_3_route)
+	$(call eco_stage,eco_route,flow/eco_hold.py flow/eco_def.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_route_merge.tcl,eco_place,eco_3_route.odb,$(ECO_ROUTE))
 
 # the release's post-route repair (flow/eco.tcl) on the routed ECO
 ECO_REPAIR = cp $(ECO_RESULTS)/eco_3_route.odb $(ECO_RESULTS)/5_3_fillcell.odb && \
