@@ -341,6 +341,15 @@ for inst in created:
     inst.setLocation(x, y)
     inst.setPlacementStatus("PLACED")
 
+clock_roots = {}
+
+
+def flop_clock(inst):
+    if inst.getId() not in clock_roots:
+        clock_roots[inst.getId()] = clock_root(inst.findITerm("CLK").getNet())
+    return clock_roots[inst.getId()]
+
+
 # clock and scan connections of the added flops
 for inst, flop, peers, scan in added:
     here = center(inst)
@@ -350,8 +359,13 @@ for inst, flop, peers, scan in added:
         continue
     inst.findITerm("SE").connect(nearest.findITerm("SE").getNet())
     domain = clock_root(nearest.findITerm("CLK").getNet())
+    # the nearest link of any chain that stays within 2% of the shortest
+    lengths = [len(c["flops"]) for c in chains["chains"]]
     best = None
-    for chain in sorted(chains["chains"], key=lambda c: (len(c["flops"]), c["chain"])):
+    for chain in chains["chains"]:
+        longest = max(max(lengths), len(chain["flops"]) + 1)
+        if longest - min(lengths) > 0.02 * longest:
+            continue
         lockup_after = {lockup["after"] for lockup in chain["lockups"]}
         for position in range(len(chain["flops"]) - 1):
             before = instances.get(chain["flops"][position]) or registers.get(register_name(chain["flops"][position]))
@@ -359,10 +373,12 @@ for inst, flop, peers, scan in added:
             if before is None or after is None or chain["flops"][position] in lockup_after:
                 continue
             cost = math.dist(center(before), here) + math.dist(here, center(after)) - math.dist(center(before), center(after))
+            if best is not None and cost >= best[0]:
+                continue
+            if flop_clock(before) != domain or flop_clock(after) != domain:
+                continue
             if best is None or cost < best[0]:
                 best = (cost, chain, position, before, after)
-        if best is not None:
-            break
     if best is None:
         fail(f"no chain place for {flop['register']}")
     cost, chain, position, before, after = best
@@ -375,7 +391,7 @@ for inst, flop, peers, scan in added:
     scan_in.connect(output_iterm(inst).getNet())
     chain["flops"].insert(position + 1, unescape(inst.getName()))
     counter["flops stitched"] += 1
-    print(f"eco_import: {flop['register']} on chain {chain['chain']} after {chain['flops'][position]}")
+    print(f"eco_import: {flop['register']} on chain {chain['chain']} after {chain['flops'][position]}, {cost / 1000:.1f} um more")
 
 for chain in chains["chains"]:
     chain["length"] = len(chain["flops"])

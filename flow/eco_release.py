@@ -42,7 +42,7 @@ low_layers = {"M1", "M2"}
 victims = []
 unwired = 0
 for net in block.getNets():
-    if net.isSpecial() or net.getSigType() != "SIGNAL":
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         continue
     wire = net.getWire()
     if wire is None:
