@@ -20,7 +20,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
-.PHONY: eco-source eco-function eco-synth eco-import eco-place eco-route eco-repair eco-finish eco-views eco-signoff
+.PHONY: eco-source eco-function eco-synth eco-import eco-place eco-route eco-merge eco-slew eco-repair eco-finish eco-views eco-signoff
 
 # the patched copy; its design.json names the copy's files from the
 # project's root, as the sign-off reads them
@@ -93,31 +93,62 @@ eco-place: eco-import
 	$(call eco_stage,eco_place,flow/eco_place.tcl flow/eco_release.py,eco_import,eco_2_release.odb,$(ECO_PLACE))
 
 # The wired nets are held as special wiring in a scratch design read from
-# DEF, where the router cannot move them; the nets that it routes there are
-# spliced back into the ECO's DEF, which is read into the routed database.
+# DEF, where the router cannot move them. The nets that it routes there are
+# spliced back into the ECO's DEF, which is read into the routed database
+# with the platform's layer resistances, as every flow session sets them.
 ECO_ROUTE = openroad -python -no_splash -exit flow/eco_hold.py $(ECO_RESULTS)/eco_2_release.odb \
 	  $(ECO_RESULTS)/eco_3_held.odb $(ECO_RESULTS)/eco_3_routed.nets > $(ECO_FLOW)/logs/eco_3_hold.log 2>&1 && \
 	grep "^eco" $(ECO_FLOW)/logs/eco_3_hold.log && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_3_def ECO_DEF_ODB=eco_2_release > /dev/null && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_3_def ECO_DEF_ODB=eco_3_held > /dev/null && \
-	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_3_route && \
-	python3 flow/eco_splice.py $(ECO_RESULTS)/eco_2_release.def $(ECO_RESULTS)/eco_3_routed.def \
-	  $(ECO_RESULTS)/eco_3_routed.nets $(ECO_RESULTS)/eco_3_spliced.def && \
-	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route_merge.tcl RUN_LOG_NAME_STEM=eco_3_merge && \
-	cp $(ECO_RESULTS)/eco_2_release.sdc $(ECO_RESULTS)/eco_3_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_3_route
 
 eco-route: eco-place
-	$(call eco_stage,eco_route,flow/eco_hold.py flow/eco_def.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_route_merge.tcl,eco_place,eco_3_route.odb,$(ECO_ROUTE))
+	$(call eco_stage,eco_route,flow/eco_hold.py flow/eco_def.tcl flow/eco_route.tcl,eco_place,eco_3_routed.def,$(ECO_ROUTE))
 
-# the release's post-route repair (flow/eco.tcl) on the routed ECO
-ECO_REPAIR = cp $(ECO_RESULTS)/eco_3_route.odb $(ECO_RESULTS)/5_3_fillcell.odb && \
-	cp $(ECO_RESULTS)/eco_3_route.sdc $(ECO_RESULTS)/5_4_eco.sdc && \
+ECO_MERGE = python3 flow/eco_splice.py $(ECO_RESULTS)/eco_2_release.def $(ECO_RESULTS)/eco_3_routed.def \
+	  $(ECO_RESULTS)/eco_3_routed.nets $(ECO_RESULTS)/eco_3_spliced.def && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route_merge.tcl RUN_LOG_NAME_STEM=eco_3_merge && \
+	cp $(FLOW_BUILD)/glenboro_tex.sdc $(ECO_RESULTS)/eco_3_route.sdc
+
+eco-merge: eco-route
+	$(call eco_stage,eco_merge,flow/eco_splice.py flow/eco_route_merge.tcl,eco_route,eco_3_route.odb,$(ECO_MERGE))
+
+# Slew by sizing and buffering on the routed ECO (flow/eco_slew.tcl); the
+# nets on the changed cells and those whose wires cross them are routed again
+# as above. With nothing to repair the routed database passes through.
+ECO_SLEW = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=eco_5_slew && \
+	if [ ! -s $(ECO_RESULTS)/eco_5_slew.added ] || [ "$$(wc -w < $(ECO_RESULTS)/eco_5_slew.added)" = 0 ]; then \
+	  cp $(ECO_RESULTS)/eco_3_route.odb $(ECO_RESULTS)/eco_5_route.odb; \
+	else \
+	  openroad -python -no_splash -exit flow/eco_release.py $(ECO_RESULTS)/eco_5_slew.odb $(ECO_RESULTS)/eco_5_slew.added \
+	    $(ECO_RESULTS)/eco_5_release.odb > $(ECO_FLOW)/logs/eco_5_release.log 2>&1 && grep "^eco" $(ECO_FLOW)/logs/eco_5_release.log && \
+	  openroad -python -no_splash -exit flow/eco_hold.py $(ECO_RESULTS)/eco_5_release.odb \
+	    $(ECO_RESULTS)/eco_5_held.odb $(ECO_RESULTS)/eco_5_routed.nets > $(ECO_FLOW)/logs/eco_5_hold.log 2>&1 && \
+	  grep "^eco" $(ECO_FLOW)/logs/eco_5_hold.log && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_5_def ECO_DEF_ODB=eco_5_release > /dev/null && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_5_def ECO_DEF_ODB=eco_5_held > /dev/null && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew_route.tcl RUN_LOG_NAME_STEM=eco_5_route && \
+	  python3 flow/eco_splice.py $(ECO_RESULTS)/eco_5_release.def $(ECO_RESULTS)/eco_5_routed.def \
+	    $(ECO_RESULTS)/eco_5_routed.nets $(ECO_RESULTS)/eco_5_spliced.def && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew_merge.tcl RUN_LOG_NAME_STEM=eco_5_merge; \
+	fi && cp $(FLOW_BUILD)/glenboro_tex.sdc $(ECO_RESULTS)/eco_5_route.sdc
+
+eco-slew: eco-merge
+	$(call eco_stage,eco_slew,flow/eco_slew.tcl flow/eco_release.py flow/eco_hold.py flow/eco_def.tcl flow/eco_slew_route.tcl flow/eco_splice.py flow/eco_slew_merge.tcl,eco_merge,eco_5_route.odb,$(ECO_SLEW))
+
+# setup and slew of the routed ECO by threshold flavor (flow/eco_timing.tcl),
+# then the release's post-route repair of hold (flow/eco.tcl) with the
+# constraints that it reads in the release flow
+ECO_REPAIR = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_timing.tcl RUN_LOG_NAME_STEM=eco_4_timing && \
+	cp $(ECO_RESULTS)/eco_4_timing.odb $(ECO_RESULTS)/5_3_fillcell.odb && \
+	cp $(FLOW_BUILD)/glenboro_tex.sdc $(ECO_RESULTS)/5_4_eco.sdc && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb && \
 	cp $(ECO_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_route.sdc
 
-eco-repair: eco-route
-	$(call eco_stage,eco_repair,flow/eco.tcl,eco_route,5_route.odb,$(ECO_REPAIR))
+eco-repair: eco-slew
+	$(call eco_stage,eco_repair,flow/eco_timing.tcl flow/eco.tcl $(FLOW_BUILD)/glenboro_tex.sdc,eco_slew,5_route.odb,$(ECO_REPAIR))
 
 eco-finish: eco-repair
 	$(call eco_stage,eco_finish,$(FINISH_INPUTS),eco_repair,6_final.gds,$(ECO_ORFS) do-finish do-gds)

@@ -3,6 +3,11 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 read_def $::env(RESULTS_DIR)/eco_3_spliced.def
+# the layer resistances take their units from the libraries
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set unwired 0

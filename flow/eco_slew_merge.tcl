@@ -1,0 +1,25 @@
+# the slew repair's routed nets spliced into its database, read from DEF, then filler
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/eco_5_spliced.def
+# the layer resistances take their units from the libraries
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set unwired 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unwired }
+}
+if {$unwired} {
+    error "eco: $unwired nets have no wires after the splice"
+}
+puts "eco: antenna violations [check_antennas]"
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+write_db $::env(RESULTS_DIR)/eco_5_route.odb
