@@ -116,26 +116,25 @@ eco-merge: eco-route
 
 # Slew by sizing and buffering on the routed ECO (flow/eco_slew.tcl); the
 # nets on the changed cells and those whose wires cross them are routed again
-# as above. With nothing to repair the routed database passes through.
+# as above, with guides from that session's global route. With nothing to
+# repair the routed database passes through.
 ECO_SLEW = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=eco_5_slew && \
 	if [ ! -s $(ECO_RESULTS)/eco_5_slew.added ] || [ "$$(wc -w < $(ECO_RESULTS)/eco_5_slew.added)" = 0 ]; then \
 	  cp $(ECO_RESULTS)/eco_3_route.odb $(ECO_RESULTS)/eco_5_route.odb; \
 	else \
-	  openroad -python -no_splash -exit flow/eco_release.py $(ECO_RESULTS)/eco_5_slew.odb $(ECO_RESULTS)/eco_5_slew.added \
-	    $(ECO_RESULTS)/eco_5_release.odb > $(ECO_FLOW)/logs/eco_5_release.log 2>&1 && grep "^eco" $(ECO_FLOW)/logs/eco_5_release.log && \
-	  openroad -python -no_splash -exit flow/eco_hold.py $(ECO_RESULTS)/eco_5_release.odb \
+	  openroad -python -no_splash -exit flow/eco_hold.py $(ECO_RESULTS)/eco_5_slew.odb \
 	    $(ECO_RESULTS)/eco_5_held.odb $(ECO_RESULTS)/eco_5_routed.nets > $(ECO_FLOW)/logs/eco_5_hold.log 2>&1 && \
 	  grep "^eco" $(ECO_FLOW)/logs/eco_5_hold.log && \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_5_def ECO_DEF_ODB=eco_5_release > /dev/null && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_5_def ECO_DEF_ODB=eco_5_slew > /dev/null && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_5_def ECO_DEF_ODB=eco_5_held > /dev/null && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew_route.tcl RUN_LOG_NAME_STEM=eco_5_route && \
-	  python3 flow/eco_splice.py $(ECO_RESULTS)/eco_5_release.def $(ECO_RESULTS)/eco_5_routed.def \
+	  python3 flow/eco_splice.py $(ECO_RESULTS)/eco_5_slew.def $(ECO_RESULTS)/eco_5_routed.def \
 	    $(ECO_RESULTS)/eco_5_routed.nets $(ECO_RESULTS)/eco_5_spliced.def && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew_merge.tcl RUN_LOG_NAME_STEM=eco_5_merge; \
 	fi && cp $(FLOW_BUILD)/glenboro_tex.sdc $(ECO_RESULTS)/eco_5_route.sdc
 
 eco-slew: eco-merge
-	$(call eco_stage,eco_slew,flow/eco_slew.tcl flow/eco_release.py flow/eco_hold.py flow/eco_def.tcl flow/eco_slew_route.tcl flow/eco_splice.py flow/eco_slew_merge.tcl,eco_merge,eco_5_route.odb,$(ECO_SLEW))
+	$(call eco_stage,eco_slew,flow/eco_slew.tcl flow/eco_hold.py flow/eco_def.tcl flow/eco_slew_route.tcl flow/eco_splice.py flow/eco_slew_merge.tcl,eco_merge,eco_5_route.odb,$(ECO_SLEW))
 
 # setup and slew of the routed ECO by threshold flavor (flow/eco_timing.tcl),
 # then the release's post-route repair of hold (flow/eco.tcl) with the

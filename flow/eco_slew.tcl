@@ -70,6 +70,58 @@ foreach inst $changed {
     }
 }
 puts "eco: cells sized or added [llength $changed], nets on their pins [expr {$released}]"
+
+# The wires of other nets on M1 and M2 over a changed cell take the tracks
+# that its pins need, so those nets are routed again too (as
+# flow/eco_release.py does for the ECO's cells).
+set margin [expr {int(0.1 * [$block getDefUnits])}]
+set boxes {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+proc overlaps {x0 y0 x1 y1} {
+    foreach box $::boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} { return 1 }
+    }
+    return 0
+}
+set crossing 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set bbox [$wire getBBox]
+    if {![overlaps [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$item cget -layer] getName]
+            }
+            if {($layer eq "M1" || $layer eq "M2") && [overlaps [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                set hit 1
+                break
+            }
+        }
+    }
+    if {$hit} {
+        odb::dbWire_destroy $wire
+        incr crossing
+    }
+}
+puts "eco: nets whose wires cross a changed cell $crossing"
 set channel [open $::env(RESULTS_DIR)/eco_5_slew.added w]
 puts $channel [join $names \n]
 close $channel
