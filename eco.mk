@@ -197,10 +197,11 @@ eco-signoff: eco-finish
 	echo "eco-signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The frozen table names what the ECO plans to add and remove. The committed
-# file must equal the one written from this run's import report.
+# The frozen table names what the ECO plans to add and remove and what its
+# slew repair changes. The committed file must equal the one written from
+# this run's reports.
 ECO_FROZEN := signoff/glenboro_tex_$(ECO).frozen.toml
 
-eco-frozen: eco-import
-	python3 flow/eco_frozen.py $(ECO_RESULTS)/eco_import.json $(ECO_PREFIX) $(ECO_BUILD)/frozen.toml
+eco-frozen: eco-slew
+	python3 flow/eco_frozen.py $(ECO_RESULTS)/eco_import.json $(ECO_PREFIX) $(ECO_BUILD)/frozen.toml $(ECO_RESULTS)/eco_5_slew.added
 	diff -q $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml

@@ -93,8 +93,6 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set bbox [$wire getBBox]
-    if {![overlaps [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]} continue
     set paths [odb::dbWirePathItr]
     $paths begin $wire
     set path [odb::dbWirePath]
