@@ -346,11 +346,15 @@ The ECO's steps are make targets, each keeping its database and run again only w
    * - ``eco-import``
      - ``flow/eco_plan.py`` compares the two synthesized netlists register by register, pairing registers that only changed their name by the function of their inputs, and lists each register, macro pin and port whose input function differs; ``flow/eco_import.py`` copies the new netlist's input cones of those endpoints and the added flops into the routed database, connects their leaves to the nets of the registers, macros and ports of the same names, removes the gates and flops that only the old cones used, and stitches each added flop into the shortest chain at its nearest link
    * - ``eco-place``
-     - ``flow/eco_place.tcl`` legalizes the new cells with every other cell locked and routes the unwired nets globally; ``flow/eco_release.py`` takes the wires off every net whose M1 or M2 wiring crosses a new cell, since the router does not move wiring of a net that it does not route
+     - ``flow/eco_place.tcl`` legalizes the new cells with every other cell locked and routes the unwired nets globally, which checks the area and the congestion before detailed routing; ``flow/eco_release.py`` takes the wires off every net whose M1 or M2 wiring crosses a new cell, since that wiring holds the tracks of the new pins
    * - ``eco-route``
-     - ``flow/eco_route.tcl`` routes the unwired nets, repairs antennas and fills
+     - ``flow/eco_hold.py`` turns every net that keeps its wires into special wiring of the same shapes, and ``flow/eco_route.tcl`` routes the other nets in a session read from that DEF, where the router cannot move the held wiring
+   * - ``eco-merge``
+     - ``flow/eco_splice.py`` copies the routed nets into the DEF of the ECO's database, and ``flow/eco_route_merge.tcl`` reads it back with the platform's layer resistances and fills
+   * - ``eco-slew``
+     - ``flow/eco_slew.tcl`` sizes and buffers for slew on the extracted wiring, and the nets of the changed cells and those whose wires cross them are routed again as above
    * - ``eco-repair``
-     - the release's post-route repair (``flow/eco.tcl``), threshold flavors only
+     - ``flow/eco_timing.tcl`` gives faster threshold flavors to cells of paths under 5 ps of setup at SS, then the release's hold repair (``flow/eco.tcl``) gives slower ones for hold, both keeping every wire
    * - ``eco-finish``
      - the release's finish step and GDS
    * - ``eco-signoff``

@@ -21,5 +21,10 @@ if {$unwired} {
 puts "eco: antenna violations [check_antennas]"
 
 filler_placement $::env(FILL_CELLS)
+
+# supply pins of the new cells and the filler, as the floorplan connects them
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
 check_placement
 write_db $::env(RESULTS_DIR)/eco_3_route.odb
