@@ -181,7 +181,7 @@ eco-scan-sim-final: eco-finish
 	python3 scripts/scan_shift.py --chains $(ECO_RESULTS)/scan_chains.json --odb $(ECO_RESULTS)/6_final.odb --work $(ECO_BUILD)/scan_shift
 
 eco-four-state:
-	$(MAKE) --no-print-directory four-state FOUR_STATE_PATCH=$(CURDIR)/eco/$(ECO)/rtl.patch
+	python3 scripts/four_state.py --work $(ECO_BUILD)/four_state --design $(ECO_BUILD)/design.json
 
 # the whole BIST fault campaign on the patched copy (made by eco-source)
 eco-bist-faults:

@@ -235,6 +235,31 @@ Test
 
 ``test_mode`` and ``scan_en`` are static. The tester changes them only while the clocks are stopped, so no mode times them at speed. In test mode the reset synchronizers pass their pins straight through, and every clock gate is open while ``scan_en`` is high. Scan shift runs ``clk`` and ``cfg_clk`` in phase at up to 100 MHz. Chain 0 holds the two ``DLLx1`` lockup latches where it passes from ``clk`` to ``cfg_clk`` and back. The memory BIST is started and read through the TAP. The test document gives the chains, the procedures and the BIST.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the memory BIST by the ECO ``bist_backgrounds`` on the routed layout of release 1.1. The outline, the pins and their order, the supply pins, the power grid on M8 and M9 and the clock tree are those of release 1.1, so a copy stays where it is placed. The abstract's outline and pins are compared with release 1.1's by ``make eco-lef-compare``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2
+   * - GDS, netlist, SPEF at each corner
+     - take again: new cells, wires and flavor swaps of the ECO
+   * - timing models at each corner and mode
+     - take again, since the block's internal paths changed; the port budgets are unchanged
+   * - SDC of each mode
+     - take again: the files name the final database by its SHA-256, and their constraints are unchanged
+   * - scan chain description
+     - take again: 23 flops were added to the chains and 14 removed, and the chains hold 904 to 914 flops
+   * - BIST description (test document)
+     - take again: seven data backgrounds, the instruction ``BIST_MODE`` and the status field ``background``; ``BIST_CTRL`` and its one-bit write are unchanged
+   * - LEF, pin table, bump phase, placement rules
+     - unchanged
+
+A test program written for release 1.1 runs unchanged and gets the full run of all seven backgrounds, 17,998 cycles on an idle block instead of 2,582, so its wait for ``done`` must allow for that. It can limit a run to the all-zero background, 2,584 cycles, through ``BIST_MODE``.
+
 Routing and keep-outs
 ---------------------
 

@@ -34,12 +34,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--patch", help="patch applied with -p1 to a copy of the sources first")
+    parser.add_argument("--design", default="design.json", help="design description whose files are simulated")
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
     work = os.path.abspath(arguments.work)
 
     # sources
-    with open("design.json") as channel:
+    with open(arguments.design) as channel:
         design = json.load(channel)
     source = os.path.join(work, "source")
     shutil.rmtree(source, ignore_errors=True)
