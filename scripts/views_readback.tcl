@@ -601,7 +601,7 @@ result [expr {$netlist_ports eq $model_ports && $scan_flops > 0}] netlist "[llen
 
 set chains [read_text $views/glenboro_tex_scan_chains.json]
 set chain_faults {}
-set lengths [regexp -all -inline {"scan_in": "(scan_in\[\d+\])", "scan_out": "(scan_out\[\d+\])", "length": (\d+)} $chains]
+set lengths [regexp -all -inline {"scan_in":\s*"(scan_in\[\d+\])",\s*"scan_out":\s*"(scan_out\[\d+\])",\s*"length":\s*(\d+)} $chains]
 foreach {match scan_in scan_out length} $lengths {
     foreach pin [list $scan_in $scan_out] {
         if {$pin ni $lef_pins} { lappend chain_faults "$pin is no pin of the abstract" }
