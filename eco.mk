@@ -85,7 +85,7 @@ eco-import: eco-synth finish
 
 ECO_PLACE = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_place.tcl RUN_LOG_NAME_STEM=eco_2_place ECO_ADDED=$(ECO_RESULTS)/eco_import.added && \
 	openroad -python -no_splash -exit flow/eco_release.py $(ECO_RESULTS)/eco_2_place.odb $(ECO_RESULTS)/eco_import.added \
-	  $(ECO_RESULTS)/eco_2_release.odb > $(ECO_FLOW)/logs/eco_2_release.log 2>&1; \
+	  $(ECO_RESULTS)/eco_2_release.odb $(ECO_RESULTS)/eco_import.nets > $(ECO_FLOW)/logs/eco_2_release.log 2>&1; \
 	status=$$?; grep "^eco" $(ECO_FLOW)/logs/eco_2_release.log; test $$status -eq 0 && \
 	cp $(ECO_RESULTS)/eco_2_place.sdc $(ECO_RESULTS)/eco_2_release.sdc
 

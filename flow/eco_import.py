@@ -36,6 +36,17 @@ with open(chains_path) as handle:
     chains = json.load(handle)
 
 instances = {unescape(inst.getName()): inst for inst in block.getInsts()}
+
+
+def net_pins(net):
+    return sorted(f"{i.getInst().getName()}/{i.getMTerm().getName()}" for i in net.getITerms()) + \
+        sorted(b.getName() for b in net.getBTerms())
+
+
+# the pins of every signal net before the import, to find the nets whose
+# wires no longer fit their pins
+start_pins = {net.getName(): net_pins(net) for net in block.getNets()
+              if not net.isSpecial() and net.getWire() is not None}
 registers = {}
 for name, inst in instances.items():
     if re.match(r"^(DFF|SDF)", inst.getMaster().getName()):
@@ -403,12 +414,36 @@ for net in block.getNets():
         odb.dbNet_destroy(net)
         counter["empty nets removed"] += 1
 
+changed_nets = sorted(name for name, pins in start_pins.items()
+                      if block.findNet(name) is not None and net_pins(block.findNet(name)) != pins)
+with open(report_path.replace(".json", ".nets"), "w") as handle:
+    handle.write("\n".join(changed_nets) + "\n")
+print(f"eco_import: wired nets whose pins changed {len(changed_nets)}")
+
+# Registers that the patched RTL names otherwise take their new names, so
+# that the netlist matches the patched RTL and its synthesis by name.
+renamed = []
+for new_name, old_name in sorted(plan.get("renamed_registers", {}).items()):
+    inst = instances.get(old_name)
+    if inst is None or block.findInst(escape(new_name)) is not None:
+        fail(f"register {old_name} cannot take the name {new_name}")
+    inst.rename(escape(new_name))
+    renamed.append([old_name, new_name])
+counter["registers renamed"] += len(renamed)
+new_names = dict(renamed)
+for chain in chains["chains"]:
+    chain["flops"] = [new_names.get(name, name) for name in chain["flops"]]
+    for lockup in chain["lockups"]:
+        lockup["after"] = new_names.get(lockup["after"], lockup["after"])
+
+
 area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in created) / 1e6
 report = {
     "cells_added": [unescape(i.getName()) for i in created],
     "cells_removed": removed_cells + plan["removed_flops"],
     "area_added_um2": area,
     "area_removed_um2": removed_area / 1e6,
+    "registers_renamed": renamed,
     "counts": dict(counter),
     "chains": {c["chain"]: c["length"] for c in chains["chains"]},
 }

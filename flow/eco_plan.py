@@ -460,7 +460,7 @@ def main():
         "changed_endpoints": endpoints,
         "added_flops": flops,
         "removed_flops": [old.registers[r] for r in removed],
-        "renamed_registers": {new_name: old_name for new_name, old_name in sorted(alias.items())},
+        "renamed_registers": {new.registers[new_name]: old.registers[old_name] for new_name, old_name in sorted(alias.items())},
         "cells": cells,
         "net_names": {str(b): new.names.get(b, "") for c in cells + flops for r in c["pins"].values()
                       if "net" in r for b in [r["net"]]},

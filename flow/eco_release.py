@@ -1,9 +1,10 @@
-# usage: openroad -python -exit flow/eco_release.py IN.odb ADDED OUT.odb
+# usage: openroad -python -exit flow/eco_release.py IN.odb ADDED OUT.odb [CHANGED_NETS]
 import sys
 
 import odb
 
 source, added_path, output = sys.argv[1:4]
+changed_path = sys.argv[4] if len(sys.argv) > 4 else None
 db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
@@ -66,10 +67,23 @@ for net in block.getNets():
                 break
     if hit:
         victims.append(net)
+
+# A net whose pins changed in the import keeps wires that reach the old pins
+# only, so it is routed again whole.
+changed = 0
+victim_names = {net.getName() for net in victims}
+if changed_path:
+    with open(changed_path) as handle:
+        for name in (line.strip() for line in handle):
+            net = block.findNet(name) if name else None
+            if net is not None and net.getWire() is not None and name not in victim_names:
+                victims.append(net)
+                changed += 1
+print(f"eco: nets without wires after the import {unwired}")
+print(f"eco: nets whose wires cross a new cell {len(victims) - changed}")
+print(f"eco: nets whose pins changed in the import {changed}")
 for net in victims:
     odb.dbWire_destroy(net.getWire())
-print(f"eco: nets without wires after the import {unwired}")
-print(f"eco: nets whose wires cross a new cell {len(victims)}")
 
 # only the unwired nets keep guides, so that the router routes only them
 routed = 0
