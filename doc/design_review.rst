@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reading concrete cases through it, with nothing run. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it with its result. Runs named ``+test=...`` are testbench runs. Rows R1 to R11 come from the review of the plan, rows R12 to R14 from the second review, and later rows from the project's own work.
+The plan was reviewed twice against the requirements by reading concrete cases through it, with nothing run. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it with its result. Runs named ``+test=...`` are testbench runs. Rows R1 to R11 come from the review of the plan, rows R12 to R14 from the second review, rows R22 to R26 from the review of the plan for the ECO ``bist_backgrounds``, and the other rows from the project's own work.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,29 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - minor
      - Further draws of windows (``--seed``) on the release layout, tallied by ``scripts/drc_windows.py``.
      - run ``drc_seeds``: no marker in a judged rule in any of fourteen draws, which together judged 321 of the 408 windows (78.7%) and 317 of the 356 windows mostly outside the macros; 87 windows are still unjudged, and the last draws add almost none
+   * - R22
+     - Seven backgrounds make a run about seven times longer, which breaks the testbench as it stood (a 600,000-cycle watchdog, a fixed wait of 3,500 cycles after a TAP reset, 21 status polls of about 1,000 cycles), and ``+test=bist`` with all its runs over every background would take the sign-off's twelve runs over 40 s.
+     - serious
+     - The watchdog grows by twice each run's specified count, ``done`` must come within twice that count, and the wait after a TAP reset follows the zero-only count. Faulty runs in ``+test=bist`` choose background 0 alone, except seven full runs, six of them with a fault that only one further background detects.
+     - ``+test=bist`` and the twelve runs in run ``eco_bist_backgrounds``: passes on the patched RTL in the sign-off of run ``eco_bist_backgrounds`` (twelve runs 27.5 s together, ``+test=bist`` 6.1 s, 17,998 cycles for the full run); ``make eco-bist-faults`` passes with 626 faulty runs in that run; ``+test=bist`` on the ECO's final netlist fails (open, ``signoff/pending``)
+   * - R23
+     - A wider ``BIST_CTRL`` would shift the one-bit write procedure, so every BIST run of the testbench and of the chip team's test program would fail.
+     - serious
+     - ``BIST_CTRL`` keeps its one bit. The run choice is a new instruction, ``BIST_MODE`` (``1010``), with its own one-bit register that defaults to all backgrounds and is cleared in Test-Logic-Reset; the new status field takes bits 27 to 25, which read zero before.
+     - ``+test=bist`` (capture, default after a TAP reset and after Test-Logic-Reset, a ``BIST_MODE`` write that starts no run, the zero checks of bits 31 to 28 and 7): passes on the patched RTL in run ``eco_bist_backgrounds``, mutants 30 of 30 and 20 of 20 caught; on the ECO's final netlist ``BIST_MODE`` reads back 0 (open)
+   * - R24
+     - One central expected-word register with its flops in one strip would put 640 loads across the die and take the chain lengths 4 to 9% apart.
+     - serious
+     - Each macro compares next to its read register against the complement of its wrapper's own data register, which the engine holds unchanged through the reads. The ECO's 23 new chain flops go on the shortest chains at their nearest links.
+     - run ``eco_bist_backgrounds``: 16 chains of 904 to 914 flops (1.11% apart), 23 new flops each at most 1.8 um of scan wire from its link; scan shift on the ECO's routed netlist passes over 1,074 cycles
+   * - R25
+     - The outline leaves about 145 um2 at the 55% bound, and 640 XOR gates alone take about 84 um2.
+     - serious
+     - The compare uses the wrappers' data registers as its expected words and replaces the old AND and OR reduction trees and the engine's 14 compare registers. The area is checked at the patched RTL's synthesis and again at placement and global route.
+     - run ``eco_bist_backgrounds``: +123.7 um2 at synthesis, 54.93% utilization at placement and global route and in the final layout (cells 15,614.8 um2 against 15,494.7), within the 145 um2 budget
+   * - R26
+     - Editing the frozen RTL in place would break the rebuild of release 1.1 and the requirements' rule for an ECO, and a new pass of the whole flow could not keep the released layout.
+     - serious
+     - The RTL and testbench change is a patch in ``eco/bist_backgrounds`` applied to a copy; the ECO is a scripted stage on release 1.1's routed database, with its own sign-off configuration and a frozen table.
+     - run ``eco_bist_backgrounds``: the patches, the ECO stages and ``signoff/glenboro_tex_bist_backgrounds.toml`` are in place, and ``make finish`` keeps building release 1.1; the ECO's sign-off still fails on open nets, register names and spacing markers (``signoff/pending``), so release 1.2 is not signed off
+

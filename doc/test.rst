@@ -48,6 +48,8 @@ The chains are stitched in placement order. The die is cut into 16 vertical stri
      - no
      - 0
 
+The ECO of release 1.2 removes 14 flops from the chains and adds 23, each at the nearest link of a chain that stays within 2% of the shortest, so its chains hold 904 to 914 flops (run ``eco_bist_backgrounds``, chains 0 to 15: 907, 910, 906, 904, 908, 914, 909, 908, 907, 907, 907, 907, 907, 907, 907, 908). Its chain file is written by the ECO's import in the same format.
+
 Chain file
 ~~~~~~~~~~
 
@@ -305,9 +307,9 @@ The macro models take faults that the testbench plants by macro number, word and
 
 The run ``+test=bist`` makes seven runs of all seven backgrounds: one on the idle block, and one for each of backgrounds 1 to 6 with a coupling fault between two bits of one word that only that background detects. The one for background 6 is a rise of bit 0 that sets bit 32 to 1, in macro 3. During each of these runs ``zero_only`` is written to 1, and the run must still take the full count. The other faulty runs choose background 0 alone: one fault in each of the ten macros, the classes taken in turn, and then the same stuck-at-1 word in macros 2 and 6, which fail in the same cycle. Every faulty run is followed by a run with the fault removed and a burst of 16 pixels checked against the reference model. After the run with macros 2 and 6, ``BIST_STATUS`` is also read across a core reset, in the two TCK cycles in which the TAP still sees ``done``. That read must show ``done`` and the failing run, and a read after the lag must be all zero.
 
-``make bist-faults`` runs the testbench with ``+test=bist_faults``, in full runs only. It plants every class above in every macro, with coupling to the word above or below for both transitions, two pairs of macros that fail in the same cycle (2 and 6, 0 and 9), a pair in which macro 7 fails before macro 1, the coupling between bits 12 and 40 of one word that release 1.1 passed, and coupling between two bits of one word in every macro for the pairs at distance 1, 2, 4, 8, 16 and 32 and for bits 0 and 63, with the aggressor below and above the victim, for both forced values and for a rise and a fall of the aggressor. The expected background of each case comes from a model of the March in the testbench. The cases are dealt round-robin to ``+parts`` runs of the testbench side by side (``+part`` selects one).
+``make eco-bist-faults`` runs the testbench with ``+test=bist_faults``, in full runs only. It plants every class above in every macro, with coupling to the word above or below for both transitions, two pairs of macros that fail in the same cycle (2 and 6, 0 and 9), a pair in which macro 7 fails before macro 1, the coupling between bits 12 and 40 of one word that release 1.1 passed, and coupling between two bits of one word in every macro for the pairs at distance 1, 2, 4, 8, 16 and 32 and for bits 0 and 63, with the aggressor below and above the victim, for both forced values and for a rise and a fall of the aggressor. The expected background of each case comes from a model of the March in the testbench. The cases are dealt round-robin to ``+parts`` runs of the testbench side by side (``+part`` selects one).
 
-.. list-table:: Results of ``make bist-faults`` on the patched RTL
+.. list-table:: Results of ``make eco-bist-faults`` on the patched RTL (run ``eco_bist_backgrounds``)
    :header-rows: 1
 
    * - Case
@@ -336,3 +338,5 @@ The run ``+test=bist`` makes seven runs of all seven backgrounds: one on the idl
      - ``done`` set, ``fail`` clear, 17,998 cycles
 
 A two-bit coupling whose forced value is the opposite of the aggressor's new value already fails in background 0, and the rest fail in the first background that gives the two bits different values.
+
+``+test=bist`` passes on the patched RTL and, through the sign-off's gatesim, on the patched synthesized netlist of run ``eco_bist_backgrounds``. On that run's final netlist it fails: after ``BIST_MODE`` is written to 1 it reads back 0. That layout is not signed off, and the cause is open.

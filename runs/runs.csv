@@ -28,3 +28,6 @@ release_1_0,2026-12-25,416bfb8,GDS and sign-off with the release bars,7.4,,3.06,
 bist_faults,2026-12-26,d352055,RTL and hand-built gate-level simulation,,,,,,,,make bist-faults: 54 faulty and 54 passing BIST runs pass (every class in every macro; lowest of two same-cycle failures reported; intra-word coupling undetected as expected); coverage 100%/100% of 1582 lines and 587 branches without the BIST exclusion; mutants 30/30 and 20/20 (mutant 90 killed by +test=bist); damaged input bist_highest_macro caught
 drc_seeds,2026-12-26,782261a,sign-off DRC on further window draws,,,,,0,,,signoff --only drc --seed 1 to 13 on the layout of release_1_0 (GDS equal to release_1_1 by strmcmp); 0 violations in judged rules in every draw; 321 of 408 windows judged over fourteen draws (78.7%); 317 of 356 windows mostly outside the macros (89.0%)
 release_1_1,2026-12-26,37e6d72,GDS and sign-off with the release bars,7.4,,3.06,0,0,15495,109166,fresh clone made at d8a6bd6 and brought forward to 37e6d72 before the post-route repair; 8 threads; 3 h 23 min; DRT 87.4 min 38.6 GiB 0 violations; GDS equal to release_1_0 (strmcmp); 14 flavor swaps; SIGNOFF PASS under --release (30 passed; 4 n/a); coverage 100%/100% of 1582/587 without BIST exclusion; mutants 30/30 and 20/20; faults 16/16; make bist-faults pass; stand-alone hand-off SDCs read back
+eco_route_guides_dropped,2026-12-26,7f07b21,ECO detailed route (stopped),,,,0,,,,3276 nets routed on the routed database with the guides of wired nets dropped; 12387 then 2415 violations; stopped in the third pass by DRT-1231 on descriptors[352]/SE whose net kept its wires; 38.5 GB
+eco_route_held_signal,2026-12-26,7ace752,ECO detailed route (stopped),,,,0,1,,,3276 nets routed with every wired signal net held as special wiring; 6191 to 1 violation in six passes; the last (a short with the held clock leaf clknet_leaf_0_clk_regs) stayed; stopped at pass 20; 20 GB
+eco_bist_backgrounds,2026-12-26,6b31ea3,ECO GDS and sign-off of the ECO configuration,5.4,,3.20,0,147,15615,,synthesis +123.7 um2; 103 endpoints 24 flops added 14 removed 1289 renamed 1353 cells imported 540 swept; utilization 54.93%; 3395 nets routed with others held (0 violations in 8 passes) and 14 in the slew round; 41 flavor swaps; flow setup and hold from its own extraction; sign-off failed frozen routing lvs parasitics drc equiv rtl gatesim goals (1062 open nets whose pins the import changed; renamed registers not paired); passed slack electrical grid power ir bench coverage mutants crossings; make eco-bist-faults 626 faulty runs pass

@@ -1,0 +1,236 @@
+ECO bist_backgrounds on the release 1.1 layout
+==============================================
+
+Run ``eco_bist_backgrounds`` brought the BIST change of release 1.2 (March C-
+over seven data backgrounds, compared next to each macro) into the routed
+database of release 1.1 with the ECO targets of ``eco.mk``. It ran in a clone
+of the repository at ``/work/rel11`` whose build folder holds the release pass
+``release_1_1`` (every release stage printed "inputs unchanged"), on 8 threads.
+The scripts were changed between the attempts below; the stage keys rerun only
+what a change touches.
+
+Synthesis and import
+--------------------
+
+The patched copy (``rtl.patch`` and ``bench.patch``) synthesized with the
+release's script to 106,039 cells and 18,351.5 um2, against 105,169 cells and
+18,227.9 um2 for release 1.1, so +123.7 um2 at synthesis against the budget of
+145 um2 (3 min 35 s). ``flow/eco_plan.py`` read both netlists (1 min)::
+
+   eco_plan: registers paired by function 1289
+   eco_plan: endpoints changed 103 ({'flop': 103}), flops added 24,
+             flops removed 14, registers renamed 1289, cells imported 1353
+
+The 1,289 renamed registers are the read registers of the eight banks and the
+queue head, the wrappers' data registers and the engine's last check stage,
+which now drive nets between other units and take those nets' names. They keep
+their places and names in the layout. The changed endpoints are the engine's
+data word (64), its address, enables and control, the bank wrappers' BIST
+enables, ``run_fail``, ``run_macro`` and the TAP's shift and output registers.
+The added flops are the ten compare registers, the background, gap, polarity
+and run-choice registers of the engine, the three status background bits and
+the TAP's ``zero_only``. The removed flops are the engine's ten central
+``mismatch`` registers and four ``check_expect`` registers.
+
+A first draw of the plan with unbiased random patterns missed the compare
+registers: a 64-input AND or OR reads 1 on almost every unbiased pattern, so
+the old and new compare functions looked equal. The plan now uses patterns at
+six densities of ones, which tell them apart, and the sign-off's ``equiv``
+compares the final netlist with the patched netlist as the last word.
+
+``flow/eco_import.py`` (1 min)::
+
+   eco_import: cells imported 1353
+   eco_import: cells swept 540
+   eco_import: endpoints rewired 103
+   eco_import: flops added 24
+   eco_import: flops removed 14
+   eco_import: flops stitched 23
+   eco_import: cell area added 179.57 um2, removed 59.79 um2, net 119.77 um2
+
+The 23 scan flops went to the nearest link of any chain that stays within 2%
+of the shortest, each adding at most 1.8 um of scan wire. A first version
+took the shortest chain only and put 14 of them on chain 3, across the die
+from their compare units. The chains now hold 904 to 914 flops (1.1%).
+
+Placement and global routing
+----------------------------
+
+``flow/eco_place.tcl`` legalized the 1,377 new cells with 108,612 cells locked
+(none moved) and routed the unwired nets globally without overflow::
+
+   eco: utilization 54.93% of the core (cells and macros 20336.2 um2)
+
+The M1 and M2 wiring of 2,018 nets (1,899 signal and 119 clock nets) crossed
+a new cell or lay within 0.1 um of one, and ``flow/eco_release.py`` took their
+wires off, so 3,395 nets were to be routed: the 1,381 new and rewired nets and
+these 2,018.
+
+Detailed routing
+----------------
+
+Why the router marks wiring that it did not touch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The post-route repair of the release candidate (run ``release_candidate``)
+routed 23 nets on the routed database and counted 446 violations at 30% of the
+router's first pass and 1,054 at 80%, far more than 23 nets can carry. Its
+nets that kept their wires had their global route guides dropped, so that the
+router would route only the others. Attempt 1 below did the same on this ECO,
+and the router stopped in its third pass on a net that it had not been asked
+to route::
+
+   [ERROR DRT-1231] Pin descriptors\[352\]$_DFF_P_/SE does not have access point
+
+The pin's net (``net29650``, a scan-enable branch of 46 pins) kept its wires
+and had no guides, and the flop lies 33.5 um from the nearest new cell. So the
+router takes every wired net in a window into its search and repair: where a
+new route meets existing wiring, it rips up the old net too. A net without
+guides can then neither be planned nor reach its pins, which leaves markers
+that no later pass removes (the thousand of ``release_candidate``) or stops
+the router (this attempt). Wire type ``FIXED`` does not stop it.
+
+The fix holds every net that keeps its wires as special wiring: ``flow/
+eco_hold.py`` turns each such net's wire into special wires of the same shapes
+in a scratch copy, which is written as DEF and read into a session of its own
+(``flow/eco_route.tcl``), where global and detailed routing see only the nets
+without wires. ``flow/eco_splice.py`` then copies the routed nets' entries
+into the DEF of the ECO's own database, and ``flow/eco_route_merge.tcl`` reads
+that DEF back. The held nets' wiring is therefore the release's, shape for
+shape.
+
+============================ ================ =================== ==================
+attempt                      nets routed      passes              end
+============================ ================ =================== ==================
+``release_candidate`` repair 23               stopped at 80% of 1 1,054 violations
+1: guides dropped            3,276            2 and part of 3     DRT-1231, 38.5 GB
+2: wired nets held           3,276            20 (stopped)        1 violation left
+3: clock nets released too   3,395            8                   0 violations, 20 GB
+============================ ================ =================== ==================
+
+Attempt 1 counted 12,387 violations after its first pass and 2,415 after its
+second, with a peak of 38.5 GB. Attempt 2 went from 6,191 to 1 in six passes,
+and the last one, a short on M2 between the held clock net
+``clknet_leaf_0_clk_regs`` and a new net, stayed: the release step had
+looked only at signal nets, so a clock leaf held its wire over a new cell's
+pin. Attempt 3 also takes the wires off clock nets that cross a new cell, and
+went 6,030, 815, 552, 30, 8, 3, 3, 0 in eight passes (25 min 36 s for import,
+placement and routing together, 20 GB).
+
+Parasitics of a database read from DEF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first read-back of attempt 3 came from a session that read only the LEF
+files and the spliced DEF. The release's repair (``flow/eco.tcl``) then
+extracted it at +28.2 ps of setup at SS, and the same wiring written again by
+a flow session at -8.0 ps with 25 pins over their slew limit. Both SPEFs have
+the same nets and the same 102.6 pF in all, but the first has 17.3 Mohm of
+wire resistance in all and the second 36.6 Mohm (release 1.1: 36.0 Mohm).
+Every flow session sets the platform's layer resistances (``setRC.tcl``,
+``set_layer_rc``), which the database keeps and extraction reads, and a
+database made from LEF and DEF has the LEF's values instead. The read-back now
+loads the libraries for their units and sets the same resistances.
+
+Repair after routing
+--------------------
+
+With the real parasitics the routed ECO had -7.97 ps of setup at SS, on the
+pixel queue's head register (``bist_read_data[521]`` to ``[566]``, names of
+release 1.1), and 25 pins over the 320 ps slew limit, all loads of
+``net27796``, a 112-pin net that the ECO routed again because its M2 wiring
+crossed a new cell. Its wire grew from 100.4 to 102.4 um, with a little more
+on M3, and its slowest pins went from under the limit to 332.6 ps. The two
+repairs keep every other wire:
+
+- ``flow/eco_slew.tcl`` sizes and buffers for slew on the extracted wiring:
+  ``repair_design`` added one buffer (``wire1``) to ``net27796``. The nets on
+  the buffer and the 12 nets whose wires cross it were routed again with all
+  others held (14 nets, 156, 48, 10 and 0 violations in four passes).
+- ``flow/eco_timing.tcl`` gives the cells of each path under 5 ps of setup at
+  SS, endpoint first, and each driver of a pin over its slew limit, their next
+  faster threshold flavor, where no signal pin's hold at FF falls below the
+  smaller of its value before and 3 ps: 41 swaps in two rounds.
+
+Then ``flow/eco.tcl``, the release's hold repair, found no endpoint under 3 ps
+at FF and swapped nothing.
+
+==================== ========== ============ ============ =============
+figure (flow's view) routed     after sizing after flavor after hold
+==================== ========== ============ ============ =============
+setup at SS (ps)     -7.99      -7.97        +5.40        +5.40
+hold at FF (ps)      +3.20      +3.20        +3.20        +3.20
+pins over slew limit 25         0            0            0
+==================== ========== ============ ============ =============
+
+Finish and the ECO's own checks
+-------------------------------
+
+The release's finish step wrote ``6_final.odb`` and the GDS (20 min 16 s for
+the read-back, the slew round, the repairs and finish). On that layout, with
+the views written by ``make eco-views``:
+
+- ``make eco-check-final``: every item passes; die 232.848 x 166.320 um,
+  cells 15,614.8 um2 with taps (release 1.1: 15,494.7), utilization 54.93%,
+  SLVT 10.35% of the cells, hold buffers 2.03% of the cell area, 16 chains of
+  904 to 914 flops (1.11% apart).
+- ``make eco-views-readback``: 3 corners pass, after the read-back learned to
+  read a chain description with one field a line (it stopped on it first).
+- ``make eco-lef-compare``: the abstract's size and all 452 pins equal
+  release 1.1's.
+- ``make eco-check-shift-exceptions``: pass.
+- ``make eco-scan-sim-final``: 16 chains pass over 1,074 shift cycles.
+- ``make eco-four-state``: 7 control outputs known from 22.9 ns.
+- ``make eco-bist-faults``: BENCH PASS in each of four parts, 626 faulty runs
+  (624 failing as expected, the two read-destructive cases passing as the
+  limit of the algorithm) and 626 passing runs, 404 s.
+- ``make eco-frozen``: the committed frozen table equals the one written from
+  this run's reports.
+
+Sign-off
+--------
+
+``signoff run signoff/glenboro_tex_bist_backgrounds.toml --record`` on this
+layout (8 threads, started beside the own checks above):
+
+=========== ============== ================================================================
+check       result         figures and cause
+=========== ============== ================================================================
+design      pass           14 items; BIST 17,998 cycles on the idle block
+bench       pass           12 runs; 27.5 s together, ``+test=bist`` 6.1 s, timed one by one
+                           on the sign-off's build beside two other jobs
+coverage    pass           5 items
+mutants     pass           2 items (30 and 20 drawn)
+crossings   pass           16 items, with the new qualified crossing of ``bist_zero_only``
+slack       pass           90 items, every mode at SS, TT and FF
+electrical  pass           25 items (no slew over after the slew round)
+power, ir   pass           5 and 2 items
+grid        pass           7 items, once the new cells' supply pins were connected (the
+                           first try, stopped, found them open)
+frozen      fail           10 of 11: ports, pins, pin order, outline, placement, clock tree
+                           and M8, M9, V7, V8 pass; the table named 3 patterns that match no
+                           change (the new cells, the slew buffer, the filler)
+routing     fail           2 of 23: 1,062 nets open, and about 530 corner spacing and
+                           end-of-line markers on M1 to M6
+lvs         fail           5 of 7: the same open nets
+parasitics  fail           0 of 3: the same nets have partial parasitics
+drc         fail           3 of 8: 147 markers in M1.A.1, M2.S.6, M3.S.6, M4.S.2, M5.S.2
+equiv       fail           4 of 6: the renamed registers are not paired
+rtl         fail           5 of 6: 1,465 of 14,612 registers differ, the same cause
+gatesim     fail           23 of 24: ``+test=bist`` on the final netlist reads ``BIST_MODE``
+                           back as 0 after writing 1; the synthesized netlist passes
+goals       fail           11 of 12: 3,787 nets routed again, against 3,500
+=========== ============== ================================================================
+
+The open nets are wired nets to which the import added a pin, mostly the
+read registers' outputs that now also feed a compare gate: they kept their
+old wires, which do not reach the new pin. The release step looked only at
+wires crossing new cells. The renamed registers keep their release names,
+and with ten wrappers holding equal data registers, equiv and rtl cannot pair
+them by function. Both are fixed in the scripts after this run (commit
+``eb7a33f``): every wired net whose pins the import changes is routed again
+(1,635 nets in a dry run of the import), and the 1,289 renamed registers take
+the patched RTL's names in the layout and the chain description. The frozen
+table now names only removed cells and new clock sinks. The spacing markers
+and the ``BIST_MODE`` read-back on the final netlist are not yet explained.
+None of these fixes has run through the flow yet, so the ECO is not signed
+off; the open items stand in ``signoff/pending``.

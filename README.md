@@ -6,6 +6,12 @@ Glenboro-TEX is the YCbCr sampler of a GPU texture unit. It takes pixel requests
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`, `integration.rst`, `design_review.rst`), the RTL in `rtl/`, the macro models in `models/`, the testbench and its reference model in `tb/`, the constraints by mode in `constraints/`, the flow in `flow/` and `flow.mk`, the project's own checks in `scripts/`, and the run records in `runs/`.
 
+## Release 1.2, in progress
+
+Release 1.2 changes the memory BIST by a functional ECO on the routed layout of release 1.1. March C- with all-zero and all-one words could not detect coupling between two bits of one word, the limit that the test document stated and the fault campaign showed. The engine now runs March C- over seven data backgrounds (the all-zero word and the six words whose bit i is bit k of i), 17,998 cycles on an idle block, compares each macro's reads next to its read register, and reports the first failing background. `BIST_CTRL` keeps its one bit; the new TAP instruction `BIST_MODE` can limit a run to the all-zero background. The released RTL, testbench and flow stay as they are: the change is two patches in `eco/bist_backgrounds`, and `make eco-finish` brings it into release 1.1's routed database cell by cell, keeping the outline, pins, power grid and clock tree (`doc/specification.rst`, section on the ECO). `signoff/glenboro_tex_bist_backgrounds.toml` is its sign-off configuration, with a frozen table and its own bounds.
+
+Release 1.2 is not signed off, and release 1.1 stays the signed-off release. The ECO's run `eco_bist_backgrounds` (`runs/eco_bist_backgrounds.rst`) brought the patched netlist into the layout with 1,353 imported cells, 540 cells and 14 flops removed, 24 flops added and 1,289 registers renamed, +119.8 um2 of cells (budget 145 um2, utilization 54.93%), routed 3,395 nets with every other net held and ended with 0 router violations, +5.4 ps of setup at SS and +3.20 ps of hold at FF in the flow's own timing, and the outline, pins, power grid and clock tree unchanged. Its own checks pass (layout figures, views read back, abstract equal to release 1.1's, shift exception proof, scan shift, four-state, the BIST fault campaign with 626 faulty runs). The sign-off of `signoff/glenboro_tex_bist_backgrounds.toml` passes timing, slew, grid, IR, power, bench, coverage, mutants and crossings, and fails on 1,062 nets that kept wires not reaching a pin that the import added, on 1,289 renamed registers that equiv and rtl cannot pair, on spacing markers where the new routing meets held wiring, and on `+test=bist` of the final netlist, which reads `BIST_MODE` back as 0. The first two are fixed in the scripts but not yet run through the flow; each item stands in `signoff/pending`. The release pass from a fresh clone has not been run.
+
 ## Release 1.1
 
 Release 1.1 is commit `37e6d72`. Its layout was built by one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone on 8 threads in 3 h 23 min (run `release_1_1`, recorded in `runs/release_1_1.rst`; the clone was made at `d8a6bd6`, routed, and brought forward to `37e6d72` before the post-route repair, since no input of the stages up to routing differs between the two). The `signoff` command's verdict under the release bars is **SIGNOFF PASS** (30 checks passed, 4 not applicable, nothing open). Only that verdict counts as signed off. The layout is that of release 1.0 (`416bfb8`, run `release_1_0`): the GDS files are equal object for object, and every recorded figure is unchanged.
@@ -48,17 +54,17 @@ Figures come from the runs named, each recorded in `runs/`. `release_1_1` is the
 
 Release 1.1 adds no change to the layout. Closed in release 1.0 and kept: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route); hold, whose last 0.02 ps at FF on one scan link the post-route repair closes by giving 13 launching flops and one input buffer a slower threshold flavor, which keeps every wire (`flow/eco.tcl`, runs `eco_flavor`, `release_1_0` and `release_1_1`); shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); slew; static IR drop (new outline, centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views); `u_luma_bank_1`'s clock tap.
 
-Nothing is open: there is no `signoff/pending`. Known limits: March C- with all-zero and all-one words does not detect faults between bits of one word (`doc/test.rst`); 87 of the 408 DRC windows, 39 of them mostly outside the macros, have not been judged by the deck in any draw (`runs/drc_seeds.rst`); the hand-off SDC names one reference register for all corners, where the sign-off picks one for each, which moves core port slack at SS by about 2 ps. Earlier, the pass `release_candidate` (commit `3b7a3cd`) missed hold by 0.02 ps; its post-route repair added buffers and routed their nets again, and the detailed router, started on the routed database in a new session, marked about a thousand violations in wiring it had not touched. That routing problem is not solved; the repair no longer needs routing.
+Release 1.1 has nothing open; `signoff/pending` holds only the items of the ECO of release 1.2 above. Known limits of release 1.1: March C- with all-zero and all-one words does not detect faults between bits of one word (`doc/test.rst`); 87 of the 408 DRC windows, 39 of them mostly outside the macros, have not been judged by the deck in any draw (`runs/drc_seeds.rst`); the hand-off SDC names one reference register for all corners, where the sign-off picks one for each, which moves core port slack at SS by about 2 ps. Earlier, the pass `release_candidate` (commit `3b7a3cd`) missed hold by 0.02 ps; its post-route repair added buffers and routed their nets again, and the detailed router, started on the routed database in a new session, marked about a thousand violations in wiring it had not touched. The ECO of release 1.2 found the cause: the router rips up every wired net that a new route meets, including nets that it was not asked to route, which then have neither guides nor pin access and stay in violation or stop the router (DRT-1231). The ECO's routing holds every other net as special wiring in a scratch design and routes only its own nets (`runs/eco_bist_backgrounds.rst`).
 
 Deviations to know: the plan's 50,000 cells were an estimate, and the design is twice that; the testbench runs only the block's own `LANES = 2`, since a bench may not override parameters, and only that configuration is verified and signed off.
 
 ## Tools
 
-The flow needs the machine's OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts as signed off. An open item would stand in `signoff/pending`, a row each with its figure and cause; at release 1.1 there is none.
+The flow needs the machine's OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts as signed off. An open item stands in `signoff/pending`, a row each with its figure and cause; at release 1.1 there was none, and the rows there now are those of the ECO of release 1.2.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It runs the testbench, coverage and the mutation check through `signoff`, the BIST fault campaign, the flow through placement with its constraint and supply checks, the floorplan check, and `signoff run --early` on the placed database.
+The test command is `make ci`, which `.ci/run` calls. It runs the testbench, coverage and the mutation check through `signoff`, the BIST fault campaign, the same function checks of the ECO's patched copy, the flow through placement with its constraint and supply checks, the floorplan check, and `signoff run --early` on the placed database.
 
 | Command | What it does |
 |---|---|
@@ -73,4 +79,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the testbench, cov
 | `make layout-report`, `make check-final` | the project's layout figures: utilization, ratio, SLVT share, hold buffers, clock arrivals, chains and pins |
 | `make check-shift-exceptions` | the proof that the shift-mode exceptions end only on registers whose capture no chain shifts out |
 | `make picture` | the floorplan picture above, from the final layout |
-| `make signoff` | the flow to GDS, the hand-off views and their read-back, the layout figures, the shift exception proof, the scan shift and four-state simulations, the BIST fault campaign, and `signoff run` on the whole design (about 3 hours on 8 threads; detailed routing needs 40 GB, so nothing else large may run beside it); `SIGNOFF_FLAGS=--release` applies the release bars and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco-source`, `eco-synth`, `eco-import`, `eco-place`, `eco-route`, `eco-merge`, `eco-slew`, `eco-repair`, `eco-finish` | the ECO `bist_backgrounds` into `build/eco/bist_backgrounds/`: the patched copy, its synthesis, the import of the changed cones into release 1.1's routed database, placement, routing with every other net held, read-back, slew and timing repair after routing, and GDS; each step runs again only when its inputs change |
+| `make eco-function`, `eco-bist-faults`, `eco-four-state` | the testbench, coverage and mutants of the patched copy through `signoff`, its BIST fault campaign (dealt to one run a thread) and its four-state simulation |
+| `make eco-views`, `eco-views-readback`, `eco-lef-compare`, `eco-check-final`, `eco-check-shift-exceptions`, `eco-scan-sim-final`, `eco-frozen` | the ECO's hand-off views and their read-back, its abstract against release 1.1's, its layout figures, shift exception proof and scan shift, and its frozen table against the import's report |
+| `make signoff` | the flow to GDS, the hand-off views and their read-back, the layout figures, the shift exception proof, the scan shift and four-state simulations, the BIST fault campaign, and `signoff run` on the whole design, then the ECO to GDS with its own checks and `signoff run` of its configuration (`make eco-signoff`); detailed routing of the release needs 40 GB, so nothing else large may run beside it; `SIGNOFF_FLAGS=--release` applies the release bars and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
