@@ -190,7 +190,16 @@ Sign-off
 --------
 
 ``signoff run signoff/glenboro_tex_bist_backgrounds.toml --record`` on this
-layout (8 threads, started beside the own checks above):
+layout (8 threads, 49 min 10 s, started beside the own checks above)::
+
+   SIGNOFF FAIL glenboro_tex_bist_backgrounds (not signed off): 21 passed;
+   failed: gatesim, equiv, rtl, frozen, routing, drc, lvs, parasitics, goals;
+   not applicable: antenna, rebuilt, levels, record
+
+Its figures: setup +5.4 ps and hold +3.2 ps over every mode and corner, power
+67.91 mW (release 1.1: 67.82), 106,197 synthesized cells, wire 613,920 um. The
+18 figures it wrote to ``runs/signoff.csv`` are not kept, since the layout is
+not signed off.
 
 =========== ============== ================================================================
 check       result         figures and cause
@@ -202,6 +211,7 @@ coverage    pass           5 items
 mutants     pass           2 items (30 and 20 drawn)
 crossings   pass           16 items, with the new qualified crossing of ``bist_zero_only``
 slack       pass           90 items, every mode at SS, TT and FF
+faults      pass           2 items: ``eco_last_background`` and ``eco_lef_pin`` caught
 electrical  pass           25 items (no slew over after the slew round)
 power, ir   pass           5 and 2 items
 grid        pass           7 items, once the new cells' supply pins were connected (the
