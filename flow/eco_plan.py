@@ -12,7 +12,12 @@ import sys
 
 # Each leaf gets 64 patterns at each of these densities of ones. Wide AND
 # and OR reductions read 1 or 0 on nearly every unbiased pattern, so only the
-# dense and sparse words tell such functions apart.
+# dense and sparse words tell such functions apart. Patterns serve to pair
+# renamed registers and as a first filter; they miss a change that needs a
+# rare state (a TAP capture under one instruction is about 1 in 512), so an
+# endpoint whose cone reaches an added or removed register counts as changed
+# by structure, and every other endpoint that the patterns do not tell apart
+# is compared exactly (prove_equal).
 DENSITIES = (1, 1, 3, 6, -3, -6)
 WORDS = len(DENSITIES)
 MASK = (1 << (64 * WORDS)) - 1
@@ -278,7 +283,7 @@ def cone(netlist, bits):
     return cells
 
 
-def reach(netlist, register, depth=6):
+def build_loads(netlist):
     if not hasattr(netlist, "loads"):
         netlist.loads = collections.defaultdict(list)
         for name, cell in netlist.cells.items():
@@ -287,6 +292,36 @@ def reach(netlist, register, depth=6):
                     for index, bit in enumerate(bits):
                         if isinstance(bit, int):
                             netlist.loads[bit].append((name, pin, index, len(bits)))
+
+
+def tainted(netlist, registers):
+    """Every net whose value depends, through logic, on the outputs of the
+    given registers."""
+    build_loads(netlist)
+    frontier = []
+    for register in registers:
+        cell = netlist.cells[netlist.registers[register]]
+        frontier.extend(b for p, bits in cell["connections"].items()
+                        if netlist.direction(cell, p) == "output" for b in bits if isinstance(b, int))
+    seen = set(frontier)
+    while frontier:
+        following = []
+        for bit in frontier:
+            for name, _, _, _ in netlist.loads.get(bit, []):
+                if netlist.kinds[name] != "logic":
+                    continue
+                for pin, bits in netlist.cells[name]["connections"].items():
+                    if netlist.direction(netlist.cells[name], pin) == "output":
+                        for b in bits:
+                            if isinstance(b, int) and b not in seen:
+                                seen.add(b)
+                                following.append(b)
+        frontier = following
+    return seen
+
+
+def reach(netlist, register, depth=6):
+    build_loads(netlist)
     cell = netlist.cells[netlist.registers[register]]
     frontier = [b for p, bits in cell["connections"].items() if netlist.direction(cell, p) == "output" for b in bits]
     found = set()
@@ -305,6 +340,112 @@ def reach(netlist, register, depth=6):
                     found.add((name, pin if width == 1 else f"{pin}[{index}]"))
         frontier = following
     return found
+
+
+# Exact compare of the endpoints that random patterns did not tell apart:
+# both netlists' logic is written as one BLIF, register states, ports and
+# macro outputs as shared inputs, with one XOR output for each endpoint
+# pair. ABC's SAT sweep (fraig) turns an output into the constant 0 only
+# where it proves the two functions equal; every other endpoint counts as
+# changed, the undecided ones included.
+def truth_table(netlist, master, pin, cache):
+    key = (master, pin)
+    if key not in cache:
+        pins = netlist.library[master]["pins"]
+        inputs = [p for p, (direction, _) in pins.items() if direction == "input"]
+        function = pins[pin][1]
+        if function is None:
+            fail(f"{master} pin {pin} has no function")
+        code = python_expression(function, inputs)
+        rows = []
+        for value in range(1 << len(inputs)):
+            assignment = {p: (value >> i) & 1 for i, p in enumerate(inputs)}
+            if eval(code, {}, assignment) & 1:
+                rows.append("".join(str(assignment[p]) for p in inputs))
+        cache[key] = (inputs, rows)
+    return cache[key]
+
+
+def prove_equal(old, new, alias, pairs, work):
+    leaves = {}
+    lines = []
+    cache = {}
+
+    def leaf(key):
+        if key not in leaves:
+            leaves[key] = f"L{len(leaves)}"
+        return leaves[key]
+
+    def write(netlist, prefix, names, renamed):
+        wanted = [bit for bit in names if isinstance(bit, int)]
+        seen = set()
+        while wanted:
+            bit = wanted.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            net = f"{prefix}{bit}"
+            source = netlist.driver.get(bit)
+            if source is None:
+                lines.append(f".names {leaf(('undriven', netlist.names.get(bit, str(bit))))} {net}\n1 1")
+                continue
+            if source[0] == "port" or netlist.kinds[source[1]] != "logic":
+                key = leaf_key(netlist, source)
+                if key[0] == "flop":
+                    register = renamed.get(key[1], key[1])
+                    master = netlist.cells[source[1]]["type"]
+                    function = netlist.library[master]["pins"][key[2]][1] or ""
+                    polarity = "0 1" if "N" in function.upper() else "1 1"
+                    lines.append(f".names {leaf(('flop', register))} {net}\n{polarity}")
+                else:
+                    lines.append(f".names {leaf(key)} {net}\n1 1")
+                continue
+            cell = netlist.cells[source[1]]
+            inputs, rows = truth_table(netlist, cell["type"], source[2], cache)
+            signals = []
+            for pin in inputs:
+                driver = cell["connections"][pin][0]
+                if driver == "0" or driver == "1":
+                    signals.append(f"C{driver}")
+                elif isinstance(driver, int):
+                    signals.append(f"{prefix}{driver}")
+                    wanted.append(driver)
+                else:
+                    signals.append(leaf(("undefined", str(driver))))
+            lines.append(f".names {' '.join(signals)} {net}" + "".join(f"\n{row} 1" for row in rows))
+
+    def signal(prefix, bit):
+        return f"C{bit}" if bit in ("0", "1") else f"{prefix}{bit}" if isinstance(bit, int) else leaf(("undefined", str(bit)))
+
+    write(old, "o", [b for _, b, _ in pairs], {})
+    write(new, "n", [b for _, _, b in pairs], alias)
+    outputs = []
+    for index, (_, old_bit, new_bit) in enumerate(pairs):
+        outputs.append(f"M{index}")
+        lines.append(f".names {signal('o', old_bit)} {signal('n', new_bit)} M{index}\n10 1\n01 1")
+    path = os.path.join(work, "miter.blif")
+    with open(path, "w") as handle:
+        handle.write(".model miter\n.inputs " + " ".join(leaves.values()) + "\n.outputs " + " ".join(outputs) + "\n")
+        handle.write(".names C0\n.names C1\n1\n")
+        handle.write("\n".join(lines) + "\n.end\n")
+    result_path = os.path.join(work, "miter_swept.blif")
+    command = f"read_blif {path}; strash; fraig -C 100000; write_blif {result_path}"
+    result = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True)
+    if result.returncode or not os.path.exists(result_path):
+        fail(f"abc could not sweep the miter: {result.stdout[-2000:]} {result.stderr[-2000:]}")
+    # an output is proved equal where the swept network drives it with the
+    # constant 0: a .names line with no inputs and no onset row
+    with open(result_path) as handle:
+        text = handle.read()
+    proved = set()
+    blocks = re.split(r"\n(?=\.)", text)
+    for block in blocks:
+        block_lines = block.strip().split("\n")
+        head = block_lines[0].split()
+        if head[0] == ".names" and len(head) == 2 and head[1].startswith("M"):
+            if not any(line.strip() == "1" for line in block_lines[1:]):
+                proved.add(int(head[1][1:]))
+    return {pairs[i][0] for i in proved}
 
 
 def main():
@@ -376,17 +517,33 @@ def main():
     new_endpoints = {(k[0], alias.get(k[1], k[1]) if k[0] == "flop" else k[1], k[2]): bit
                      for k, bit in new.endpoints().items()}
     renamed_old = set(alias.values())
+    added = sorted(set(new.registers) - set(old.registers) - set(alias))
+    removed = sorted(set(old.registers) - set(new.registers) - renamed_old)
+    new_tainted = tainted(new, added)
+    old_tainted = tainted(old, removed)
     changed = []
+    unresolved = []
+    by_structure = 0
     for key, bit in sorted(new_endpoints.items()):
         if key[0] == "flop" and key[1] not in old.registers:
             continue
         if key not in old_endpoints:
             changed.append(key)
             continue
+        if bit in new_tainted or old_endpoints[key] in old_tainted:
+            changed.append(key)
+            by_structure += 1
+            continue
         if new_values.value(bit) != old_values.value(old_endpoints[key]):
             changed.append(key)
-    added = sorted(set(new.registers) - set(old.registers) - set(alias))
-    removed = sorted(set(old.registers) - set(new.registers) - renamed_old)
+            continue
+        unresolved.append((key, old_endpoints[key], bit))
+    by_signature = len(changed) - by_structure
+    proved = prove_equal(old, new, alias, unresolved, arguments.work)
+    by_proof = [key for key, _, _ in unresolved if key not in proved]
+    changed = sorted(changed + by_proof)
+    print(f"eco_plan: endpoints that reach an added or removed register {by_structure}, "
+          f"told apart by patterns {by_signature}, not proved equal {len(by_proof)} of {len(unresolved)}")
     new_gates = sorted(n for n, k in new.kinds.items() if k in ("gate", "macro") and n not in old.cells)
     if new_gates:
         fail(f"new clock gates or macros are outside an ECO: {new_gates[:5]}")
