@@ -67,11 +67,12 @@ define eco_stage
 	fi
 endef
 
-ECO_IMPORT_INPUTS = flow/eco_plan.py flow/eco_import.py $(ECO_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.odb $(SCAN_CHAINS)
+ECO_IMPORT_INPUTS = flow/eco_plan.py flow/eco_import.py $(ECO_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(SCAN_CHAINS)
 
 ECO_IMPORT = mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/reports $(ECO_FLOW)/logs && \
 	python3 flow/eco_plan.py --old $(FLOW_RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
 	  --libs $(ECO_LIBERTY) --macro-libs $(wildcard $(FLOW_BUILD)/macros/*.lib) \
+	  --layout-netlist $(FLOW_RESULTS)/6_final.v \
 	  --out $(ECO_RESULTS)/eco_plan.json --work $(ECO_FLOW)/plan > $(ECO_FLOW)/logs/eco_1_plan.log 2>&1 && \
 	grep -v "^eco_plan: changed" $(ECO_FLOW)/logs/eco_1_plan.log && \
 	openroad -python -no_splash -exit flow/eco_import.py $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_plan.json \
@@ -96,10 +97,10 @@ eco-place: eco-import
 # DEF, where the router cannot move them. The nets that it routes there are
 # spliced back into the ECO's DEF, which is read into the routed database
 # with the platform's layer resistances, as every flow session sets them.
-ECO_ROUTE = openroad -python -no_splash -exit flow/eco_hold.py $(ECO_RESULTS)/eco_2_release.odb \
+ECO_ROUTE = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_3_def ECO_DEF_ODB=eco_2_release > /dev/null && \
+	openroad -python -no_splash -exit flow/eco_hold.py $(ECO_RESULTS)/eco_2_release.odb $(ECO_RESULTS)/eco_2_release.def \
 	  $(ECO_RESULTS)/eco_3_held.odb $(ECO_RESULTS)/eco_3_routed.nets > $(ECO_FLOW)/logs/eco_3_hold.log 2>&1 && \
 	grep "^eco" $(ECO_FLOW)/logs/eco_3_hold.log && \
-	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_3_def ECO_DEF_ODB=eco_2_release > /dev/null && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_3_def ECO_DEF_ODB=eco_3_held > /dev/null && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_3_route
 
@@ -122,10 +123,10 @@ ECO_SLEW = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM
 	if [ ! -s $(ECO_RESULTS)/eco_5_slew.added ] || [ "$$(wc -w < $(ECO_RESULTS)/eco_5_slew.added)" = 0 ]; then \
 	  cp $(ECO_RESULTS)/eco_3_route.odb $(ECO_RESULTS)/eco_5_route.odb; \
 	else \
-	  openroad -python -no_splash -exit flow/eco_hold.py $(ECO_RESULTS)/eco_5_slew.odb \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_5_def ECO_DEF_ODB=eco_5_slew > /dev/null && \
+	  openroad -python -no_splash -exit flow/eco_hold.py $(ECO_RESULTS)/eco_5_slew.odb $(ECO_RESULTS)/eco_5_slew.def \
 	    $(ECO_RESULTS)/eco_5_held.odb $(ECO_RESULTS)/eco_5_routed.nets > $(ECO_FLOW)/logs/eco_5_hold.log 2>&1 && \
 	  grep "^eco" $(ECO_FLOW)/logs/eco_5_hold.log && \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_5_def ECO_DEF_ODB=eco_5_slew > /dev/null && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_5_def ECO_DEF_ODB=eco_5_held > /dev/null && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew_route.tcl RUN_LOG_NAME_STEM=eco_5_route && \
 	  python3 flow/eco_splice.py $(ECO_RESULTS)/eco_5_slew.def $(ECO_RESULTS)/eco_5_routed.def \

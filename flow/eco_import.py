@@ -134,6 +134,13 @@ def constant_net(value):
 # port is taken behind its input buffer
 def leaf_net(leaf):
     kind, owner, pin = (leaf + [""])[:3]
+    if kind == "net":
+        # a net of the layout whose function the plan proved equal
+        net = block.findNet(owner) or block.findNet(re.sub(r"([\[\]])", r"\\\1", owner))
+        if net is None:
+            fail(f"reused net {owner} is not in the layout")
+        reused_nets.add(net.getName())
+        return net
     if kind == "flop":
         inst = registers.get(owner)
         if inst is None:
@@ -173,6 +180,7 @@ def resolve(reference):
 
 created = []
 released = []
+reused_nets = set()
 removed_area = 0
 
 # imported cones
@@ -418,6 +426,7 @@ changed_nets = sorted(name for name, pins in start_pins.items()
                       if block.findNet(name) is not None and net_pins(block.findNet(name)) != pins)
 with open(report_path.replace(".json", ".nets"), "w") as handle:
     handle.write("\n".join(changed_nets) + "\n")
+print(f"eco_import: layout nets reused by the new cones {len(reused_nets)}")
 print(f"eco_import: wired nets whose pins changed {len(changed_nets)}")
 
 # Registers that the patched RTL names otherwise take their new names, so

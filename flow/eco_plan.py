@@ -117,10 +117,15 @@ class Netlist:
         self.library = library
         self.driver = {}
         self.names = {}
+        # bit_names: each bit's own name, with its index in a wider net
+        self.bit_names = {}
         for name, record in module["netnames"].items():
-            for bit in record["bits"]:
+            width = len(record["bits"])
+            for index, bit in enumerate(record["bits"]):
                 if isinstance(bit, int) and (bit not in self.names or not name.startswith("$")):
                     self.names.setdefault(bit, name)
+                if isinstance(bit, int) and not name.startswith("$") and bit not in self.bit_names:
+                    self.bit_names[bit] = name if width == 1 else f"{name}[{record.get('offset', 0) + index}]"
         for name, port in self.ports.items():
             if port["direction"] == "input":
                 for index, bit in enumerate(port["bits"]):
@@ -263,7 +268,7 @@ class Evaluator:
         return self.values[bit] if bit in self.values else self.value(bit)
 
 
-def cone(netlist, bits):
+def cone(netlist, bits, stops=frozenset()):
     cells = set()
     stack = [b for b in bits if isinstance(b, int)]
     seen = set()
@@ -272,6 +277,8 @@ def cone(netlist, bits):
         if bit in seen:
             continue
         seen.add(bit)
+        if bit in stops:
+            continue
         source = netlist.driver.get(bit)
         if source is None or source[0] == "port" or netlist.kinds[source[1]] != "logic":
             continue
@@ -366,7 +373,7 @@ def truth_table(netlist, master, pin, cache):
     return cache[key]
 
 
-def prove_equal(old, new, alias, pairs, work):
+def prove_equal(old, new, alias, pairs, work, label="miter"):
     leaves = {}
     lines = []
     cache = {}
@@ -423,12 +430,12 @@ def prove_equal(old, new, alias, pairs, work):
     for index, (_, old_bit, new_bit) in enumerate(pairs):
         outputs.append(f"M{index}")
         lines.append(f".names {signal('o', old_bit)} {signal('n', new_bit)} M{index}\n10 1\n01 1")
-    path = os.path.join(work, "miter.blif")
+    path = os.path.join(work, f"{label}.blif")
     with open(path, "w") as handle:
         handle.write(".model miter\n.inputs " + " ".join(leaves.values()) + "\n.outputs " + " ".join(outputs) + "\n")
         handle.write(".names C0\n.names C1\n1\n")
         handle.write("\n".join(lines) + "\n.end\n")
-    result_path = os.path.join(work, "miter_swept.blif")
+    result_path = os.path.join(work, f"{label}_swept.blif")
     command = f"read_blif {path}; strash; fraig -C 100000; write_blif {result_path}"
     result = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True)
     if result.returncode or not os.path.exists(result_path):
@@ -456,6 +463,8 @@ def main():
     parser.add_argument("--macro-libs", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--layout-netlist", required=True,
+                        help="the routed layout's Verilog, whose net names an import may reuse")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     random.seed(1)
@@ -566,7 +575,43 @@ def main():
         for pin, bits in cell["connections"].items():
             if new.direction(cell, pin) == "input" and pin != "CLK":
                 roots.extend(bits)
-    imported = sorted(cone(new, roots))
+    # Nets of the new cones that the layout already has: a net of the new
+    # netlist whose function equals, by signature and then exactly, a net
+    # that a gate drives in the old netlist and that the routed layout still
+    # has under its name is taken from the layout, and the cone stops there.
+    layout_nets = set()
+    with open(arguments.layout_netlist) as handle:
+        for line in handle:
+            found = re.match(r"\s*wire\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)", line)
+            if found:
+                layout_nets.add(found.group(1).lstrip("\\"))
+    if not layout_nets:
+        fail(f"no nets read from {arguments.layout_netlist}")
+    old_by_signature = {}
+    for name, cell in old.cells.items():
+        if old.kinds[name] != "logic":
+            continue
+        for pin, bits in cell["connections"].items():
+            if old.direction(cell, pin) != "output" or not isinstance(bits[0], int):
+                continue
+            net_name = old.bit_names.get(bits[0], "")
+            if net_name not in layout_nets:
+                continue
+            value = old_values.value(bits[0])
+            if value not in (0, MASK):
+                old_by_signature.setdefault(value, bits[0])
+    candidates = []
+    for name in sorted(cone(new, roots)):
+        cell = new.cells[name]
+        for pin, bits in cell["connections"].items():
+            if new.direction(cell, pin) == "output" and isinstance(bits[0], int):
+                match = old_by_signature.get(new_values.value(bits[0]))
+                if match is not None:
+                    candidates.append((bits[0], match, bits[0]))
+    proved_reuse = prove_equal(old, new, alias, candidates, arguments.work, "reuse")
+    reused = {new_bit: old.bit_names[old_bit] for new_bit, old_bit, _ in candidates if new_bit in proved_reuse}
+    print(f"eco_plan: cone nets equal to a layout net {len(reused)} of {len(candidates)} candidates")
+    imported = sorted(cone(new, roots, set(reused)))
 
     def reference(bit):
         if bit in ("0", "1"):
@@ -576,6 +621,8 @@ def main():
         source = new.driver.get(bit)
         if source is None:
             fail(f"undriven net {new.names.get(bit, bit)} in the new netlist")
+        if bit in reused:
+            return {"leaf": ["net", reused[bit]]}
         if source[0] == "cell" and source[1] in imported_set:
             return {"net": bit}
         if source[0] == "cell" and new.kinds[source[1]] == "flop" and register_name(source[1]) in added_set:
@@ -617,6 +664,7 @@ def main():
         "changed_endpoints": endpoints,
         "added_flops": flops,
         "removed_flops": [old.registers[r] for r in removed],
+        "reused_nets": sorted(set(reused.values())),
         "renamed_registers": {new.registers[new_name]: old.registers[old_name] for new_name, old_name in sorted(alias.items())},
         "cells": cells,
         "net_names": {str(b): new.names.get(b, "") for c in cells + flops for r in c["pins"].values()
