@@ -102,18 +102,51 @@ ECO_ROUTE = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM
 	  $(ECO_RESULTS)/eco_3_held.odb $(ECO_RESULTS)/eco_3_routed.nets > $(ECO_FLOW)/logs/eco_3_hold.log 2>&1 && \
 	grep "^eco" $(ECO_FLOW)/logs/eco_3_hold.log && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_3_def ECO_DEF_ODB=eco_3_held > /dev/null && \
-	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_3_route
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_scratch_route.tcl RUN_LOG_NAME_STEM=eco_3_route \
+	  ECO_HELD=eco_3_held ECO_ROUTED=eco_3_routed ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 
 eco-route: eco-place
-	$(call eco_stage,eco_route,flow/eco_hold.py flow/eco_def.tcl flow/eco_route.tcl,eco_place,eco_3_routed.def,$(ECO_ROUTE))
+	$(call eco_stage,eco_route,flow/eco_hold.py flow/eco_def.tcl flow/eco_scratch_route.tcl,eco_place,eco_3_routed.def,$(ECO_ROUTE))
 
+# Passes of the router on the scratch design; violations that remain are
+# next to held wiring that it cannot move.
+ECO_ROUTE_ITERATIONS := 16
+ECO_ROUNDS := 2 3 4
+
+# The routed nets are spliced into the ECO's database. Where the router left
+# violations beside held wiring, the nets that its report names (held or new)
+# lose their wires and are routed again with every other net held, in up to
+# three further rounds; the last must end clean.
 ECO_MERGE = python3 flow/eco_splice.py $(ECO_RESULTS)/eco_2_release.def $(ECO_RESULTS)/eco_3_routed.def \
 	  $(ECO_RESULTS)/eco_3_routed.nets $(ECO_RESULTS)/eco_3_spliced.def && \
-	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route_merge.tcl RUN_LOG_NAME_STEM=eco_3_merge && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route_merge.tcl RUN_LOG_NAME_STEM=eco_3_merge ECO_SPLICED=eco_3_spliced && \
+	last=eco_3_routed; \
+	for round in $(ECO_ROUNDS); do \
+	  [ "$$(cat $(ECO_RESULTS)/$$last.violations)" = 0 ] && break; \
+	  stem=eco_3_round$$round; \
+	  echo "eco: round $$round after $$(cat $(ECO_RESULTS)/$$last.violations) violations"; \
+	  openroad -python -no_splash -exit flow/eco_drc_release.py $(ECO_RESULTS)/eco_3_route.odb \
+	    $(ECO_FLOW)/reports/asap7/glenboro_tex/base/$${last}_drc.rpt $(ECO_RESULTS)/$$stem.odb > $(ECO_FLOW)/logs/$$stem.log 2>&1 && \
+	  grep "^eco" $(ECO_FLOW)/logs/$$stem.log && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=$${stem}_def ECO_DEF_ODB=$$stem > /dev/null && \
+	  openroad -python -no_splash -exit flow/eco_hold.py $(ECO_RESULTS)/$$stem.odb $(ECO_RESULTS)/$$stem.def \
+	    $(ECO_RESULTS)/$${stem}_held.odb $(ECO_RESULTS)/$${stem}_routed.nets > $(ECO_FLOW)/logs/$${stem}_hold.log 2>&1 && \
+	  grep "^eco" $(ECO_FLOW)/logs/$${stem}_hold.log && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=$${stem}_def ECO_DEF_ODB=$${stem}_held > /dev/null && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_scratch_route.tcl RUN_LOG_NAME_STEM=$${stem}_route \
+	    ECO_HELD=$${stem}_held ECO_ROUTED=$${stem}_routed ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) && \
+	  python3 flow/eco_splice.py $(ECO_RESULTS)/$$stem.def $(ECO_RESULTS)/$${stem}_routed.def \
+	    $(ECO_RESULTS)/$${stem}_routed.nets $(ECO_RESULTS)/$${stem}_spliced.def && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route_merge.tcl RUN_LOG_NAME_STEM=$${stem}_merge ECO_SPLICED=$${stem}_spliced || exit 1; \
+	  last=$${stem}_routed; \
+	done; \
+	violations=$$(cat $(ECO_RESULTS)/$$last.violations); \
+	echo "eco: routing ends with $$violations violations"; \
+	test "$$violations" = 0 && \
 	cp $(FLOW_BUILD)/glenboro_tex.sdc $(ECO_RESULTS)/eco_3_route.sdc
 
 eco-merge: eco-route
-	$(call eco_stage,eco_merge,flow/eco_splice.py flow/eco_route_merge.tcl,eco_route,eco_3_route.odb,$(ECO_MERGE))
+	$(call eco_stage,eco_merge,flow/eco_splice.py flow/eco_route_merge.tcl flow/eco_drc_release.py flow/eco_hold.py flow/eco_def.tcl flow/eco_scratch_route.tcl,eco_route,eco_3_route.odb,$(ECO_MERGE))
 
 # Slew by sizing and buffering on the routed ECO (flow/eco_slew.tcl); the
 # nets on the changed cells and those whose wires cross them are routed again

@@ -344,13 +344,13 @@ The ECO's steps are make targets, each keeping its database and run again only w
    * - ``eco-synth``
      - synthesis of the patched copy with the release's script
    * - ``eco-import``
-     - ``flow/eco_plan.py`` compares the two synthesized netlists register by register, pairing registers that only changed their name by the function of their inputs, and lists each register, macro pin and port whose input function differs; ``flow/eco_import.py`` copies the new netlist's input cones of those endpoints and the added flops into the routed database, connects their leaves to the nets of the registers, macros and ports of the same names, removes the gates and flops that only the old cones used, and stitches each added flop into the shortest chain at its nearest link
+     - ``flow/eco_plan.py`` compares the two synthesized netlists register by register, pairing registers that only changed their name by the function of their inputs, and lists each register, macro pin and port whose input function differs: an endpoint whose cone reaches an added or removed register counts as changed, random patterns at six densities of ones tell most others apart, and every endpoint that they do not is compared exactly by ABC's SAT sweep of a miter of both netlists, so that an endpoint counts as unchanged only where it is proved so. A net of a new cone whose function the same sweep proves equal to a net that the routed layout already has under its name is taken from the layout, and the cone stops there. ``flow/eco_import.py`` copies the new netlist's input cones of those endpoints and the added flops into the routed database, connects their leaves to the nets of the registers, macros and ports of the same names, removes the gates and flops that only the old cones used, and stitches each added flop into the shortest chain at its nearest link
    * - ``eco-place``
-     - ``flow/eco_place.tcl`` legalizes the new cells with every other cell locked and routes the unwired nets globally, which checks the area and the congestion before detailed routing; ``flow/eco_release.py`` takes the wires off every net whose M1 or M2 wiring crosses a new cell, since that wiring holds the tracks of the new pins
+     - ``flow/eco_place.tcl`` legalizes the new cells with every other cell locked and routes the unwired nets globally, which checks the area and the congestion before detailed routing; ``flow/eco_release.py`` takes the wires off every net whose pins the import changed, every net with M1 inside a new cell, and, where a new cell's pin has no M2 track free over it and 50 nm beyond with its two neighbouring tracks free as well, the nets on the track that has the fewest
    * - ``eco-route``
-     - ``flow/eco_hold.py`` turns every net that keeps its wires into special wiring of the same shapes, and ``flow/eco_route.tcl`` routes the other nets in a session read from that DEF, where the router cannot move the held wiring
+     - ``flow/eco_hold.py`` turns every net that keeps its wires into special wiring of the same shapes, the router's patches (read from the DEF) included, and ``flow/eco_scratch_route.tcl`` routes the other nets in a session read from that DEF, where the router cannot move the held wiring
    * - ``eco-merge``
-     - ``flow/eco_splice.py`` copies the routed nets into the DEF of the ECO's database, and ``flow/eco_route_merge.tcl`` reads it back with the platform's layer resistances and fills
+     - ``flow/eco_splice.py`` copies the routed nets into the DEF of the ECO's database, and ``flow/eco_route_merge.tcl`` reads it back with the platform's layer resistances and fills; where the router left violations beside held wiring that it cannot move, ``flow/eco_drc_release.py`` takes the wires off every net that its report names, held or new, and they are routed again with all other nets held, in up to three rounds, the last of which must end without violations
    * - ``eco-slew``
      - ``flow/eco_slew.tcl`` sizes and buffers for slew on the extracted wiring, and the nets of the changed cells and those whose wires cross them are routed again as above
    * - ``eco-repair``

@@ -1,8 +1,9 @@
-# the routed nets spliced into the ECO's database, read from DEF, then filler
+# the routed nets ($ECO_SPLICED) spliced into the ECO's database, read from
+# DEF, then filler
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/eco_3_spliced.def
+read_def $::env(RESULTS_DIR)/$::env(ECO_SPLICED).def
 # the layer resistances take their units from the libraries
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
