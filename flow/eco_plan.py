@@ -577,39 +577,35 @@ def main():
                 roots.extend(bits)
     # Nets of the new cones that the layout already has: a net of the new
     # netlist whose function equals, by signature and then exactly, a net
-    # that a gate drives in the old netlist and that the routed layout still
-    # has under its name is taken from the layout, and the cone stops there.
-    layout_nets = set()
-    with open(arguments.layout_netlist) as handle:
-        for line in handle:
-            found = re.match(r"\s*wire\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)", line)
-            if found:
-                layout_nets.add(found.group(1).lstrip("\\"))
-    if not layout_nets:
-        fail(f"no nets read from {arguments.layout_netlist}")
-    old_by_signature = {}
-    for name, cell in old.cells.items():
-        if old.kinds[name] != "logic":
+    # that a cell drives in the routed layout's netlist is taken from the
+    # layout, and the cone stops there. The layout's netlist has the same
+    # register names as the old synthesized one, and its scan flops hold the
+    # same state.
+    layout = Netlist(read_netlist(arguments.layout_netlist, arguments.libs + arguments.macro_libs, arguments.work), library)
+    layout_values = Evaluator(layout, leaves)
+    layout_by_signature = {}
+    for name, cell in layout.cells.items():
+        if layout.kinds[name] != "logic":
             continue
         for pin, bits in cell["connections"].items():
-            if old.direction(cell, pin) != "output" or not isinstance(bits[0], int):
+            if layout.direction(cell, pin) != "output" or not isinstance(bits[0], int):
                 continue
-            net_name = old.bit_names.get(bits[0], "")
-            if net_name not in layout_nets:
+            if bits[0] not in layout.bit_names:
                 continue
-            value = old_values.value(bits[0])
+            value = layout_values.value(bits[0])
             if value not in (0, MASK):
-                old_by_signature.setdefault(value, bits[0])
+                layout_by_signature.setdefault(value, bits[0])
     candidates = []
     for name in sorted(cone(new, roots)):
         cell = new.cells[name]
         for pin, bits in cell["connections"].items():
             if new.direction(cell, pin) == "output" and isinstance(bits[0], int):
-                match = old_by_signature.get(new_values.value(bits[0]))
+                match = layout_by_signature.get(new_values.value(bits[0]))
                 if match is not None:
                     candidates.append((bits[0], match, bits[0]))
-    proved_reuse = prove_equal(old, new, alias, candidates, arguments.work, "reuse")
-    reused = {new_bit: old.bit_names[old_bit] for new_bit, old_bit, _ in candidates if new_bit in proved_reuse}
+
+    proved_reuse = prove_equal(layout, new, alias, candidates, arguments.work, "reuse")
+    reused = {new_bit: layout.bit_names[layout_bit] for new_bit, layout_bit, _ in candidates if new_bit in proved_reuse}
     print(f"eco_plan: cone nets equal to a layout net {len(reused)} of {len(candidates)} candidates")
     imported = sorted(cone(new, roots, set(reused)))
 

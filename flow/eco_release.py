@@ -121,7 +121,7 @@ for iterm, x0, x1, tracks in pins:
     best = None
     for y in tracks:
         nets = set()
-        for track in (y - m2.getPitch(), y, y + m2.getPitch()):
+        for track in (y,):
             for index in hits(m2_buckets, m2_shapes, x0 - reach, track - half, x1 + reach, track + half):
                 name = m2_shapes[index][4]
                 if name != own and name not in victim_names:
