@@ -21,7 +21,9 @@ units = None
 in_nets = False
 net_name = None
 point = r"\(\s*(-?\d+)\s+(-?\d+)\s*\)"
-rect_line = re.compile(r"(?:\+\s*ROUTED|NEW)\s+(\S+)\s+" + point + r"\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+options = r"(?:\s+(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+|MASK\s+\d+))*"
+rect_line = re.compile(r"(?:\+\s*ROUTED|NEW)\s+(\S+)" + options + r"\s+" + point +
+                       r"\s+RECT(?:\s+MASK\s+\d+)?\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
 with open(source_def) as handle:
     for line in handle:
         if units is None:
