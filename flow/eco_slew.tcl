@@ -1,4 +1,4 @@
-# Post-route repair of slew on the routed ECO by sizing and buffering. The
+# Post-route repair of slew and setup on the routed ECO by sizing and buffering. The
 # drivers that it changes are legalized with every other cell locked, and the
 # nets on their pins lose their wires and get guides, to be routed again.
 set ::clock_tree_built 1
@@ -35,6 +35,18 @@ foreach inst [$block getInsts] {
 }
 
 repair_design -slew_margin 0 -cap_margin 0
+
+# Setup on the same wiring: a new cone that starts from a net of the layout
+# can run long (run eco_bist_backgrounds_2: -171 ps at SS into bist_active
+# before any repair, -67 ps after flavor swaps alone). Cells of paths under
+# the margin are sized or buffered here, where their nets are routed again
+# below; flavors are left to flow/eco_timing.tcl, which guards hold.
+puts -nonewline "eco: before setup repair, "
+report_worst_slack -max -digits 2
+repair_timing -setup -setup_margin 10 -skip_vt_swap -skip_crit_vt_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap
+puts -nonewline "eco: after setup repair, "
+report_worst_slack -max -digits 2
 
 set changed {}
 foreach inst [$block getInsts] {
