@@ -113,19 +113,18 @@ eco-route: eco-place
 ECO_ROUTE_ITERATIONS := 16
 ECO_ROUNDS := 2 3 4
 
-# The routed nets are spliced into the ECO's database. Where the router left
-# violations beside held wiring, the nets that its report names (held or new)
-# lose their wires and are routed again with every other net held, in up to
-# three further rounds; the last must end clean.
-ECO_MERGE = python3 flow/eco_splice.py $(ECO_RESULTS)/eco_2_release.def $(ECO_RESULTS)/eco_3_routed.def \
-	  $(ECO_RESULTS)/eco_3_routed.nets $(ECO_RESULTS)/eco_3_spliced.def && \
-	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route_merge.tcl RUN_LOG_NAME_STEM=eco_3_merge ECO_SPLICED=eco_3_spliced && \
-	last=eco_3_routed; \
+# Rounds after a scratch route: where the router left violations beside held
+# wiring, the nets that its report names (held or new) lose their wires in
+# the merged database $(1) and are routed again with every other net held, in
+# up to three further rounds ($(3)N); the last must end clean. $(2) is the
+# first route's stem.
+define eco_rounds
+	last=$(2); \
 	for round in $(ECO_ROUNDS); do \
 	  [ "$$(cat $(ECO_RESULTS)/$$last.violations)" = 0 ] && break; \
-	  stem=eco_3_round$$round; \
+	  stem=$(3)$$round; \
 	  echo "eco: round $$round after $$(cat $(ECO_RESULTS)/$$last.violations) violations"; \
-	  openroad -python -no_splash -exit flow/eco_drc_release.py $(ECO_RESULTS)/eco_3_route.odb \
+	  openroad -python -no_splash -exit flow/eco_drc_release.py $(ECO_RESULTS)/$(1).odb \
 	    $(ECO_FLOW)/reports/asap7/glenboro_tex/base/$${last}_drc.rpt $(ECO_RESULTS)/$$stem.odb > $(ECO_FLOW)/logs/$$stem.log 2>&1 && \
 	  grep "^eco" $(ECO_FLOW)/logs/$$stem.log && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=$${stem}_def ECO_DEF_ODB=$$stem > /dev/null && \
@@ -137,16 +136,28 @@ ECO_MERGE = python3 flow/eco_splice.py $(ECO_RESULTS)/eco_2_release.def $(ECO_RE
 	    ECO_HELD=$${stem}_held ECO_ROUTED=$${stem}_routed ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) && \
 	  python3 flow/eco_splice.py $(ECO_RESULTS)/$$stem.def $(ECO_RESULTS)/$${stem}_routed.def \
 	    $(ECO_RESULTS)/$${stem}_routed.nets $(ECO_RESULTS)/$${stem}_spliced.def && \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route_merge.tcl RUN_LOG_NAME_STEM=$${stem}_merge ECO_SPLICED=$${stem}_spliced || exit 1; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route_merge.tcl RUN_LOG_NAME_STEM=$${stem}_merge \
+	    ECO_SPLICED=$${stem}_spliced ECO_MERGED=$(1) || exit 1; \
 	  last=$${stem}_routed; \
 	done; \
 	violations=$$(cat $(ECO_RESULTS)/$$last.violations); \
 	echo "eco: routing ends with $$violations violations"; \
-	test "$$violations" = 0 && \
+	test "$$violations" = 0
+endef
+
+ECO_ROUND_SCRIPTS := flow/eco_splice.py flow/eco_route_merge.tcl flow/eco_drc_release.py flow/eco_hold.py flow/eco_def.tcl flow/eco_scratch_route.tcl
+
+# The routed nets are spliced into the ECO's database, and rounds follow
+# where violations remain.
+ECO_MERGE = python3 flow/eco_splice.py $(ECO_RESULTS)/eco_2_release.def $(ECO_RESULTS)/eco_3_routed.def \
+	  $(ECO_RESULTS)/eco_3_routed.nets $(ECO_RESULTS)/eco_3_spliced.def && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route_merge.tcl RUN_LOG_NAME_STEM=eco_3_merge \
+	  ECO_SPLICED=eco_3_spliced ECO_MERGED=eco_3_route && \
+	{ $(call eco_rounds,eco_3_route,eco_3_routed,eco_3_round); } && \
 	cp $(FLOW_BUILD)/glenboro_tex.sdc $(ECO_RESULTS)/eco_3_route.sdc
 
 eco-merge: eco-route
-	$(call eco_stage,eco_merge,flow/eco_splice.py flow/eco_route_merge.tcl flow/eco_drc_release.py flow/eco_hold.py flow/eco_def.tcl flow/eco_scratch_route.tcl,eco_route,eco_3_route.odb,$(ECO_MERGE))
+	$(call eco_stage,eco_merge,$(ECO_ROUND_SCRIPTS),eco_route,eco_3_route.odb,$(ECO_MERGE))
 
 # Slew by sizing and buffering on the routed ECO (flow/eco_slew.tcl); the
 # nets on the changed cells and those whose wires cross them are routed again
@@ -161,14 +172,17 @@ ECO_SLEW = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM
 	    $(ECO_RESULTS)/eco_5_held.odb $(ECO_RESULTS)/eco_5_routed.nets > $(ECO_FLOW)/logs/eco_5_hold.log 2>&1 && \
 	  grep "^eco" $(ECO_FLOW)/logs/eco_5_hold.log && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_def.tcl RUN_LOG_NAME_STEM=eco_5_def ECO_DEF_ODB=eco_5_held > /dev/null && \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew_route.tcl RUN_LOG_NAME_STEM=eco_5_route && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_scratch_route.tcl RUN_LOG_NAME_STEM=eco_5_route \
+	    ECO_HELD=eco_5_held ECO_ROUTED=eco_5_routed ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) && \
 	  python3 flow/eco_splice.py $(ECO_RESULTS)/eco_5_slew.def $(ECO_RESULTS)/eco_5_routed.def \
 	    $(ECO_RESULTS)/eco_5_routed.nets $(ECO_RESULTS)/eco_5_spliced.def && \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_slew_merge.tcl RUN_LOG_NAME_STEM=eco_5_merge; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route_merge.tcl RUN_LOG_NAME_STEM=eco_5_merge \
+	    ECO_SPLICED=eco_5_spliced ECO_MERGED=eco_5_route && \
+	  { $(call eco_rounds,eco_5_route,eco_5_routed,eco_5_round); }; \
 	fi && cp $(FLOW_BUILD)/glenboro_tex.sdc $(ECO_RESULTS)/eco_5_route.sdc
 
 eco-slew: eco-merge
-	$(call eco_stage,eco_slew,flow/eco_slew.tcl flow/eco_hold.py flow/eco_def.tcl flow/eco_slew_route.tcl flow/eco_splice.py flow/eco_slew_merge.tcl,eco_merge,eco_5_route.odb,$(ECO_SLEW))
+	$(call eco_stage,eco_slew,flow/eco_slew.tcl $(ECO_ROUND_SCRIPTS),eco_merge,eco_5_route.odb,$(ECO_SLEW))
 
 # setup and slew of the routed ECO by threshold flavor (flow/eco_timing.tcl),
 # then the release's post-route repair of hold (flow/eco.tcl) with the

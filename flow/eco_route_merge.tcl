@@ -1,5 +1,5 @@
 # the routed nets ($ECO_SPLICED) spliced into the ECO's database, read from
-# DEF, then filler
+# DEF, then filler, written as $ECO_MERGED
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
@@ -28,4 +28,4 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
-write_db $::env(RESULTS_DIR)/eco_3_route.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_MERGED).odb
