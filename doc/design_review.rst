@@ -121,12 +121,12 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - Seven backgrounds make a run about seven times longer, which breaks the testbench as it stood (a 600,000-cycle watchdog, a fixed wait of 3,500 cycles after a TAP reset, 21 status polls of about 1,000 cycles), and ``+test=bist`` with all its runs over every background would take the sign-off's twelve runs over 40 s.
      - serious
      - The watchdog grows by twice each run's specified count, ``done`` must come within twice that count, and the wait after a TAP reset follows the zero-only count. Faulty runs in ``+test=bist`` choose background 0 alone, except seven full runs, six of them with a fault that only one further background detects.
-     - ``+test=bist`` and the twelve runs in run ``eco_bist_backgrounds``: passes on the patched RTL in the sign-off of run ``eco_bist_backgrounds`` (twelve runs 27.5 s together, ``+test=bist`` 6.1 s, 17,998 cycles for the full run); ``make eco-bist-faults`` passes with 626 faulty runs in that run; ``+test=bist`` on the ECO's final netlist fails (open, ``signoff/pending``)
+     - ``+test=bist`` and the twelve runs in run ``eco_bist_backgrounds``: passes on the patched RTL in the sign-off of run ``eco_bist_backgrounds`` (twelve runs 27.5 s together, ``+test=bist`` 6.1 s, 17,998 cycles for the full run); ``make eco-bist-faults`` passes with 626 faulty runs in that run; ``+test=bist`` on that run's final netlist failed (R27); on the imported netlist of run ``eco_bist_backgrounds_2`` gatesim passes 24 of 24 items (a working run of the sign-off's gatesim alone), and the final netlist of that run is not yet judged (open, ``signoff/pending``)
    * - R23
      - A wider ``BIST_CTRL`` would shift the one-bit write procedure, so every BIST run of the testbench and of the chip team's test program would fail.
      - serious
      - ``BIST_CTRL`` keeps its one bit. The run choice is a new instruction, ``BIST_MODE`` (``1010``), with its own one-bit register that defaults to all backgrounds and is cleared in Test-Logic-Reset; the new status field takes bits 27 to 25, which read zero before.
-     - ``+test=bist`` (capture, default after a TAP reset and after Test-Logic-Reset, a ``BIST_MODE`` write that starts no run, the zero checks of bits 31 to 28 and 7): passes on the patched RTL in run ``eco_bist_backgrounds``, mutants 30 of 30 and 20 of 20 caught; on the ECO's final netlist ``BIST_MODE`` reads back 0 (open)
+     - ``+test=bist`` (capture, default after a TAP reset and after Test-Logic-Reset, a ``BIST_MODE`` write that starts no run, the zero checks of bits 31 to 28 and 7): passes on the patched RTL in run ``eco_bist_backgrounds``, mutants 30 of 30 and 20 of 20 caught; on that run's final netlist ``BIST_MODE`` read back 0 (R27); fixed and passing on the imported netlist of run ``eco_bist_backgrounds_2``, final netlist not yet judged (open)
    * - R24
      - One central expected-word register with its flops in one strip would put 640 loads across the die and take the chain lengths 4 to 9% apart.
      - serious
@@ -141,5 +141,19 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - Editing the frozen RTL in place would break the rebuild of release 1.1 and the requirements' rule for an ECO, and a new pass of the whole flow could not keep the released layout.
      - serious
      - The RTL and testbench change is a patch in ``eco/bist_backgrounds`` applied to a copy; the ECO is a scripted stage on release 1.1's routed database, with its own sign-off configuration and a frozen table.
-     - run ``eco_bist_backgrounds``: the patches, the ECO stages and ``signoff/glenboro_tex_bist_backgrounds.toml`` are in place, and ``make finish`` keeps building release 1.1; the ECO's sign-off still fails on open nets, register names and spacing markers (``signoff/pending``), so release 1.2 is not signed off
-
+     - run ``eco_bist_backgrounds``: the patches, the ECO stages and ``signoff/glenboro_tex_bist_backgrounds.toml`` are in place, and ``make finish`` keeps building release 1.1; the first run's sign-off failed on open nets, register names and spacing markers, whose causes run ``eco_bist_backgrounds_2`` fixed; its final layout is not yet judged and the release pass stopped after rebuilding and signing off release 1.1 (``release_1_2_base``), so release 1.2 is not signed off (``signoff/pending``)
+   * - R27
+     - The ECO's plan compared each endpoint's input function by random patterns only, and the TAP's new capture of ``zero_only`` under ``BIST_MODE`` differs in about one state in 512, which none of its 384 patterns reached, so the layout kept the release's capture.
+     - serious
+     - An endpoint whose cone reaches an added or removed register counts as changed by structure, and every other endpoint that the patterns do not tell apart is proved equal by ABC's SAT sweep of a miter of both netlists or counts as changed.
+     - run ``eco_bist_backgrounds_2``: 112 endpoints changed (``control_shift`` among them), 15,995 proved equal; the sign-off's gatesim alone on the imported netlist passes 24 of 24 items; the final netlist is not yet judged
+   * - R28
+     - The wiring held for the ECO's scratch routing lacked the router's patches (``RECT`` items beside vias and wire ends), so new routes passed them below the corner and end-of-line spacing, and nets that lost a load where the import removed a cell kept V1 pads under the minimum M1 area.
+     - serious
+     - ``flow/eco_hold.py`` reads every held net's patches from the DEF; every net whose pins the import changes is routed again; violations that remain beside held wiring send their nets, held or new, to a further round.
+     - run ``eco_bist_backgrounds_2``: 179,619 patches held, 3,436 nets routed, 22 violations after the first round and 0 after the second; the sign-off's DRC deck has not yet judged the result
+   * - R29
+     - The ECO's bound of 3,500 nets routed again came from a plan that counted new nets and nets crossing new cells, not the nets whose pins the change itself alters.
+     - minor
+     - The bound stays as set; the record counts the nets that the import touches before any routing choice.
+     - run ``eco_bist_backgrounds_2``: about 3,600 nets touched by the import alone (1,332 new, 551 of removed gates, 1,716 whose pins change); open in ``signoff/pending``

@@ -252,7 +252,7 @@ Release 1.2 changes the memory BIST by the ECO ``bist_backgrounds`` on the route
    * - SDC of each mode
      - take again: the files name the final database by its SHA-256, and their constraints are unchanged
    * - scan chain description
-     - take again: 23 flops were added to the chains and 14 removed, and the chains hold 904 to 914 flops
+     - take again: 23 flops were added to the chains and 14 removed, and the chains hold 904 to 914 flops (run ``eco_bist_backgrounds``)
    * - BIST description (test document)
      - take again: seven data backgrounds, the instruction ``BIST_MODE`` and the status field ``background``; ``BIST_CTRL`` and its one-bit write are unchanged
    * - LEF, pin table, bump phase, placement rules

@@ -360,7 +360,7 @@ The ECO's steps are make targets, each keeping its database and run again only w
    * - ``eco-signoff``
      - the ECO's own checks and ``signoff run`` with ``signoff/glenboro_tex_bist_backgrounds.toml``
 
-The ECO keeps the outline, pins, abstract, power grid and clock tree, and only the cells and wires of the change are new. Its sign-off configuration includes the locked limits and a frozen table written from the import's report, which names every added and removed cell and holds M8, M9 and the vias V7 and V8 unchanged. Its own bounds, from the plan of the import, are at most 1,500 cells added, 600 removed, 100 resized, none moved and 3,500 nets routed again.
+The ECO keeps the outline, pins, abstract, power grid and clock tree, and only the cells and wires of the change are new. Its sign-off configuration includes the locked limits and a frozen table written from the import's report, which names every added and removed cell and holds M8, M9 and the vias V7 and V8 unchanged. Its own bounds, from the plan of the import, are at most 1,500 cells added, 600 removed, 100 resized, none moved and 3,500 nets routed again. The plan behind the last bound counted the new nets and the nets crossing new cells, not the nets whose pins the change alters: in run ``eco_bist_backgrounds_2`` the import alone touches about 3,600 nets (1,332 new, 551 of removed gates, 1,716 whose pins change), and the bound stays as set, open in ``signoff/pending``.
 
 The core holds 37,021.5 um2, and release 1.1 used 54.61% of it against the bound of 55.0%, so the ECO may add 145 um2 of cells in all. The budget is spent on the ten compare units (640 XNOR gates, ten 64-input AND trees and ten registers, about 125 um2 at synthesis), less the old reduction trees and the engine's 14 compare registers. New flops are only on ``clk`` and have no asynchronous reset, except the TAP's ``zero_only`` register, which stays off the chains like the rest of the TAP. Each compare unit starts at a register next to its macro (the read register and the wrapper's data register) and ends in its ``mismatch`` register beside them, so the 218 ps macro read is not on its path, and only the one-bit check and mismatch signals cross the die, each with a full cycle.
 

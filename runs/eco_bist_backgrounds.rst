@@ -242,5 +242,147 @@ them by function. Both are fixed in the scripts after this run (commit
 the patched RTL's names in the layout and the chain description. The frozen
 table now names only removed cells and new clock sinks. The spacing markers
 and the ``BIST_MODE`` read-back on the final netlist are not yet explained.
-None of these fixes has run through the flow yet, so the ECO is not signed
-off; the open items stand in ``signoff/pending``.
+These fixes ran in the second run below.
+
+Second run: causes found and fixed
+==================================
+
+Run ``eco_bist_backgrounds_2`` ran the ECO again in the same clone, on 8
+threads, after the fixes of commit ``eb7a33f`` and the ones below. The cause
+of each failure of the first run's sign-off was found first.
+
+``BIST_MODE`` read back wrong on the final netlist
+--------------------------------------------------
+
+The TAP's ``control_shift`` now captures ``zero_only`` under ``BIST_MODE``
+instead of ``bist_start``. The plan compared ``control_shift``'s input
+function with random patterns only, and that difference shows in one state of
+the TAP's four state bits, one of its sixteen instructions and half of the
+values of two registers, about one pattern in 512. None of its 384 patterns
+hit it, so the layout kept the release's capture: ``BIST_MODE`` captured
+``bist_start``, and a data scan that updates straight after its capture wrote
+``bist_start`` into ``zero_only``, which turned a later default run into a
+zero-only one (2,584 cycles where 17,998 were due).
+
+``flow/eco_plan.py`` now counts an endpoint whose cone reaches an added or
+removed register as changed by structure (111 endpoints, ``control_shift``
+among them) and compares every other endpoint that the patterns do not tell
+apart exactly: both netlists' logic goes into one BLIF with register states,
+ports and macro outputs as shared inputs and one XOR output for each endpoint
+pair, and ABC's SAT sweep (``fraig``) proves an output constant 0 or leaves it
+standing. An endpoint counts as unchanged only where it is proved so: 15,995
+were, and in one draw of the patterns the TAP's output register, whose
+``BIST_MODE`` branch the patterns also missed, was caught by the sweep alone.
+The plan now finds 112 changed endpoints. ``signoff run --only gatesim`` on
+the imported netlist of this plan (a working run, not a record) passed 24 of
+24 items, ``+test=bist`` on both netlists included.
+
+Spacing markers where new routes met held wiring
+------------------------------------------------
+
+The marker ``M2.S.6`` at (157.09, 63.31) lies between a new route's M2 and a
+4 x 18 nm patch of the held net ``_042517_`` (``RECT ( 14 -9 32 9 )`` beside
+its via). The router writes such patches, for minimum area and spacing, as
+``RECT`` items of a net's wiring, and they are not among the shapes that a
+wire's paths give: the held wiring of the first run lacked all 175,956 of
+them, so the router saw free space there. ``flow/eco_hold.py`` now reads each
+held net's patches from the DEF (179,619 in this run, 706 of them after a
+``TAPER`` keyword, which the first version of the reader stopped on).
+
+The ``M1.A.1`` markers lay in decap filler at places where the import removed
+cells: the V1 landing pads of nets that had lost a load there kept their
+wires, and without the removed cell's M1 pin the pad alone is under the
+minimum area. Those nets are now routed again with the others whose pins
+changed.
+
+Nets routed again
+-----------------
+
+The first run's goal of 3,500 nets routed again came from a plan that counted
+the new nets and those crossing new cells, and not the nets whose pins the
+change itself alters. Its figure is the count of nets whose wiring differs
+between the start and the final layout, new and removed nets included. For
+this change the import alone touches about 3,600 nets before any routing
+choice: 1,332 new nets, 551 nets of removed gates, and 1,716 wired nets whose
+pins change, 1,462 of which gain a pin (mostly the macros' read data and the
+wrappers' data registers, which now feed the compare gates beside each macro).
+Two changes reduce the rest:
+
+- The plan stops a new cone at a net whose function equals, by signature and
+  by the same SAT sweep, a net that the routed layout has under its name: 108
+  of 129 candidates were proved, and the import brings 1,304 cells instead of
+  1,433.
+- ``flow/eco_release.py`` takes the wires off only what the new cells need:
+  nets with M1 inside a new cell's outline (84, where 0.1 um around it gave
+  1,164), and, for a new pin with no M2 track free over it and 50 nm beyond
+  with its neighbouring tracks free too, the nets on the track with the fewest
+  (466 nets for 431 of 4,565 pins). The first run's rule (any M1 or M2 within
+  0.1 um of a new cell) took 2,186 nets.
+
+A variant that also reused nets of the layout's own netlist (1,249 cells) and
+asked only the pin's own track to be free (52 nets) was routed once
+(``eco_route_own_track``) and stopped: 7,481, 1,317, 956, 240, 144, 121, 104,
+101, 94 violations in nine passes, 70 of the last 94 being M2 shorts between
+held wires and new routes at new pins, which the router cannot move.
+
+Second run: the flow
+====================
+
+Run ``eco_bist_backgrounds_2`` (commits ``0faa7b4`` to ``28ee995``, 8
+threads, beside the release pass below and other jobs):
+
+- ``eco-import``: 112 endpoints changed, 24 flops added, 14 removed, 1,289
+  registers renamed to the patched RTL's names, 1,304 cells imported, 537
+  swept, 108 layout nets reused; +186.7 um2 and -62.6 um2 of cells, net
+  +124.1 um2 against the budget of 145 um2.
+- ``eco-place``: 1,328 cells legalized with 108,615 locked, utilization
+  54.92%; 84 nets with M1 inside a new cell, 466 nets moved off 431 of 4,565
+  new pins, 1,558 nets whose pins changed, 1,332 new nets: 3,436 nets to
+  route.
+- ``eco-route`` and ``eco-merge``: 179,619 patches held with 106,336 nets; the
+  first route, capped at 16 passes, went 8,239, 995, 637, 61, 39, 36, 36, 22
+  and stayed at 22, all beside held wiring (a first try without rounds,
+  ``eco_route_track_neighbours``, was stopped at 36). The second round took
+  the wires off the 31 nets of those markers, held everything else (190,456
+  patches) and went 172, 14, 3, 0.
+- ``eco-slew``: the first pass of this stage repaired slew only, and the
+  flavor swaps after it left -66.68 ps of setup at SS (from -171.38 ps before
+  any repair) on a path from ``u_fill_engine.arrived`` through the reused net
+  ``_110689_`` (an ``INVx1`` driving four loads at 150 ps of slew) and nine
+  new cells into ``bist_active``. The stage now also runs ``repair_timing
+  -setup`` by sizing and buffering on the extracted wiring before its nets are
+  routed again: 26 pins over their slew limit and -171.44 ps before, -13.03 ps
+  estimated after, 29 cells sized up, 28 cells changed, 63 nets on their pins
+  and 165 nets crossing them: 234 nets routed again. Its first route stopped
+  at 4 violations beside held wiring, so the slew round now routes in rounds
+  as well.
+
+Release pass from a fresh clone, stopped after release 1.1
+==========================================================
+
+Run ``release_1_2_base``: a fresh clone of main at ``8fee817`` with an empty
+build folder ran ``make signoff SIGNOFF_FLAGS=--release`` on 8 threads from
+11:16. It was brought forward to ``0faa7b4`` during the base sign-off (the
+commits between change only the ECO's scripts, which no base stage reads),
+and it was stopped after the base sign-off, before the ECO stages, since the
+ECO's scripts were still changing.
+
+================= ============ ==================================================
+stage             elapsed      result
+================= ============ ==================================================
+to global route   36 min       as release 1.1
+detailed route    95 min       32,749, 3,851, 2,421, 59, 5, 5, 0 violations, as
+                               release 1.1; peak 38.6 GiB
+post-route        4 min        the same repair: hold at FF +3.06 ps, setup at SS
+                               +7.39 ps
+finish and checks 31 min       layout report, views read back at 3 corners,
+                               shift-exception proof, scan shift over 1,068
+                               cycles, four-state, BIST fault campaign: pass
+``signoff run``   59 min       SIGNOFF PASS under ``--release`` for
+                               ``glenboro_tex``, 30 passed, 4 not applicable
+================= ============ ==================================================
+
+``strmcmp`` found no difference between this clone's GDS and release 1.1's:
+``make finish`` in a fresh clone still builds release 1.1 object for object.
+The detailed route and the sign-off ran beside the ECO's own runs, which is
+why they took longer than in ``release_1_1`` (87 and 44 min).

@@ -31,3 +31,6 @@ release_1_1,2026-12-26,37e6d72,GDS and sign-off with the release bars,7.4,,3.06,
 eco_route_guides_dropped,2026-12-26,7f07b21,ECO detailed route (stopped),,,,0,,,,3276 nets routed on the routed database with the guides of wired nets dropped; 12387 then 2415 violations; stopped in the third pass by DRT-1231 on descriptors[352]/SE whose net kept its wires; 38.5 GB
 eco_route_held_signal,2026-12-26,7ace752,ECO detailed route (stopped),,,,0,1,,,3276 nets routed with every wired signal net held as special wiring; 6191 to 1 violation in six passes; the last (a short with the held clock leaf clknet_leaf_0_clk_regs) stayed; stopped at pass 20; 20 GB
 eco_bist_backgrounds,2026-12-26,6b31ea3,ECO GDS and sign-off of the ECO configuration,5.4,,3.20,0,147,15615,,synthesis +123.7 um2; 103 endpoints 24 flops added 14 removed 1289 renamed 1353 cells imported 540 swept; utilization 54.93%; 3395 nets routed with others held (0 violations in 8 passes) and 14 in the slew round; 41 flavor swaps; flow setup and hold from its own extraction; sign-off failed frozen routing lvs parasitics drc equiv rtl gatesim goals (1062 open nets whose pins the import changed; renamed registers not paired); passed slack electrical grid power ir bench coverage mutants crossings; make eco-bist-faults 626 faulty runs pass
+eco_route_own_track,2026-12-26,54a05bf,ECO detailed route (stopped),,,,0,94,,,variant with layout-netlist reuse (1249 cells imported) and M2 released only on a new pin's own track (52 nets); 3021 nets routed with others held; 7481 1317 956 240 144 121 104 101 94 violations in nine passes (70 M2 shorts between held and new wiring at new pins); stopped; 24 GB
+eco_route_track_neighbours,2026-12-26,0faa7b4,ECO detailed route (stopped),,,,0,36,,,M1 inside new cells (84 nets) and M2 where a new pin has no free track with free neighbours (466 nets); held patches read from DEF; 3436 nets routed; 8239 995 637 61 39 36 36 violations in seven passes; stopped; then routed again in rounds (eco_bist_backgrounds_2)
+release_1_2_base,2026-12-26,0faa7b4,fresh clone: release 1.1 build and sign-off with the release bars,7.4,,3.06,0,0,15495,109166,clone made at 8fee817 and brought forward to 0faa7b4 (ECO scripts only) during the base sign-off; 8 threads; to global route 36 min; DRT 95 min 38.6 GiB 32749 3851 2421 59 5 5 0 violations as release_1_1; 14 flavor swaps (hold 3.06 ps); GDS equal to release_1_1 (strmcmp); own checks pass; SIGNOFF PASS under --release (30 passed); stopped before the ECO stages since the ECO scripts were still changing
