@@ -386,3 +386,43 @@ finish and checks 31 min       layout report, views read back at 3 corners,
 ``make finish`` in a fresh clone still builds release 1.1 object for object.
 The detailed route and the sign-off ran beside the ECO's own runs, which is
 why they took longer than in ``release_1_1`` (87 and 44 min).
+
+Second run: end of the flow and working sign-off runs
+=====================================================
+
+With the rounds in the slew stage as well, the slew round's 234 nets went
+1,586, 156, 89, 15, 15, 4 and stayed at 4; a second round routed the 2 nets
+of those markers again (0 violations). ``flow/eco_timing.tcl`` then found
+-4.74 ps of setup at SS and made 2 flavor swaps (+6.42 ps), hold at FF
++3.17 ps, no pin over its slew limit; the release's hold repair changed
+nothing. Finish wrote the GDS at 16:29, 2 h 4 min after the run began, the
+stopped routes included.
+
+The full sign-off of this layout was not run. Three working runs of the
+sign-off on it, each with ``--only`` and an ``--out`` of its own, gave:
+
+================== ======== ========================================================
+checks             result   figures and cause
+================== ======== ========================================================
+slack              pass     90 of 90 items; setup +6.42 ps at SS, hold +3.17 ps at FF
+                            over every mode
+design             pass     14 of 14 items
+frozen             fail     9 of 11: ports, pins, pin order, outline and M8, M9, V7,
+                            V8 unchanged; placement fails on 3 start cells that the
+                            slew round sized and its legalizer moved; clock_tree
+                            fails on the 1,289 renamed registers, seen as added sinks
+                            under their new names
+goals              fail     nets routed again 4,154 (bound 3,500); cells added 2,623
+                            and removed 1,840, each with the 1,289 renamed registers
+                            (bounds 1,500 and 600); cells moved 3 (bound 0)
+lvs                fail     6 of 7: no open net; 7 shorts, three of them into new
+                            flops, where held M2 over a new cell stayed because it
+                            blocked no pin
+================== ======== ========================================================
+
+Renaming the registers, which lets equiv pair the wrappers' equal data
+registers, makes the frozen figures count each of them as one cell removed and
+one added, so the renaming and the bounds on added and removed cells cannot
+both stand as they are; which way to go is open. The pin-based release of M2
+does not cover a new cell's own M2: the first run's rule, which released all
+M1 and M2 within 0.1 um of a new cell, had no such short.
