@@ -395,8 +395,7 @@ With the rounds in the slew stage as well, the slew round's 234 nets went
 of those markers again (0 violations). ``flow/eco_timing.tcl`` then found
 -4.74 ps of setup at SS and made 2 flavor swaps (+6.42 ps), hold at FF
 +3.17 ps, no pin over its slew limit; the release's hold repair changed
-nothing. Finish wrote the GDS at 16:29, 2 h 4 min after the run began, the
-stopped routes included.
+nothing. Finish wrote the GDS.
 
 The full sign-off of this layout was not run. Three working runs of the
 sign-off on it, each with ``--only`` and an ``--out`` of its own, gave:
