@@ -397,7 +397,7 @@ of those markers again (0 violations). ``flow/eco_timing.tcl`` then found
 +3.17 ps, no pin over its slew limit; the release's hold repair changed
 nothing. Finish wrote the GDS.
 
-The full sign-off of this layout was not run. Three working runs of the
+The full sign-off of this layout was not run. Five working runs of the
 sign-off on it, each with ``--only`` and an ``--out`` of its own, gave:
 
 ================== ======== ========================================================
@@ -417,6 +417,11 @@ goals              fail     nets routed again 4,154 (bound 3,500); cells added 2
 lvs                fail     6 of 7: no open net; 7 shorts, three of them into new
                             flops, where held M2 over a new cell stayed because it
                             blocked no pin
+routing            fail     3 of 8: corner spacing 179 on M2, 574 on M3, 2 on M4; 10
+                            M2 shorts and 4 shorts; the corner-spacing pairs include
+                            nets that the ECO did not route, cause not yet found
+equiv              pass     all items but the stale pending row: the renamed
+                            registers pair with the patched netlist's
 ================== ======== ========================================================
 
 Renaming the registers, which lets equiv pair the wrappers' equal data
