@@ -418,8 +418,9 @@ lvs                fail     6 of 7: no open net; 7 shorts, three of them into ne
                             flops, where held M2 over a new cell stayed because it
                             blocked no pin
 routing            fail     3 of 8: corner spacing 179 on M2, 574 on M3, 2 on M4; 10
-                            M2 shorts and 4 shorts; the corner-spacing pairs include
-                            nets that the ECO did not route, cause not yet found
+                            M2 shorts and 4 shorts; at the pair checked both nets'
+                            wiring is the ECO's new routing, reported clean by the
+                            scratch router; cause not yet found
 equiv              pass     all items but the stale pending row: the renamed
                             registers pair with the patched netlist's
 ================== ======== ========================================================
