@@ -121,12 +121,12 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - Seven backgrounds make a run about seven times longer, which breaks the testbench as it stood (a 600,000-cycle watchdog, a fixed wait of 3,500 cycles after a TAP reset, 21 status polls of about 1,000 cycles), and ``+test=bist`` with all its runs over every background would take the sign-off's twelve runs over 40 s.
      - serious
      - The watchdog grows by twice each run's specified count, ``done`` must come within twice that count, and the wait after a TAP reset follows the zero-only count. Faulty runs in ``+test=bist`` choose background 0 alone, except seven full runs, six of them with a fault that only one further background detects.
-     - ``+test=bist`` and the twelve runs in run ``eco_bist_backgrounds``: passes on the patched RTL in the sign-off of run ``eco_bist_backgrounds`` (twelve runs 27.5 s together, ``+test=bist`` 6.1 s, 17,998 cycles for the full run); ``make eco-bist-faults`` passes with 626 faulty runs in that run; ``+test=bist`` on that run's final netlist failed (R27); on the imported netlist of run ``eco_bist_backgrounds_2`` gatesim passes 24 of 24 items (a working run of the sign-off's gatesim alone), and the final netlist of that run is not yet judged (open, ``signoff/pending``)
+     - ``+test=bist`` and the twelve runs in run ``eco_bist_backgrounds``: passes on the patched RTL in the sign-off of run ``eco_bist_backgrounds`` (twelve runs 27.5 s together, ``+test=bist`` 6.1 s, 17,998 cycles for the full run); ``make eco-bist-faults`` passes with 626 faulty runs in that run; ``+test=bist`` on that run's final netlist failed (R27); on the imported netlist of run ``eco_bist_backgrounds_2`` gatesim passes 24 of 24 items (a working run of the sign-off's gatesim alone), and on that run's final netlist in a working run of the sign-off's gatesim, 24 of 24 items
    * - R23
      - A wider ``BIST_CTRL`` would shift the one-bit write procedure, so every BIST run of the testbench and of the chip team's test program would fail.
      - serious
      - ``BIST_CTRL`` keeps its one bit. The run choice is a new instruction, ``BIST_MODE`` (``1010``), with its own one-bit register that defaults to all backgrounds and is cleared in Test-Logic-Reset; the new status field takes bits 27 to 25, which read zero before.
-     - ``+test=bist`` (capture, default after a TAP reset and after Test-Logic-Reset, a ``BIST_MODE`` write that starts no run, the zero checks of bits 31 to 28 and 7): passes on the patched RTL in run ``eco_bist_backgrounds``, mutants 30 of 30 and 20 of 20 caught; on that run's final netlist ``BIST_MODE`` read back 0 (R27); fixed and passing on the imported netlist of run ``eco_bist_backgrounds_2``, final netlist not yet judged (open)
+     - ``+test=bist`` (capture, default after a TAP reset and after Test-Logic-Reset, a ``BIST_MODE`` write that starts no run, the zero checks of bits 31 to 28 and 7): passes on the patched RTL in run ``eco_bist_backgrounds``, mutants 30 of 30 and 20 of 20 caught; on that run's final netlist ``BIST_MODE`` read back 0 (R27); fixed and passing on the imported and the final netlist of run ``eco_bist_backgrounds_2`` (working runs of the sign-off's gatesim)
    * - R24
      - One central expected-word register with its flops in one strip would put 640 loads across the die and take the chain lengths 4 to 9% apart.
      - serious
@@ -146,7 +146,7 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - The ECO's plan compared each endpoint's input function by random patterns only, and the TAP's new capture of ``zero_only`` under ``BIST_MODE`` differs in about one state in 512, which none of its 384 patterns reached, so the layout kept the release's capture.
      - serious
      - An endpoint whose cone reaches an added or removed register counts as changed by structure, and every other endpoint that the patterns do not tell apart is proved equal by ABC's SAT sweep of a miter of both netlists or counts as changed.
-     - run ``eco_bist_backgrounds_2``: 112 endpoints changed (``control_shift`` among them), 15,995 proved equal; the sign-off's gatesim alone on the imported netlist passes 24 of 24 items; the final netlist is not yet judged
+     - run ``eco_bist_backgrounds_2``: 112 endpoints changed (``control_shift`` among them), 15,995 proved equal; the sign-off's gatesim alone passes 24 of 24 items on the imported and on the final netlist
    * - R28
      - The wiring held for the ECO's scratch routing lacked the router's patches (``RECT`` items beside vias and wire ends), so new routes passed them below the corner and end-of-line spacing, and nets that lost a load where the import removed a cell kept V1 pads under the minimum M1 area.
      - serious

@@ -397,7 +397,7 @@ of those markers again (0 violations). ``flow/eco_timing.tcl`` then found
 +3.17 ps, no pin over its slew limit; the release's hold repair changed
 nothing. Finish wrote the GDS.
 
-The full sign-off of this layout was not run. Five working runs of the
+The full sign-off of this layout was not run. Six working runs of the
 sign-off on it, each with ``--only`` and an ``--out`` of its own, gave:
 
 ================== ======== ========================================================
@@ -423,6 +423,8 @@ routing            fail     3 of 8: corner spacing 179 on M2, 574 on M3, 2 on M4
                             scratch router; cause not yet found
 equiv              pass     all items but the stale pending row: the renamed
                             registers pair with the patched netlist's
+gatesim            pass     all 24 items but the stale pending row, ``+test=bist``
+                            on the final netlist included
 ================== ======== ========================================================
 
 Renaming the registers, which lets equiv pair the wrappers' equal data

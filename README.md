@@ -10,7 +10,7 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`, `integrati
 
 Release 1.2 changes the memory BIST by a functional ECO on the routed layout of release 1.1. March C- with all-zero and all-one words could not detect coupling between two bits of one word, the limit that the test document stated and the fault campaign showed. The engine now runs March C- over seven data backgrounds (the all-zero word and the six words whose bit i is bit k of i), 17,998 cycles on an idle block, compares each macro's reads next to its read register, and reports the first failing background. `BIST_CTRL` keeps its one bit; the new TAP instruction `BIST_MODE` can limit a run to the all-zero background. The released RTL, testbench and flow stay as they are: the change is two patches in `eco/bist_backgrounds`, and `make eco-finish` brings it into release 1.1's routed database cell by cell, keeping the outline, pins, power grid and clock tree (`doc/specification.rst`, section on the ECO). `signoff/glenboro_tex_bist_backgrounds.toml` is its sign-off configuration, with a frozen table and its own bounds.
 
-Release 1.2 is not signed off, and release 1.1 stays the signed-off release. The ECO's first run `eco_bist_backgrounds` (`runs/eco_bist_backgrounds.rst`) brought the patched netlist into the layout with 1,353 imported cells and +119.8 um2 (budget 145 um2, utilization 54.93%), routed 3,395 nets with every other net held, and passed timing, slew, grid, IR, power, bench, coverage, mutants and crossings in the sign-off of `signoff/glenboro_tex_bist_backgrounds.toml`; it failed on 1,062 nets that kept wires not reaching a pin that the import added, on renamed registers that equiv and rtl could not pair, on spacing markers where the new routing met held wiring, and on `+test=bist` of the final netlist, which read `BIST_MODE` back as 0. The second run `eco_bist_backgrounds_2` found and fixed the causes: the plan's random patterns had missed the TAP's changed capture, which occurs in about one state in 512 (the plan now counts an endpoint that reaches an added or removed register as changed and proves every other one equal by ABC's SAT sweep; gatesim on its imported netlist passes 24 of 24 items); the held wiring lacked the router's 179,619 patches; nets that lost a load kept their pads. It reuses 108 layout nets that the new cones compute already (1,304 cells imported), routes every net whose pins change, and routes its 3,436 nets in rounds (22 violations beside held wiring after the first, 0 after their 31 nets were routed again). Its final layout has +6.42 ps of setup at SS and +3.17 ps of hold at FF in the sign-off's timing (90 of 90 items), and has not been through the full sign-off: working runs of single checks show equiv passing with the renamed registers, 7 shorts in LVS (three into new flops, where held M2 over a new cell stayed), 755 corner-spacing markers in the routing check on wiring that the scratch router reported clean, cause not yet found, 3 start cells moved by the slew round's legalizer, and the 1,289 renamed registers counted as added and removed cells in the frozen figures. Each item stands in `signoff/pending` with its cause. The goal of 3,500 nets routed again, set from a plan that did not count the nets whose pins the change alters, is below the about 3,600 nets that the import itself touches, and stays as set. A release pass from a fresh clone (`release_1_2_base` in `runs/runs.csv`) rebuilt release 1.1 with a GDS equal to it object for object and gave SIGNOFF PASS under the release bars for `glenboro_tex`; it was stopped before the ECO, whose scripts were still changing.
+Release 1.2 is not signed off, and release 1.1 stays the signed-off release. The ECO's first run `eco_bist_backgrounds` (`runs/eco_bist_backgrounds.rst`) brought the patched netlist into the layout with 1,353 imported cells and +119.8 um2 (budget 145 um2, utilization 54.93%), routed 3,395 nets with every other net held, and passed timing, slew, grid, IR, power, bench, coverage, mutants and crossings in the sign-off of `signoff/glenboro_tex_bist_backgrounds.toml`; it failed on 1,062 nets that kept wires not reaching a pin that the import added, on renamed registers that equiv and rtl could not pair, on spacing markers where the new routing met held wiring, and on `+test=bist` of the final netlist, which read `BIST_MODE` back as 0. The second run `eco_bist_backgrounds_2` found and fixed the causes: the plan's random patterns had missed the TAP's changed capture, which occurs in about one state in 512 (the plan now counts an endpoint that reaches an added or removed register as changed and proves every other one equal by ABC's SAT sweep; gatesim on its imported netlist passes 24 of 24 items); the held wiring lacked the router's 179,619 patches; nets that lost a load kept their pads. It reuses 108 layout nets that the new cones compute already (1,304 cells imported), routes every net whose pins change, and routes its 3,436 nets in rounds (22 violations beside held wiring after the first, 0 after their 31 nets were routed again). Its final layout has +6.42 ps of setup at SS and +3.17 ps of hold at FF in the sign-off's timing (90 of 90 items), and has not been through the full sign-off: working runs of single checks show equiv passing with the renamed registers and gatesim passing on the final netlist (`+test=bist` included), 7 shorts in LVS (three into new flops, where held M2 over a new cell stayed), 755 corner-spacing markers in the routing check on wiring that the scratch router reported clean, cause not yet found, 3 start cells moved by the slew round's legalizer, and the 1,289 renamed registers counted as added and removed cells in the frozen figures. Each item stands in `signoff/pending` with its cause. The goal of 3,500 nets routed again, set from a plan that did not count the nets whose pins the change alters, is below the about 3,600 nets that the import itself touches, and stays as set. A release pass from a fresh clone (`release_1_2_base` in `runs/runs.csv`) rebuilt release 1.1 with a GDS equal to it object for object and gave SIGNOFF PASS under the release bars for `glenboro_tex`; it was stopped before the ECO, whose scripts were still changing.
 
 ## Release 1.1
 
