@@ -4,7 +4,6 @@ SIGNOFF_THREADS := 8
 .DEFAULT_GOAL := ci
 
 include flow.mk
-include eco.mk
 
 .PHONY: ci bench coverage mutants function bist-faults signoff
 
@@ -24,9 +23,8 @@ function:
 # the whole BIST fault campaign, every fault class in every macro, as a
 # variant of the bench on the rtl
 BIST_FAULTS_BUILD := $(CURDIR)/build/bist_faults
-# The release's bench runs the campaign in one part. The ECO's bench deals
-# its cases to BIST_FAULTS_PARTS runs side by side (+part, +parts).
-BIST_FAULTS_PARTS := 1
+# the cases are dealt to BIST_FAULTS_PARTS runs side by side (+part, +parts)
+BIST_FAULTS_PARTS := $(SIGNOFF_THREADS)
 BIST_FAULTS_DESIGN := design.json
 BIST_FAULTS_MODELS := models
 BENCH_SOURCES = $(shell python3 -c 'import json; design = json.load(open("$(BIST_FAULTS_DESIGN)")); print(" ".join(design["files"] + design["bench"]["files"]))')
@@ -56,14 +54,13 @@ bist-faults:
 # the landing checks, in the order of their cost
 ci:
 	@passed=0; failed=0; \
-	for target in function bist-faults eco-function place check-floorplan early; do \
+	for target in function bist-faults place check-floorplan early; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off of the final layout, after the project's own checks of
-# it, and then of the ECO on that layout (eco.mk);
+# the whole sign-off of the final layout, after the project's own checks of it;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release
 # applies the release bars, under which no item may be open (a release
 # compares its figures with the record and cannot write it)
@@ -75,6 +72,5 @@ signoff: finish
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$target failed"; fi; \
 	done; \
 	if signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: signoff run failed"; fi; \
-	if $(MAKE) --no-print-directory eco-signoff; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: eco-signoff failed"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -2,6 +2,7 @@
   "top": "glenboro_tex",
   "files": [
     "rtl/glenboro_pkg.sv",
+    "rtl/bist_compare.sv",
     "rtl/chroma_banks.sv",
     "rtl/chroma_filter.sv",
     "rtl/clock_gate.sv",

@@ -52,6 +52,7 @@ module fakeram7_128x64 (
       end
       if (ce_in && !we_in) begin
         rd_out <= macro_fault::read(number, word, memory[word]);
+        memory[word] <= macro_fault::after_read(number, word, memory[word]);
       end
     end
   end

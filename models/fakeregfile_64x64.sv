@@ -45,9 +45,17 @@ module fakeregfile_64x64 (
     end else begin : write_with_faults
       int word;
       int slot;
+      int read_word;
       logic [63:0] data;
       word = macro_fault::reached(number, int'(waddr_in));
       data = (wdata_in & wmask_in) | (memory[word] & ~wmask_in);
+      read_word = macro_fault::reached(number, int'(raddr_in));
+
+      // A read-destructive cell is inverted here after its read, so that one
+      // process writes the memory. The queue drives rclk and wclk from one clock.
+      if (ren_in && !(wen_in && read_word == word)) begin
+        memory[read_word] <= macro_fault::after_read(number, read_word, memory[read_word]);
+      end
       if (wen_in) begin
         memory[word] <= macro_fault::written(number, word, memory[word], data);
         slot = macro_fault::coupling(number, word, memory[word], data);

@@ -15,12 +15,16 @@ package macro_fault;
     STUCK_AT_1,
     NO_RISE,
     ADDRESS_ALIAS,
-    COUPLING
+    COUPLING,
+    COUPLING_FALL,
+    READ_DESTRUCTIVE
   } kind_t;
 
   // Each slot holds one fault: word and bit_index name the faulty cell, or
   // for ADDRESS_ALIAS the address that reaches other_word instead of its own.
-  // A COUPLING fault's aggressor is other_word, other_bit. Parallel arrays
+  // A COUPLING fault's aggressor is other_word, other_bit, and acts when it
+  // rises, a COUPLING_FALL fault's when it falls. A READ_DESTRUCTIVE cell
+  // reads correctly and is then inverted. Parallel arrays
   // and a slot count keep the package readable by Icarus, and slots past the
   // count are never read, so random start values do no harm.
   int              used = 0;
@@ -115,6 +119,17 @@ package macro_fault;
     return result;
   endfunction
 
+  // the aggressor transition of a coupling fault in this write
+  function automatic bit triggered(int slot, logic [63:0] old, logic [63:0] data);
+    if (kind[slot] == COUPLING) begin
+      return !old[other_bit[slot]] && data[other_bit[slot]];
+    end
+    if (kind[slot] == COUPLING_FALL) begin
+      return old[other_bit[slot]] && !data[other_bit[slot]];
+    end
+    return 1'b0;
+  endfunction
+
   // contents of a word after a write, with a coupling victim in the same word
   function automatic logic [63:0] written(int fault_macro, int written_word, logic [63:0] old, logic [63:0] data);
     logic [63:0] result;
@@ -124,8 +139,7 @@ package macro_fault;
         if (kind[slot] == NO_RISE && !old[bit_index[slot]]) begin
           result[bit_index[slot]] = 1'b0;
         end
-        if (kind[slot] == COUPLING && other_word[slot] == written_word
-            && !old[other_bit[slot]] && data[other_bit[slot]]) begin
+        if (other_word[slot] == written_word && triggered(slot, old, data)) begin
           result[bit_index[slot]] = value[slot];
         end
       end
@@ -134,15 +148,27 @@ package macro_fault;
   endfunction
 
   // slot of a coupling fault whose victim lies in another word than the one
-  // written and whose aggressor this write takes from 0 to 1, else -1
+  // written and whose aggressor this write takes through its transition, else -1
   function automatic int coupling(int fault_macro, int written_word, logic [63:0] old, logic [63:0] data);
     for (int slot = 0; slot < used; slot++) begin
-      if (kind[slot] == COUPLING && macro[slot] == fault_macro && other_word[slot] == written_word
-          && word[slot] != written_word && !old[other_bit[slot]] && data[other_bit[slot]]) begin
+      if (macro[slot] == fault_macro && other_word[slot] == written_word && word[slot] != written_word
+          && triggered(slot, old, data)) begin
         return slot;
       end
     end
     return -1;
+  endfunction
+
+  // contents of a word after a read
+  function automatic logic [63:0] after_read(int fault_macro, int read_word, logic [63:0] stored);
+    logic [63:0] result;
+    result = stored;
+    for (int slot = 0; slot < used; slot++) begin
+      if (kind[slot] == READ_DESTRUCTIVE && macro[slot] == fault_macro && word[slot] == read_word) begin
+        result[bit_index[slot]] = !result[bit_index[slot]];
+      end
+    end
+    return result;
   endfunction
 
 endpackage

@@ -13,7 +13,8 @@ module chroma_banks (
   input  logic             bist_write,
   input  logic [7:0]       bist_address,
   input  logic [63:0]      bist_data,
-  output logic [3:0][63:0] bist_read_data
+  input  logic [3:0]       bist_check,
+  output logic [3:0]       bist_mismatch
 );
 
   logic [3:0]       bank_write;
@@ -22,6 +23,7 @@ module chroma_banks (
   logic [3:0][6:0]  address;
   logic [3:0][63:0] write_word;
   logic [3:0][63:0] macro_data;
+  logic [3:0][63:0] held_data;
 
   // bank b is 2 * column parity + row parity, and a fill beat writes both
   // columns of one row parity
@@ -62,7 +64,8 @@ module chroma_banks (
     .bist_write   (bist_write),
     .bist_address (bist_address),
     .bist_data    (bist_data),
-    .read_data    (macro_data[0])
+    .read_data    (macro_data[0]),
+    .held_data    (held_data[0])
   );
 
   sram_chroma u_chroma_bank_1 (
@@ -77,7 +80,8 @@ module chroma_banks (
     .bist_write   (bist_write),
     .bist_address (bist_address),
     .bist_data    (bist_data),
-    .read_data    (macro_data[1])
+    .read_data    (macro_data[1]),
+    .held_data    (held_data[1])
   );
 
   sram_chroma u_chroma_bank_2 (
@@ -92,7 +96,8 @@ module chroma_banks (
     .bist_write   (bist_write),
     .bist_address (bist_address),
     .bist_data    (bist_data),
-    .read_data    (macro_data[2])
+    .read_data    (macro_data[2]),
+    .held_data    (held_data[2])
   );
 
   sram_chroma u_chroma_bank_3 (
@@ -107,7 +112,8 @@ module chroma_banks (
     .bist_write   (bist_write),
     .bist_address (bist_address),
     .bist_data    (bist_data),
-    .read_data    (macro_data[3])
+    .read_data    (macro_data[3]),
+    .held_data    (held_data[3])
   );
 
   // read registers
@@ -115,6 +121,41 @@ module chroma_banks (
     read_data <= macro_data;
   end
 
-  assign bist_read_data = read_data;
+  // bist compare at each read register
+  bist_compare u_compare_0 (
+    .clk       (clk),
+    .reset     (reset),
+    .check     (bist_check[0]),
+    .read_data (read_data[0]),
+    .held_data (held_data[0]),
+    .mismatch  (bist_mismatch[0])
+  );
+
+  bist_compare u_compare_1 (
+    .clk       (clk),
+    .reset     (reset),
+    .check     (bist_check[1]),
+    .read_data (read_data[1]),
+    .held_data (held_data[1]),
+    .mismatch  (bist_mismatch[1])
+  );
+
+  bist_compare u_compare_2 (
+    .clk       (clk),
+    .reset     (reset),
+    .check     (bist_check[2]),
+    .read_data (read_data[2]),
+    .held_data (held_data[2]),
+    .mismatch  (bist_mismatch[2])
+  );
+
+  bist_compare u_compare_3 (
+    .clk       (clk),
+    .reset     (reset),
+    .check     (bist_check[3]),
+    .read_data (read_data[3]),
+    .held_data (held_data[3]),
+    .mismatch  (bist_mismatch[3])
+  );
 
 endmodule

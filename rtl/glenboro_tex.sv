@@ -145,22 +145,25 @@ module glenboro_tex
 
   // memory test
   logic                    bist_start;
+  logic                    bist_zero_only;
   logic                    bist_hold;
   logic                    bist_active;
   logic [MACROS-1:0]       bist_enable;
   logic                    bist_write;
   logic [7:0]              bist_address;
   logic [63:0]             bist_data;
-  logic [3:0][63:0]        luma_bist_data;
-  logic [3:0][63:0]        chroma_bist_data;
-  logic [1:0][63:0]        queue_bist_data;
-  logic [MACROS-1:0][63:0] bist_read_data;
+  logic [MACROS-1:0]       bist_check;
+  logic [3:0]              luma_bist_mismatch;
+  logic [3:0]              chroma_bist_mismatch;
+  logic [1:0]              queue_bist_mismatch;
+  logic [MACROS-1:0]       bist_mismatch;
   logic                    cache_clear;
   logic                    status_done;
   logic                    status_running;
   logic                    status_fail;
   logic [3:0]              status_macro;
   logic [16:0]             status_cycles;
+  logic [2:0]              status_background;
 
   // resets
   reset_synchronizer u_reset_sync (
@@ -327,7 +330,8 @@ module glenboro_tex
     .bist_write      (bist_write),
     .bist_address    (bist_address),
     .bist_data       (bist_data),
-    .bist_read_data  (queue_bist_data)
+    .bist_check      (bist_check[9:8]),
+    .bist_mismatch   (queue_bist_mismatch)
   );
 
   footprint_sequencer #(
@@ -375,7 +379,8 @@ module glenboro_tex
     .bist_write     (bist_write),
     .bist_address   (bist_address),
     .bist_data      (bist_data),
-    .bist_read_data (luma_bist_data)
+    .bist_check     (bist_check[3:0]),
+    .bist_mismatch  (luma_bist_mismatch)
   );
 
   chroma_banks u_chroma_banks (
@@ -393,7 +398,8 @@ module glenboro_tex
     .bist_write     (bist_write),
     .bist_address   (bist_address),
     .bist_data      (bist_data),
-    .bist_read_data (chroma_bist_data)
+    .bist_check     (bist_check[7:4]),
+    .bist_mismatch  (chroma_bist_mismatch)
   );
 
   // datapath
@@ -487,41 +493,46 @@ module glenboro_tex
   );
 
   // memory test and test access port
-  assign bist_read_data = {queue_bist_data, chroma_bist_data, luma_bist_data};
+  assign bist_mismatch = {queue_bist_mismatch, chroma_bist_mismatch, luma_bist_mismatch};
 
   memory_bist u_memory_bist (
-    .clk            (clk),
-    .reset          (reset),
-    .start          (bist_start),
-    .pixels_idle    (pixels_idle),
-    .fills_idle     (fills_idle),
-    .bist_hold      (bist_hold),
-    .bist_active    (bist_active),
-    .bist_enable    (bist_enable),
-    .bist_write     (bist_write),
-    .bist_address   (bist_address),
-    .bist_data      (bist_data),
-    .bist_read_data (bist_read_data),
-    .cache_clear    (cache_clear),
-    .status_done    (status_done),
-    .status_running (status_running),
-    .status_fail    (status_fail),
-    .status_macro   (status_macro),
-    .status_cycles  (status_cycles)
+    .clk               (clk),
+    .reset             (reset),
+    .start             (bist_start),
+    .zero_only         (bist_zero_only),
+    .pixels_idle       (pixels_idle),
+    .fills_idle        (fills_idle),
+    .bist_hold         (bist_hold),
+    .bist_active       (bist_active),
+    .bist_enable       (bist_enable),
+    .bist_write        (bist_write),
+    .bist_address      (bist_address),
+    .bist_data         (bist_data),
+    .bist_check        (bist_check),
+    .bist_mismatch     (bist_mismatch),
+    .cache_clear       (cache_clear),
+    .status_done       (status_done),
+    .status_running    (status_running),
+    .status_fail       (status_fail),
+    .status_macro      (status_macro),
+    .status_cycles     (status_cycles),
+    .status_background (status_background)
   );
 
   jtag_tap u_jtag_tap (
-    .tap_tck        (tap_tck),
-    .tap_trst_n     (tap_trst_n),
-    .tap_tms        (tap_tms),
-    .tap_tdi        (tap_tdi),
-    .tap_tdo        (tap_tdo),
-    .bist_start     (bist_start),
-    .status_done    (status_done),
-    .status_running (status_running),
-    .status_fail    (status_fail),
-    .status_macro   (status_macro),
-    .status_cycles  (status_cycles)
+    .tap_tck           (tap_tck),
+    .tap_trst_n        (tap_trst_n),
+    .tap_tms           (tap_tms),
+    .tap_tdi           (tap_tdi),
+    .tap_tdo           (tap_tdo),
+    .bist_start        (bist_start),
+    .zero_only         (bist_zero_only),
+    .status_done       (status_done),
+    .status_running    (status_running),
+    .status_fail       (status_fail),
+    .status_macro      (status_macro),
+    .status_cycles     (status_cycles),
+    .status_background (status_background)
   );
 
   // the chains are stitched after placement

@@ -5,11 +5,13 @@ module jtag_tap (
   input  logic        tap_tdi,
   output logic        tap_tdo,
   output logic        bist_start,
+  output logic        zero_only,
   input  logic        status_done,
   input  logic        status_running,
   input  logic        status_fail,
   input  logic [3:0]  status_macro,
-  input  logic [16:0] status_cycles
+  input  logic [16:0] status_cycles,
+  input  logic [2:0]  status_background
 );
 
   localparam logic [31:0] IDCODE_VALUE = 32'h1A7E_0A5B;
@@ -17,6 +19,7 @@ module jtag_tap (
   localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
   localparam logic [3:0] INSTRUCTION_BIST_CTRL = 4'b1000;
   localparam logic [3:0] INSTRUCTION_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] INSTRUCTION_BIST_MODE = 4'b1010;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,
@@ -46,6 +49,7 @@ module jtag_tap (
   logic        control_shift;
   logic        select_word;
   logic        select_control;
+  logic        select_mode;
   logic        done_sync;
   logic        running_sync;
   logic [31:0] status_word;
@@ -201,6 +205,7 @@ module jtag_tap (
 
   assign select_word = instruction == INSTRUCTION_IDCODE || instruction == INSTRUCTION_BIST_STATUS;
   assign select_control = instruction == INSTRUCTION_BIST_CTRL;
+  assign select_mode = instruction == INSTRUCTION_BIST_MODE;
 
   // bist status from the core domain; the held fields are taken only while
   // the synchronised done is high
@@ -224,6 +229,7 @@ module jtag_tap (
       status_word[1] = status_fail;
       status_word[6:3] = status_macro;
       status_word[24:8] = status_cycles;
+      status_word[27:25] = status_background;
     end
   end
 
@@ -236,7 +242,7 @@ module jtag_tap (
     end else if (state == CAPTURE_DR) begin
       data_shift <= instruction == INSTRUCTION_IDCODE ? IDCODE_VALUE : status_word;
       bypass_shift <= 1'b0;
-      control_shift <= bist_start;
+      control_shift <= select_mode ? zero_only : bist_start;
     end else if (state == SHIFT_DR) begin
       data_shift <= {tap_tdi, data_shift[31:1]};
       bypass_shift <= tap_tdi;
@@ -254,6 +260,17 @@ module jtag_tap (
     end
   end
 
+  // run choice, read by the engine when start rises
+  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      zero_only <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      zero_only <= 1'b0;
+    end else if (state == UPDATE_DR && select_mode) begin
+      zero_only <= control_shift;
+    end
+  end
+
   // test data out, on the falling edge
   always_ff @(negedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
@@ -261,7 +278,7 @@ module jtag_tap (
     end else if (state == SHIFT_IR) begin
       tap_tdo <= instruction_shift[0];
     end else if (state == SHIFT_DR) begin
-      tap_tdo <= select_word ? data_shift[0] : select_control ? control_shift : bypass_shift;
+      tap_tdo <= select_word ? data_shift[0] : select_control || select_mode ? control_shift : bypass_shift;
     end else begin
       tap_tdo <= 1'b0;
     end

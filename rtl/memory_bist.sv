@@ -4,6 +4,7 @@ module memory_bist
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    start,
+  input  logic                    zero_only,
   input  logic                    pixels_idle,
   input  logic                    fills_idle,
   output logic                    bist_hold,
@@ -12,17 +13,31 @@ module memory_bist
   output logic                    bist_write,
   output logic [7:0]              bist_address,
   output logic [63:0]             bist_data,
-  input  logic [MACROS-1:0][63:0] bist_read_data,
+  output logic [MACROS-1:0]       bist_check,
+  input  logic [MACROS-1:0]       bist_mismatch,
   output logic                    cache_clear,
   output logic                    status_done,
   output logic                    status_running,
   output logic                    status_fail,
   output logic [3:0]              status_macro,
-  output logic [16:0]             status_cycles
+  output logic [16:0]             status_cycles,
+  output logic [2:0]              status_background
 );
 
   localparam logic [16:0] CYCLES_MAX = '1;
   localparam int LAST_ELEMENT = 5;
+  localparam int LAST_BACKGROUND = 6;
+
+  // background k + 1 sets bit i of the word where bit k of i is set
+  localparam logic [LAST_BACKGROUND:0][63:0] BACKGROUNDS = {
+    64'hFFFF_FFFF_0000_0000,
+    64'hFFFF_0000_FFFF_0000,
+    64'hFF00_FF00_FF00_FF00,
+    64'hF0F0_F0F0_F0F0_F0F0,
+    64'hCCCC_CCCC_CCCC_CCCC,
+    64'hAAAA_AAAA_AAAA_AAAA,
+    64'h0000_0000_0000_0000
+  };
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -41,6 +56,7 @@ module memory_bist
   logic        start_previous;
   logic        start_rise;
   logic [3:0]  wait_count;
+  logic        run_zero_only;
 
   logic [2:0]  element;
   logic        write_phase;
@@ -49,7 +65,6 @@ module memory_bist
   logic        element_reads;
   logic        element_writes;
   logic        element_data;
-  logic        element_expect;
   logic        address_last;
   logic        address_done;
   logic        march_last;
@@ -57,13 +72,20 @@ module memory_bist
   logic        next_element_down;
   logic        next_element_reads;
   logic [MACROS-1:0] address_in_depth;
+  logic [1:0]  gap;
+  logic        march_access;
+
+  logic [2:0]  background;
+  logic [63:0] background_word;
+  logic        background_last;
+  logic        polarity;
+  logic        word_polarity;
 
   logic [BANK_READ_LATENCY:0][MACROS-1:0] check_valid;
-  logic [BANK_READ_LATENCY:0]             check_expect;
-  logic [MACROS-1:0] mismatch;
   logic [3:0]  mismatch_macro;
   logic        run_fail;
   logic [3:0]  run_macro;
+  logic [2:0]  run_background;
   logic [16:0] cycle_count;
 
   // start from the test access port
@@ -85,6 +107,13 @@ module memory_bist
 
   assign start_rise = start_sync && !start_previous;
 
+  // run choice, stable in the tap domain before start rises
+  always_ff @(posedge clk) begin
+    if (start_rise && state == STATE_IDLE) begin
+      run_zero_only <= zero_only;
+    end
+  end
+
   // march c- elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   function automatic logic is_down(input logic [2:0] index);
     return index == 3'd3 || index == 3'd4;
@@ -98,7 +127,6 @@ module memory_bist
   assign element_reads = has_read(element);
   assign element_writes = element != 3'(LAST_ELEMENT);
   assign element_data = element == 3'd1 || element == 3'd3;
-  assign element_expect = element == 3'd2 || element == 3'd4;
   assign next_element = element + 3'd1;
   assign next_element_down = is_down(next_element);
   assign next_element_reads = has_read(next_element);
@@ -106,6 +134,7 @@ module memory_bist
   assign address_last = element_down ? address == 8'h00 : address == 8'hFF;
   assign address_done = write_phase || !element_writes;
   assign march_last = element == 3'(LAST_ELEMENT) && address_last && address_done;
+  assign background_last = run_zero_only || background == 3'(LAST_BACKGROUND);
 
   // run sequence
   always_comb begin
@@ -133,7 +162,11 @@ module memory_bist
       end
       STATE_FLUSH: begin
         if (wait_count == 4'(BANK_READ_LATENCY + 3)) begin
-          next_state = STATE_LEAVE;
+          if (background_last) begin
+            next_state = STATE_LEAVE;
+          end else begin
+            next_state = STATE_MARCH;
+          end
         end
       end
       STATE_LEAVE: begin
@@ -197,11 +230,24 @@ module memory_bist
       element <= next_element;
       write_phase <= !next_element_reads;
       address <= next_element_down ? 8'hFF : 8'h00;
-    end else begin
+    end else if (gap == '0) begin
       write_phase <= !element_reads;
       address <= element_down ? address - 8'd1 : address + 8'd1;
     end
   end
+
+  // Two cycles without access come before the last element. The reload
+  // waits for the second, because the last read before the gap is still
+  // compared against the held word of its own write.
+  always_ff @(posedge clk) begin
+    if (state != STATE_MARCH) begin
+      gap <= '0;
+    end else begin
+      gap <= {gap[0], element == 3'(LAST_ELEMENT - 1) && address_last && address_done};
+    end
+  end
+
+  assign march_access = state == STATE_MARCH && gap == '0;
 
   // 256 words of luma, 128 of chroma and 64 of queue; a smaller macro sits
   // out the upper part of the sweep
@@ -223,14 +269,43 @@ module memory_bist
       bist_enable <= '0;
       bist_write <= 1'b0;
     end else begin
-      bist_enable <= state == STATE_MARCH ? address_in_depth : '0;
-      bist_write <= state == STATE_MARCH && write_phase;
+      bist_enable <= march_access ? address_in_depth : '0;
+      bist_write <= march_access && write_phase;
+    end
+  end
+
+  // The data word changes only with a write or the reload. Its value two
+  // cycles after a read is the complement of the good read data, and each
+  // macro's compare finds it in the held word of its wrapper.
+  assign word_polarity = march_access && write_phase ? element_data : polarity || gap[1];
+
+  // The background moves on only after the flush, so that the last reads
+  // of the one before are compared and attributed with it.
+  always_ff @(posedge clk) begin
+    if (state != STATE_MARCH && state != STATE_FLUSH) begin
+      background <= '0;
+      polarity <= 1'b0;
+    end else begin
+      if (state == STATE_FLUSH && next_state == STATE_MARCH) begin
+        background <= background + 3'd1;
+      end
+      polarity <= word_polarity;
+    end
+  end
+
+  // data word
+  always_comb begin
+    background_word = '0;
+    for (int k = 0; k <= LAST_BACKGROUND; k++) begin
+      if (background == 3'(k)) begin
+        background_word = BACKGROUNDS[k];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     bist_address <= address;
-    bist_data <= {64{element_data}};
+    bist_data <= background_word ^ {64{word_polarity}};
   end
 
   // compare pipeline, aligned with the read registers of the macros
@@ -238,34 +313,20 @@ module memory_bist
     if (reset) begin
       check_valid <= '0;
     end else begin
-      check_valid[0] <= state == STATE_MARCH && !write_phase ? address_in_depth : '0;
+      check_valid[0] <= march_access && !write_phase ? address_in_depth : '0;
       for (int stage = 1; stage <= BANK_READ_LATENCY; stage++) begin
         check_valid[stage] <= check_valid[stage - 1];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    check_expect[0] <= element_expect;
-    for (int stage = 1; stage <= BANK_READ_LATENCY; stage++) begin
-      check_expect[stage] <= check_expect[stage - 1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      mismatch <= '0;
-    end else begin
-      for (int k = 0; k < MACROS; k++) begin
-        mismatch[k] <= check_valid[BANK_READ_LATENCY][k] && (check_expect[BANK_READ_LATENCY] ? !(&bist_read_data[k]) : |bist_read_data[k]);
-      end
-    end
-  end
+  // each macro compares at its read register
+  assign bist_check = check_valid[BANK_READ_LATENCY];
 
   always_comb begin
     mismatch_macro = '0;
     for (int k = MACROS - 1; k >= 0; k--) begin
-      if (mismatch[k]) begin
+      if (bist_mismatch[k]) begin
         mismatch_macro = 4'(k);
       end
     end
@@ -276,12 +337,15 @@ module memory_bist
     if (reset) begin
       run_fail <= 1'b0;
       run_macro <= '0;
+      run_background <= '0;
     end else if (start_rise && state == STATE_IDLE) begin
       run_fail <= 1'b0;
       run_macro <= '0;
-    end else if (|mismatch && !run_fail) begin
+      run_background <= '0;
+    end else if (|bist_mismatch && !run_fail) begin
       run_fail <= 1'b1;
       run_macro <= mismatch_macro;
+      run_background <= background;
     end
   end
 
@@ -302,6 +366,7 @@ module memory_bist
       status_fail <= run_fail;
       status_macro <= run_macro;
       status_cycles <= cycle_count;
+      status_background <= run_background;
     end
   end
 

@@ -18,7 +18,8 @@ module pixel_queue
   input  logic              bist_write,
   input  logic [7:0]        bist_address,
   input  logic [63:0]       bist_data,
-  output logic [1:0][63:0]  bist_read_data
+  input  logic [1:0]        bist_check,
+  output logic [1:0]        bist_mismatch
 );
 
   localparam int HEADS = 3;
@@ -43,6 +44,7 @@ module pixel_queue
   logic [QUEUE_ENTRY_BITS-1:0]            append_data;
   logic [QUEUE_ENTRY_BITS-1:0]            entry_bits;
   logic [QUEUE_ENTRY_BITS-1:0]            macro_data;
+  logic [1:0][63:0]                       held_data;
 
   logic                                   write_enable;
   logic [5:0]                             write_address;
@@ -146,7 +148,8 @@ module pixel_queue
     .bist_write    (bist_write),
     .bist_address  (bist_address),
     .bist_data     (bist_data),
-    .read_data     (macro_data[63:0])
+    .read_data     (macro_data[63:0]),
+    .held_data     (held_data[0])
   );
 
   sram_queue u_queue_ram_1 (
@@ -162,10 +165,27 @@ module pixel_queue
     .bist_write    (bist_write),
     .bist_address  (bist_address),
     .bist_data     (bist_data),
-    .read_data     (macro_data[127:64])
+    .read_data     (macro_data[127:64]),
+    .held_data     (held_data[1])
   );
 
   // during a bist run the head register is the read register of both macros
-  assign bist_read_data = {held[0][127:64], held[0][63:0]};
+  bist_compare u_compare_0 (
+    .clk       (clk),
+    .reset     (reset),
+    .check     (bist_check[0]),
+    .read_data (held[0][63:0]),
+    .held_data (held_data[0]),
+    .mismatch  (bist_mismatch[0])
+  );
+
+  bist_compare u_compare_1 (
+    .clk       (clk),
+    .reset     (reset),
+    .check     (bist_check[1]),
+    .read_data (held[0][127:64]),
+    .held_data (held_data[1]),
+    .mismatch  (bist_mismatch[1])
+  );
 
 endmodule

@@ -10,14 +10,14 @@ module sram_luma (
   input  logic        bist_write,
   input  logic [7:0]  bist_address,
   input  logic [63:0] bist_data,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  output logic [63:0] held_data
 );
 
   logic        bist_select;
   logic        held_enable;
   logic        held_write;
   logic [7:0]  held_address;
-  logic [63:0] held_data;
   logic        macro_enable;
   logic        macro_write;
   logic [7:0]  macro_address;

@@ -11,14 +11,14 @@ module sram_queue (
   input  logic        bist_write,
   input  logic [7:0]  bist_address,
   input  logic [63:0] bist_data,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  output logic [63:0] held_data
 );
 
   logic        bist_select;
   logic        held_write_enable;
   logic        held_read_enable;
   logic [5:0]  held_address;
-  logic [63:0] held_data;
   logic        macro_write_enable;
   logic [5:0]  macro_write_address;
   logic [63:0] macro_write_data;
