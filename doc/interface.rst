@@ -201,9 +201,9 @@ Every fill is one INCR burst of 16-byte beats (``axi_arsize`` 4, ``axi_arburst``
 Register port
 -------------
 
-An access is a four-phase handshake on ``cfg_clk``. The requester drives ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` and then raises ``cfg_req``, and holds all four until ``cfg_ack`` rises. It then lowers ``cfg_req``, and the block lowers ``cfg_ack``. A new access may start once ``cfg_ack`` is low. ``cfg_rdata`` holds the read value while ``cfg_ack`` is high and is zero otherwise. Addresses are byte addresses of 32-bit registers, and ``cfg_addr[1:0]`` is ignored. A read of an unmapped address returns zero, and a write to one has no effect.
+An access is a four-phase handshake on ``cfg_clk``. The requester drives ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` and then raises ``cfg_req``, and holds all four until ``cfg_ack`` rises. It then lowers ``cfg_req``, and the block lowers ``cfg_ack``. A new access may start once ``cfg_ack`` is low. ``cfg_rdata`` holds the read value while ``cfg_ack`` is high for a read and is zero otherwise. Addresses are byte addresses of 32-bit registers, and ``cfg_addr[1:0]`` is ignored. A read of an unmapped address returns zero, and a write to one has no effect.
 
-A write is applied in order with the pixel stream. The block stops accepting requests, waits until every accepted request has been computed, applies the write, invalidates the cached tiles of a rewritten descriptor and then acknowledges. A read does not wait for the pixel stream.
+A write is applied in order with the pixel stream. The block stops accepting requests, waits until every accepted request has been computed, applies the write, invalidates the cached tiles of a rewritten descriptor and then acknowledges. Acceptance stops at most two ``cfg_clk`` and six ``clk`` cycles after ``cfg_req`` rises on an idle port. A read does not wait for the pixel stream.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ A write is applied in order with the pixel stream. The block stops accepting req
    * - ``0x004``
      - ``STATUS``
      - read
-     - bit 0 pixels or fills in flight, bit 1 BIST running
+     - bit 0 an accepted request has not reached the result buffer, or a fill is queued, outstanding or buffered, bit 1 BIST running
    * - ``0x100 + 0x20 * d``
      - ``LUMA_BASE_LO``
      - read, write
@@ -314,7 +314,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, which ca
      - ``1111`` and every other code
      - 1 bit, captures zero
 
-A BIST run starts when ``start`` is updated from 0 to 1. ``BIST_STATUS`` holds ``done`` in bit 0, ``fail`` in bit 1, ``running`` in bit 2, the first failing macro in bits 6 to 3 (0 to 3 luma banks, 4 to 7 chroma banks, 8 and 9 queue memories), in bits 24 to 8 the core cycles from the start to ``done``, saturating at 2^17 - 1, and in bits 27 to 25 the data background (0 to 6) in which the first mismatch was seen. The other bits are zero. ``done`` clears when a run starts. While ``done`` is low, ``fail``, the macro number, the count and the background read as zero, and after a passing run the macro number and the background are 0. Where one cycle shows mismatches in several macros, the lowest number is reported, and a fault that shows in several backgrounds is reported with the first of them. A failing run continues to its end, so its count equals that of a passing run. A core reset clears ``done`` and ``running``. The TAP sees ``done`` fall two ``tap_tck`` cycles later and then reads the status as all zero, and until then it still reads the last run's status.
+A BIST run starts when ``start`` is updated from 0 to 1. An update during a run is ignored, and no run follows it. ``BIST_STATUS`` holds ``done`` in bit 0, ``fail`` in bit 1, ``running`` in bit 2, the first failing macro in bits 6 to 3 (0 to 3 luma banks, 4 to 7 chroma banks, 8 and 9 queue memories), in bits 24 to 8 the core cycles from the start to ``done``, saturating at 2^17 - 1, and in bits 27 to 25 the data background (0 to 6) in which the first mismatch was seen. The other bits are zero. ``done`` clears when a run starts. While ``done`` is low, ``fail``, the macro number, the count and the background read as zero, and after a passing run the macro number and the background are 0. Where one cycle shows mismatches in several macros, the lowest number is reported, and a fault that shows in several backgrounds is reported with the first of them. A failing run continues to its end, so its count equals that of a passing run. A core reset clears ``done`` and ``running``. The TAP sees ``done`` fall two ``tap_tck`` cycles later and then reads the status as all zero, and until then it still reads the last run's status.
 
 A BIST run first drains the block as a register write does and waits until no fill is outstanding. Requests are then held off until the run ends. It runs March C- (up 0, up read 0 write 1, up read 1 write 0, down read 0 write 1, down read 1 write 0, up read 0) on all ten memories at once, once for each of seven data backgrounds: the all-zero word, and the six words whose bit i is bit k of i (k = 0 to 5), each written with its complement. A run takes 17,998 core cycles on an idle block. ``zero_only`` (instruction ``BIST_MODE``), when 1 at the start, limits the run to the all-zero background, 2,584 cycles. It is 0 after a TAP reset, and the engine takes it when it sees the start. At its end every cached tile is invalid and the pixel queue is empty, so the memories' contents are never used again.
 
@@ -327,13 +327,13 @@ Where requests meet
 
 **A fill and a read on one bank.** Reads take the bank first. A fill beat waits in the fill buffer and is written in a cycle in which its two banks are not read, unless the buffer is full, when the beat is written and the read waits one cycle. A fill never writes a tile that a queued pixel still uses, so the order of the two is not visible in results.
 
-**A BIST start in mid-traffic.** Requests accepted before the start are completed normally, and results continue to be delivered during the run. Requests wait from the start until the end of the run.
+**A BIST start in mid-traffic.** Requests accepted before the start are completed normally, and results continue to be delivered during the run. Requests wait from the start until the end of the run. A register write during a run is applied at once.
 
 **An AXI error response.** See above. Beats of an errored burst are still written, and the burst still ends with its last beat.
 
-**Core reset alone.** ``rst_n`` is synchronised on both edges, so the block's reset begins at the second rising ``clk`` edge after ``rst_n`` falls and ends at the second rising edge after it rises. In those first two cycles a request can still be accepted and a result still delivered; every request accepted before the reset begins is then discarded, and no result is delivered for it. While the block is in reset ``req_ready``, ``res_valid`` and ``axi_rready`` are low, and ``axi_arvalid`` is low whenever ``rst_n`` is low. The L1's port is reset by the same ``rst_n`` and drops its bursts. Registers return to zero. A register access in progress is carried out after the core leaves reset, so a write is then applied to the reset registers. A BIST run is aborted and is not restarted until ``start`` is written to 0 and then to 1.
+**Core reset alone.** ``rst_n`` is synchronised on both edges, so the block's reset begins at the second rising ``clk`` edge after ``rst_n`` falls and ends at the second rising edge after it rises. In those first two cycles a request can still be accepted and a result still delivered; every request accepted before the reset begins is then discarded, and no result is delivered for it. While the block is in reset ``req_ready``, ``res_valid`` and ``axi_rready`` are low, and ``axi_arvalid`` is low whenever ``rst_n`` is low. The L1's port is reset by the same ``rst_n`` and drops its bursts. Registers return to zero. A register access in progress is carried out after the core leaves reset, so a write is then applied to the reset registers. A BIST run is aborted and is not restarted until ``start`` is written to 0 and then to 1. An update of ``start`` to 1 that has passed the synchroniser into ``clk`` before the block leaves reset is lost. One that passes it later starts a run.
 
-**Register port reset alone.** ``cfg_rst_n`` returns the register port to idle with ``cfg_ack`` low. An access that it cuts off may still be applied. The next access is not forwarded to the core until the core has finished the earlier one, so it completes normally after it.
+**Register port reset alone.** ``cfg_rst_n`` returns the register port to idle with ``cfg_ack`` low. An access that it cuts off may still be applied. The next access is not forwarded to the core until the core has finished the earlier one, so it completes normally after it. A ``cfg_req`` held high through the reset is taken as a new access once the port leaves it.
 
 **TAP reset alone.** ``tap_trst_n`` puts the TAP in Test-Logic-Reset and clears ``start``. A BIST run in progress continues, and its status can be read afterwards.
 

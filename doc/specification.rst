@@ -129,7 +129,7 @@ A descriptor write invalidates every tag of that descriptor once the block has d
 Fills
 -----
 
-The fill engine takes allocated tiles in order and issues one burst for each on a free AXI ID, computing the address from the descriptor as the interface document gives. Each ID keeps the plane, slot and beat count of its burst. R beats enter a four-entry fill buffer and are written to their two banks in a cycle in which the sequencer does not read those banks. When the buffer is full, the sequencer issues nothing in that cycle and the oldest beat is written in the next one, because reads reach the banks a cycle after the issue. A burst ends on its counted beats, so ``axi_rlast`` is not used. When the last beat of a burst has been written, the way's ready bit is set, together with its error bit if any beat had an error response. ``axi_rready`` is high while the buffer has room and the block is out of reset.
+The fill engine takes allocated tiles in order and issues one burst for each on a free AXI ID, at most one burst every six cycles, computing the address from the descriptor as the interface document gives. Each ID keeps the plane, slot and beat count of its burst. R beats enter a four-entry fill buffer and are written to their two banks in a cycle in which the sequencer does not read those banks. When the buffer is full, the sequencer issues nothing in that cycle and the oldest beat is written in the next one, because reads reach the banks a cycle after the issue. A burst ends on its counted beats, so ``axi_rlast`` is not used. When the last beat of a burst has been written, the way's ready bit is set, together with its error bit if any beat had an error response. ``axi_rready`` is high while the buffer has room and the block is out of reset.
 
 The head of the queue waits only for fills, so the banks are idle whenever it waits, and fills cannot deadlock. The lookup waits only for the head to issue, which needs only fills.
 

@@ -276,7 +276,7 @@ A second run needs ``start`` to be written to 0 and then to 1. A core reset (``r
 A failing macro
 ~~~~~~~~~~~~~~~
 
-A macro fails when any word it reads back differs from the expected word in any bit. The run continues to the end and then reports ``done`` and ``fail`` set, with ``macro`` holding the number of the first macro to fail and ``background`` the background in which it failed. Where several macros fail in the same cycle, the lowest number is reported. A fault that shows in several backgrounds is reported with the first of them, since the status keeps the first failing cycle. Because the engine does not stop at a mismatch, a failing run takes exactly as many cycles as a passing run of the same choice, 17,998 or 2,584 on an idle block. The status is held until the next run ends.
+A macro fails when any word it reads back differs from the expected word in any bit. The run continues to the end and then reports ``done`` and ``fail`` set, with ``macro`` holding the number of the first macro to fail and ``background`` the background in which it failed. Where several macros fail in the same cycle, the lowest number is reported. A fault that shows in several backgrounds is reported with the first of them, since the status keeps the first failing cycle. Because the engine does not stop at a mismatch, a failing run takes exactly as many cycles as a passing run of the same choice, 17,998 or 2,584 on an idle block. It can be read until the next start.
 
 Fault coverage
 ~~~~~~~~~~~~~~
