@@ -60,6 +60,9 @@ set_output_delay {*}$register -max [budget cfg_clk] [get_ports {cfg_ack cfg_rdat
 set_output_delay {*}$register -min 0 [get_ports {cfg_ack cfg_rdata*}]
 
 # tap
+# The instruction, start and zero_only registers and tap_tdo work on the
+# falling edge, so their paths to and from the rising-edge registers are timed
+# over half a tap_tck period, with no exception.
 set_input_delay {*}$tap -max [budget tap_tck] [get_ports {tap_tms tap_tdi}]
 set_input_delay {*}$tap -min 0 [get_ports {tap_tms tap_tdi}]
 set_output_delay {*}$tap -max [budget tap_tck] [get_ports tap_tdo]
@@ -98,8 +101,12 @@ if {!$core_clocks_in_phase} {
 }
 
 # core clock and tck crossings
-# tap_tck is asynchronous to clk in every mode. BIST commands and status cross
-# by four-phase handshakes through synchronizers, bounded to one core period.
+# tap_tck is asynchronous to clk in every mode. The BIST start, launched on the
+# falling tap_tck edge, enters clk through a synchronizer, and the run choice
+# beside it is taken only when the synchronized start rises. The run state
+# returns as a two-bit Gray code, one synchronizer a bit, whose steps are at
+# least one core period apart, so the bound of one core period on each path
+# also keeps its bits in order at the TAP.
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]

@@ -290,7 +290,7 @@ Descriptors are ``d`` = 0 to 15 and profiles ``p`` = 0 to 3. Bits that a registe
 Test access port
 ----------------
 
-The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, which captures ``0001``. ``tap_tdi`` and ``tap_tms`` are sampled on rising ``tap_tck`` and ``tap_tdo`` changes on falling ``tap_tck``. Test-Logic-Reset, entered by ``tap_trst_n`` or by five TCK cycles with ``tap_tms`` high, selects ``IDCODE``. Data registers shift least significant bit first.
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, which captures ``0001``. ``tap_tdi`` and ``tap_tms`` are sampled on rising ``tap_tck`` and ``tap_tdo`` changes on falling ``tap_tck``. The instruction is loaded on the falling edge in Update-IR and the data registers' outputs (``start``, ``zero_only``) on the falling edge in Update-DR, so an update takes effect even when ``tap_tck`` is stopped low after it. Test-Logic-Reset, entered by ``tap_trst_n`` or by five TCK cycles with ``tap_tms`` high, selects ``IDCODE``. Data registers shift least significant bit first.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, which ca
      - ``1111`` and every other code
      - 1 bit, captures zero
 
-A BIST run starts when ``start`` is updated from 0 to 1. ``BIST_STATUS`` holds ``done`` in bit 0, ``fail`` in bit 1, ``running`` in bit 2, the first failing macro in bits 6 to 3 (0 to 3 luma banks, 4 to 7 chroma banks, 8 and 9 queue memories), in bits 24 to 8 the core cycles from the start to ``done``, saturating at 2^17 - 1, and in bits 27 to 25 the data background (0 to 6) in which the first mismatch was seen. The other bits are zero. ``done`` clears when a run starts. While ``done`` is low, ``fail``, the macro number, the count and the background read as zero, and after a passing run the macro number and the background are 0. Where one cycle shows mismatches in several macros, the lowest number is reported, and a fault that shows in several backgrounds is reported with the first of them. A failing run continues to its end, so its count equals that of a passing run. A core reset clears ``done`` and ``running``. The TAP sees ``done`` fall two ``tap_tck`` cycles later and then reads the status as all zero, and until then it still reads the last run's status.
+A BIST run starts when ``start`` is updated from 0 to 1. ``BIST_STATUS`` holds ``done`` in bit 0, ``fail`` in bit 1, ``running`` in bit 2, the first failing macro in bits 6 to 3 (0 to 3 luma banks, 4 to 7 chroma banks, 8 and 9 queue memories), in bits 24 to 8 the core cycles from the start to ``done``, saturating at 2^17 - 1, and in bits 27 to 25 the data background (0 to 6) in which the first mismatch was seen. The other bits are zero. ``done`` clears when a run starts. A capture made as a run starts or ends reads the status as it was before or as it is after, never a mixture of the two. While ``done`` is low, ``fail``, the macro number, the count and the background read as zero, and after a passing run the macro number and the background are 0. Where one cycle shows mismatches in several macros, the lowest number is reported, and a fault that shows in several backgrounds is reported with the first of them. A failing run continues to its end, so its count equals that of a passing run. A core reset clears ``done`` and ``running``. The TAP sees ``done`` fall two ``tap_tck`` cycles later and then reads the status as all zero, and until then it still reads the last run's status.
 
 A BIST run first drains the block as a register write does and waits until no fill is outstanding. Requests are then held off until the run ends. It runs March C- (up 0, up read 0 write 1, up read 1 write 0, down read 0 write 1, down read 1 write 0, up read 0) on all ten memories at once, once for each of seven data backgrounds: the all-zero word, and the six words whose bit i is bit k of i (k = 0 to 5), each written with its complement. A run takes 17,998 core cycles on an idle block. ``zero_only`` (instruction ``BIST_MODE``), when 1 at the start, limits the run to the all-zero background, 2,584 cycles. It is 0 after a TAP reset, and the engine takes it when it sees the start. At its end every cached tile is invalid and the pixel queue is empty, so the memories' contents are never used again.
 

@@ -165,7 +165,7 @@ Clocks, resets and modes
 
 ``rst_n`` and ``cfg_rst_n`` each pass through a two-stage synchroniser on both edges, so every flop of the domain sees a synchronous reset. The ready outputs and ``cfg_ack`` are cleared by the synchronised reset and are registered, so no neighbour sees them change between its clock edges. ``axi_arvalid`` alone comes from a register that the raw ``rst_n`` clears asynchronously, because AXI4 requires ARVALID low throughout ARESETn and the L1 is reset by the same pin. The register is released while the synchronised reset still holds its input low, so its release cannot go metastable, and it stays off the scan chains. ``tap_trst_n`` resets the TAP directly, as IEEE 1149.1 requires. Datapath registers have no reset. In test mode each reset synchroniser passes its pin to its last stage, so that scan controls every synchronous reset one cycle after the pin.
 
-Crossings use two-stage synchronisers behind the wrapper ``synchronizer``. The register port forwards an access to the core by a four-phase request and acknowledge, with address and data held in the ``cfg_clk`` domain and sampled by the core only while the synchronised request is high. Read data returns the same way. The TAP's ``start`` reaches the BIST engine through a synchroniser, and the BIST status returns to the TAP qualified by its synchronised ``done``. After ``cfg_rst_n`` alone, the register port forwards no new access until the synchronised core acknowledge and the synchronised core busy flag are both low.
+Crossings use two-stage synchronisers behind the wrapper ``synchronizer``. The register port forwards an access to the core by a four-phase request and acknowledge, with address and data held in the ``cfg_clk`` domain and sampled by the core only while the synchronised request is high. Read data returns the same way. The TAP loads ``start`` and ``zero_only`` on the falling edge of ``tap_tck`` in Update-DR, and ``start`` reaches the BIST engine through a synchroniser. The engine returns its run state as the Gray code {``done``, ``started``} (idle 00, running 01, done 11), registered in the ``clk`` domain and synchronised bit by bit in the TAP. Only one bit changes at each step, and a core reset from done clears ``started`` one cycle before ``done``, so the TAP decodes the state before or after a step and never a mixture. The held status fields return qualified by the synchronised ``done``. After ``cfg_rst_n`` alone, the register port forwards no new access until the synchronised core acknowledge and the synchronised core busy flag are both low.
 
 .. list-table::
    :header-rows: 1

@@ -267,7 +267,7 @@ The block must be in functional operation, with ``test_mode`` and ``scan_en`` lo
 
 1. Reset the TAP (``tap_trst_n`` low, or five ``tap_tck`` cycles with ``tap_tms`` high, while ``tap_tms`` is held high as ``tap_trst_n`` rises). ``zero_only`` is then 0, so the run covers all seven backgrounds. For a run of background 0 alone, load ``BIST_MODE`` (shift ``0, 1, 0, 1``) and shift and update 1.
 2. Load ``BIST_CTRL`` (shift ``0, 0, 0, 1`` into the instruction register).
-3. Shift and update 0, then shift and update 1. The run starts on the update that takes ``start`` from 0 to 1, once that edge has passed the two-stage synchronizer into ``clk``.
+3. Shift and update 0, then shift and update 1. The run starts on the update that takes ``start`` from 0 to 1, once the falling edge of ``tap_tck`` in Update-DR has passed the two-stage synchronizer into ``clk``. ``tap_tck`` may stop low after that edge.
 4. Load ``BIST_STATUS`` and capture and shift its 32 bits until ``done`` is set. A read just after the start shows ``done`` clear and ``running`` set.
 5. Read ``fail``, ``macro``, ``background`` and ``cycles`` from the same word.
 

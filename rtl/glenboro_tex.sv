@@ -158,6 +158,7 @@ module glenboro_tex
   logic [1:0]              queue_bist_mismatch;
   logic [MACROS-1:0]       bist_mismatch;
   logic                    cache_clear;
+  logic                    status_started;
   logic                    status_done;
   logic                    status_running;
   logic                    status_fail;
@@ -511,6 +512,7 @@ module glenboro_tex
     .bist_check        (bist_check),
     .bist_mismatch     (bist_mismatch),
     .cache_clear       (cache_clear),
+    .status_started    (status_started),
     .status_done       (status_done),
     .status_running    (status_running),
     .status_fail       (status_fail),
@@ -527,8 +529,8 @@ module glenboro_tex
     .tap_tdo           (tap_tdo),
     .bist_start        (bist_start),
     .zero_only         (bist_zero_only),
+    .status_started    (status_started),
     .status_done       (status_done),
-    .status_running    (status_running),
     .status_fail       (status_fail),
     .status_macro      (status_macro),
     .status_cycles     (status_cycles),

@@ -6,8 +6,8 @@ module jtag_tap (
   output logic        tap_tdo,
   output logic        bist_start,
   output logic        zero_only,
+  input  logic        status_started,
   input  logic        status_done,
-  input  logic        status_running,
   input  logic        status_fail,
   input  logic [3:0]  status_macro,
   input  logic [16:0] status_cycles,
@@ -50,8 +50,8 @@ module jtag_tap (
   logic        select_word;
   logic        select_control;
   logic        select_mode;
+  logic        started_sync;
   logic        done_sync;
-  logic        running_sync;
   logic [31:0] status_word;
 
   // controller
@@ -187,19 +187,24 @@ module jtag_tap (
   // instruction register
   always_ff @(posedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
-      instruction <= INSTRUCTION_IDCODE;
       instruction_shift <= IR_CAPTURE;
-    end else begin
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= INSTRUCTION_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= instruction_shift;
-      end
-      if (state == CAPTURE_IR) begin
-        instruction_shift <= IR_CAPTURE;
-      end else if (state == SHIFT_IR) begin
-        instruction_shift <= {tap_tdi, instruction_shift[3:1]};
-      end
+    end else if (state == CAPTURE_IR) begin
+      instruction_shift <= IR_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      instruction_shift <= {tap_tdi, instruction_shift[3:1]};
+    end
+  end
+
+  // The instruction and the data registers' parallel outputs are loaded on
+  // the falling edge in their Update state, as IEEE 1149.1 requires, so that
+  // an update takes effect while tap_tck is stopped low after it.
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      instruction <= INSTRUCTION_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= INSTRUCTION_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
     end
   end
 
@@ -207,24 +212,26 @@ module jtag_tap (
   assign select_control = instruction == INSTRUCTION_BIST_CTRL;
   assign select_mode = instruction == INSTRUCTION_BIST_MODE;
 
-  // bist status from the core domain; the held fields are taken only while
-  // the synchronised done is high
+  // The engine's run state arrives as the Gray code {done, started}, in which
+  // one bit changes at each step, so a capture sees the state before or after
+  // a step and never a mixture. The held fields are taken only while the
+  // synchronized done is high.
+  synchronizer u_started_sync (
+    .clk      (tap_tck),
+    .data_in  (status_started),
+    .data_out (started_sync)
+  );
+
   synchronizer u_done_sync (
     .clk      (tap_tck),
     .data_in  (status_done),
     .data_out (done_sync)
   );
 
-  synchronizer u_running_sync (
-    .clk      (tap_tck),
-    .data_in  (status_running),
-    .data_out (running_sync)
-  );
-
   always_comb begin
     status_word = '0;
     status_word[0] = done_sync;
-    status_word[2] = running_sync;
+    status_word[2] = started_sync && !done_sync;
     if (done_sync) begin
       status_word[1] = status_fail;
       status_word[6:3] = status_macro;
@@ -250,7 +257,8 @@ module jtag_tap (
     end
   end
 
-  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+  // bist start
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       bist_start <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -261,7 +269,7 @@ module jtag_tap (
   end
 
   // run choice, read by the engine when start rises
-  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       zero_only <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin

@@ -16,6 +16,7 @@ module memory_bist
   output logic [MACROS-1:0]       bist_check,
   input  logic [MACROS-1:0]       bist_mismatch,
   output logic                    cache_clear,
+  output logic                    status_started,
   output logic                    status_done,
   output logic                    status_running,
   output logic                    status_fail,
@@ -196,8 +197,6 @@ module memory_bist
       bist_hold <= 1'b0;
       bist_active <= 1'b0;
       cache_clear <= 1'b0;
-      status_running <= 1'b0;
-      status_done <= 1'b0;
     end else begin
       state <= next_state;
       if (next_state != state) begin
@@ -208,15 +207,34 @@ module memory_bist
       bist_hold <= next_state != STATE_IDLE;
       bist_active <= next_state == STATE_ENTER || next_state == STATE_MARCH || next_state == STATE_FLUSH;
       cache_clear <= state == STATE_CLEAR;
-      if (start_rise && state == STATE_IDLE) begin
-        status_running <= 1'b1;
-        status_done <= 1'b0;
-      end else if (state == STATE_FINISH) begin
-        status_running <= 1'b0;
-        status_done <= 1'b1;
-      end
     end
   end
+
+  // The run state goes to the TAP as the Gray code {done, started} (idle 00,
+  // running 01, done 11), which the TAP synchronizes bit by bit. A reset from
+  // done clears started first and done one cycle later, so that it also
+  // changes one bit at a time, and the 10 between them still reads as done.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_started <= 1'b0;
+    end else if (start_rise && state == STATE_IDLE) begin
+      status_started <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!status_started) begin
+      status_done <= 1'b0;
+    end else if (reset) begin
+      status_done <= status_done;
+    end else if (start_rise && state == STATE_IDLE) begin
+      status_done <= 1'b0;
+    end else if (state == STATE_FINISH) begin
+      status_done <= 1'b1;
+    end
+  end
+
+  assign status_running = status_started && !status_done;
 
   // address sweep
   always_ff @(posedge clk) begin

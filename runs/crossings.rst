@@ -75,7 +75,7 @@ does not search it on the placed netlist.
      - all
      - 32
      - 32
-   * - ``u_jtag_tap.bist_start``, ``u_memory_bist.status_done``, ``status_running``
+   * - ``u_jtag_tap.bist_start``, ``u_memory_bist.status_started``, ``status_done``
      - the three synchronizers between the TAP and the BIST engine
      - synchroniser
      - all
@@ -87,6 +87,14 @@ does not search it on the placed netlist.
      - all
      - 22
      - 22
+
+The BIST engine now returns its run state as the Gray code of
+``status_done`` and ``status_started``, which replaces ``status_running`` on
+the crossing with the same number of synchronizers, and the configuration
+gives ``status_background`` and ``bist_zero_only`` their entries as
+qualified data. The counts above are those of the runs below, which were
+made before these changes. The crossings check has not been run on a
+netlist since.
 
 The descriptors and profiles are written by ``config_registers`` in the
 ``clk`` domain, so they cross no clock and need no entry. ``test_mode`` and

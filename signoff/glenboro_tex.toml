@@ -252,13 +252,23 @@ reason = "the read word is written before the core raises the acknowledge and he
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_start", "status_done", "status_running"]
-reason = "BIST start from the TAP and its done and running flags back, each a level that is held for many cycles of the receiving clock"
+from = ["bist_start"]
+reason = "BIST start from the TAP, a level that is held for many cycles of clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["status_started", "status_done"]
+reason = "the engine's run state as the Gray code {done, started}, registered in clk and changing one bit at a time, at least one clk cycle apart, so the TAP decodes the state before or after a step and never a mixture; each path is bounded to one core period"
 
 [[crossing]]
 scheme = "qualified"
-from = ["status_fail", "status_macro", "status_cycles"]
+from = ["status_fail", "status_macro", "status_cycles", "status_background"]
 reason = "the status is loaded in the cycle before done rises and held until the next run ends, and the TAP takes it only while its synchronized done is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_zero_only"]
+reason = "the run choice is written through the TAP before start rises and held while the run starts, and the engine takes it only in the cycle in which its synchronized start rises"
 
 # hand-off constraints that a plain SDC reader cannot read
 [[fault]]
