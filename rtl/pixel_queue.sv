@@ -40,6 +40,7 @@ module pixel_queue
   logic                                   bypass;
   logic                                   store;
   logic                                   read;
+  logic                                   retry;
   logic                                   append;
   logic [QUEUE_ENTRY_BITS-1:0]            append_data;
   logic [QUEUE_ENTRY_BITS-1:0]            entry_bits;
@@ -66,8 +67,12 @@ module pixel_queue
   assign append = read_arriving || bypass;
   assign append_data = read_arriving ? macro_data : entry_bits;
 
-  // a read is sent only when its data will find a free head register
-  assign read = stored != '0 && 3'(held_count) + 3'(read_pending) + 3'(read_arriving) - 3'(head_pop) < 3'(HEADS);
+  // One read more than the free head registers can take may be in flight, so
+  // that with a pop in every cycle the next entry is in held[1] at each pop.
+  // A word that arrives while the head registers are full and none is popped
+  // is dropped and read again from the same address.
+  assign read = stored != '0 && 3'(held_count) + 3'(read_pending) + 3'(read_arriving) - 3'(head_pop) <= 3'(HEADS);
+  assign retry = read_arriving && kept_count == 2'(HEADS);
 
   assign head_valid = held_valid[0];
   assign head_entry = queue_entry_t'(held[0][$bits(queue_entry_t)-1:0]);
@@ -111,7 +116,7 @@ module pixel_queue
       stored <= stored + 7'(store) - 7'(read);
       write_pointer <= write_pointer + 6'(store);
       read_pointer <= read_pointer + 6'(read);
-      read_pending <= read;
+      read_pending <= read || retry;
       read_arriving <= read_pending;
     end
   end
@@ -124,7 +129,7 @@ module pixel_queue
       bist_select <= 1'b0;
     end else begin
       write_enable <= store;
-      read_enable <= read;
+      read_enable <= read || retry;
       bist_select <= bist_active;
     end
   end
@@ -132,7 +137,13 @@ module pixel_queue
   always_ff @(posedge clk) begin
     write_address <= write_pointer;
     write_data <= entry_bits;
-    read_address <= read_pointer;
+  end
+
+  // read address, kept for a retry
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_address <= read_pointer;
+    end
   end
 
   sram_queue u_queue_ram_0 (
