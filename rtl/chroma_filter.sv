@@ -1,6 +1,8 @@
 module chroma_filter
   import glenboro_pkg::*;
-(
+#(
+  parameter int LANES = 4
+) (
   input  logic            clk,
   input  logic            reset,
   input  logic            texel_valid,
@@ -61,6 +63,10 @@ module chroma_filter
   logic [7:0]       row_weight_x;
   logic [7:0]       row_weight_y;
   logic [3:0][9:0]  row_luma;
+  logic [3:0][13:0] cb_sum;
+  logic [3:0][13:0] cr_sum;
+  logic [3:0][9:0]  cb_value;
+  logic [3:0][9:0]  cr_value;
 
   // side information
   always_ff @(posedge clk) begin
@@ -74,16 +80,15 @@ module chroma_filter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_valid) begin
-      ycbcr_tag <= row_tag;
-      ycbcr_profile <= row_profile;
-      ycbcr_fill_error <= row_fill_error;
-      ycbcr_weight_x <= row_weight_x;
-      ycbcr_weight_y <= row_weight_y;
-      ycbcr_luma <= row_luma;
-    end
-  end
+  // the lanes take the luma and the side information in the row stage and
+  // cb and cr one cycle later, straight from the last registers here
+  assign ycbcr_valid = row_valid;
+  assign ycbcr_tag = row_tag;
+  assign ycbcr_profile = row_profile;
+  assign ycbcr_fill_error = row_fill_error;
+  assign ycbcr_weight_x = row_weight_x;
+  assign ycbcr_weight_y = row_weight_y;
+  assign ycbcr_luma = row_luma;
 
   // neighbours of texel t: a, b, c, d = cb[t][0] to cb[t][3]
   genvar t;
@@ -98,10 +103,6 @@ module chroma_filter
     logic [11:0] cb_bottom;
     logic [11:0] cr_top;
     logic [11:0] cr_bottom;
-    logic [13:0] cb_sum;
-    logic [13:0] cr_sum;
-    logic [9:0]  cb_value;
-    logic [9:0]  cr_value;
 
     assign weight_x = filter_weight(texel_set.chroma_weight_x[t], texel_set.chroma_nearest);
     assign weight_y = filter_weight(texel_set.chroma_weight_y[t], texel_set.chroma_nearest);
@@ -120,27 +121,32 @@ module chroma_filter
     end
 
     // blend along y and round
-    assign cb_sum = blend(cb_top, cb_bottom, row_weight, row_complement, 14'd8);
-    assign cr_sum = blend(cr_top, cr_bottom, row_weight, row_complement, 14'd8);
+    assign cb_sum[t] = blend(cb_top, cb_bottom, row_weight, row_complement, 14'd8);
+    assign cr_sum[t] = blend(cr_top, cr_bottom, row_weight, row_complement, 14'd8);
+  end
 
-    always_ff @(posedge clk) begin
+  // with two lanes texels 0 and 1 leave in the first cycle and 2 and 3 in
+  // the next one, both on outputs 0 and 1
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
       if (row_valid) begin
-        cb_value <= cb_sum[13:4];
-        cr_value <= cr_sum[13:4];
+        cb_value[i] <= cb_sum[i][13:4];
+        cr_value[i] <= cr_sum[i][13:4];
+      end else if (LANES == 2 && i < 2) begin
+        cb_value[i] <= cb_value[(i + 2) % 4];
+        cr_value[i] <= cr_value[(i + 2) % 4];
       end
     end
-
-    assign ycbcr_cb[t] = cb_value;
-    assign ycbcr_cr[t] = cr_value;
   end
+
+  assign ycbcr_cb = cb_value;
+  assign ycbcr_cr = cr_value;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       row_valid <= 1'b0;
-      ycbcr_valid <= 1'b0;
     end else begin
       row_valid <= texel_valid;
-      ycbcr_valid <= row_valid;
     end
   end
 

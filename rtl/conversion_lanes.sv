@@ -62,13 +62,12 @@ module conversion_lanes
     logic            second_half;
     logic [1:0]      held_profile;
     logic [1:0][9:0] held_luma;
-    logic [1:0][9:0] held_cb;
-    logic [1:0][9:0] held_cr;
     logic [1:0][9:0] first_red;
     logic [1:0][9:0] first_green;
     logic [1:0][9:0] first_blue;
 
-    // texels 0 and 1 go in the cycle of the pixel, 2 and 3 in the next one
+    // texels 0 and 1 go in the cycle of the pixel, 2 and 3 in the next one;
+    // the chroma filter sends their cb and cr in the same order
     always_ff @(posedge clk) begin
       if (reset) begin
         second_half <= 1'b0;
@@ -81,8 +80,6 @@ module conversion_lanes
       if (ycbcr_valid) begin
         held_profile <= ycbcr_profile;
         held_luma <= ycbcr_luma[3:2];
-        held_cb <= ycbcr_cb[3:2];
-        held_cr <= ycbcr_cr[3:2];
       end
     end
 
@@ -94,8 +91,8 @@ module conversion_lanes
     end
 
     assign lane_luma = second_half ? held_luma : ycbcr_luma[1:0];
-    assign lane_cb = second_half ? held_cb : ycbcr_cb[1:0];
-    assign lane_cr = second_half ? held_cr : ycbcr_cr[1:0];
+    assign lane_cb = ycbcr_cb[1:0];
+    assign lane_cr = ycbcr_cr[1:0];
     assign lane_profile = second_half ? held_profile : ycbcr_profile;
 
     // texels 0 and 1 wait one cycle for 2 and 3

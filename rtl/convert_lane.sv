@@ -11,9 +11,9 @@ module convert_lane (
   output logic [9:0]        blue
 );
 
-  // y_offset arrives with the texel, coefficient and offset one cycle later
-  // from registers of their own, so that no profile select lies ahead of the
-  // products
+  // y_offset arrives with the luma; cb and cr, coefficient and offset come
+  // one cycle later from registers of their own, so that neither the chroma
+  // filter's last add nor a profile select lies ahead of the products
 
   localparam int ROWS = 34;
 
@@ -38,9 +38,10 @@ module convert_lane (
   // range expansion
   always_ff @(posedge clk) begin
     y_difference <= $signed({1'b0, luma}) - $signed({1'b0, y_offset});
-    cb_difference <= $signed({!cb[9], cb[8:0]});
-    cr_difference <= $signed({!cr[9], cr[8:0]});
   end
+
+  assign cb_difference = {!cb[9], cb[8:0]};
+  assign cr_difference = {!cr[9], cr[8:0]};
 
   // matrix products and offset as three carry-save rows; the sign bit of a
   // difference weighs -2^j, so its row takes ~c and a carry-in, as -c = ~c + 1

@@ -232,8 +232,7 @@ module footprint
   logic [3:0][11:0] row_candidate;
   chroma_list_t     columns;
   chroma_list_t     rows;
-  logic             luma_collision;
-  logic             chroma_collision;
+  read_plan_t       plan;
   footprint_t       computed;
   footprint_t       skid;
 
@@ -302,23 +301,13 @@ module footprint
   assign columns = distinct(column_candidate);
   assign rows = distinct(row_candidate);
 
-  // collision against the normal read plan
-  always_comb begin
-    luma_collision = 1'b0;
-    if (luma_x[0][11:2] != luma_x[1][11:2] && luma_x[0][2] == luma_x[1][2]) begin
-      luma_collision = 1'b1;
-    end
-    if (luma_y[0] != luma_y[1] && luma_y[0][0] == luma_y[1][0]) begin
-      luma_collision = 1'b1;
-    end
-  end
-
-  always_comb begin
-    chroma_collision = word_conflict(column_candidate[0], column_candidate[1]) || word_conflict(column_candidate[0], column_candidate[2]) || word_conflict(column_candidate[0], column_candidate[3]) || word_conflict(column_candidate[1], column_candidate[2]) || word_conflict(column_candidate[1], column_candidate[3]) || word_conflict(column_candidate[2], column_candidate[3]);
-    if (rows.count != 2'd1 && rows.entry[0][0] == rows.entry[1][0]) begin
-      chroma_collision = 1'b1;
-    end
-  end
+  // read phases; list entries beyond the count repeat entry 0, so they
+  // never conflict
+  assign plan.luma_columns_apart = luma_x[0][11:2] != luma_x[1][11:2] && luma_x[0][2] == luma_x[1][2];
+  assign plan.luma_rows_apart = luma_y[0] != luma_y[1] && luma_y[0][0] == luma_y[1][0];
+  assign plan.chroma_column_phase[1] = word_conflict(columns.entry[0], columns.entry[1]);
+  assign plan.chroma_column_phase[2] = word_conflict(columns.entry[0], columns.entry[2]) || (word_conflict(columns.entry[1], columns.entry[2]) && !plan.chroma_column_phase[1]);
+  assign plan.chroma_row_phase = rows.entry[0] != rows.entry[1] && rows.entry[0][0] == rows.entry[1][0];
 
   always_comb begin
     computed.tag = luma_texture.tag;
@@ -337,7 +326,7 @@ module footprint
     computed.select_x[1] = {columns.index[2], columns.index[3], column_1.weight};
     computed.select_y[0] = {rows.index[0], rows.index[1], row_0.weight};
     computed.select_y[1] = {rows.index[2], rows.index[3], row_1.weight};
-    computed.collision = luma_collision || chroma_collision;
+    computed.plan = plan;
     computed.three_row = rows.count == 2'd3;
   end
 

@@ -29,7 +29,7 @@ module footprint_sequencer
   output read_step_t      step
 );
 
-  localparam int SEAM_CYCLES = 9;
+  localparam int PLAN_CYCLES = 4;
 
   function automatic logic [5:0] luma_slot(input queue_entry_t pixel, input int t);
     return {pixel.luma_y[t / 2][4:3], pixel.luma_x[t % 2][4:3], pixel.luma_way[t]};
@@ -41,14 +41,14 @@ module footprint_sequencer
 
   function automatic chroma_select_t [1:0] select_x(input queue_entry_t pixel);
     chroma_select_t [1:0] result;
-    result[0] = '{low: 2'd0, high: pixel.select_x0_high, weight: pixel.select_x0_weight};
+    result[0] = '{low: 2'd0, high: {1'b0, pixel.select_x0_high}, weight: pixel.select_x0_weight};
     result[1] = pixel.select_x1;
     return result;
   endfunction
 
   function automatic chroma_select_t [1:0] select_y(input queue_entry_t pixel);
     chroma_select_t [1:0] result;
-    result[0] = '{low: 2'd0, high: pixel.select_y0_high, weight: pixel.select_y0_weight};
+    result[0] = '{low: 2'd0, high: {1'b0, pixel.select_y0_high}, weight: pixel.select_y0_weight};
     result[1] = pixel.select_y1;
     return result;
   endfunction
@@ -92,12 +92,18 @@ module footprint_sequencer
   queue_entry_t    candidate;
   logic [4:0]      credits;
   logic            busy;
-  logic [SEAM_CYCLES-1:0] cycle;
+  logic [PLAN_CYCLES-1:0] cycle;
   logic            last_issued;
 
   logic [8:0]      used;
-  logic            seam;
+  read_plan_t      plan;
   logic            three_row;
+  logic            luma_split;
+  logic            chroma_column_split;
+  logic            chroma_row_split;
+  logic            chroma_split;
+  logic [3:0][1:0] luma_cycle;
+  logic [8:0][1:0] chroma_cycle;
   logic            last;
   logic            lanes_free;
   logic            start;
@@ -127,16 +133,44 @@ module footprint_sequencer
     end
   end
 
-  // read plan of the head pixel
+  // read plan of the head pixel: one, two or four cycles, indexed by the
+  // row phase and then the column phase where both split
   assign used = used_cells(head_entry);
-  assign seam = head_entry.collision;
+  assign plan = head_entry.plan;
   assign three_row = used[6] || used[7] || used[8];
+  assign luma_split = plan.luma_columns_apart && plan.luma_rows_apart;
+  assign chroma_column_split = plan.chroma_column_phase != '0;
+  assign chroma_row_split = plan.chroma_row_phase || three_row;
+  assign chroma_split = chroma_column_split && chroma_row_split;
 
   always_comb begin
-    if (seam) begin
-      last = cycle[SEAM_CYCLES-1];
+    for (int t = 0; t < 4; t++) begin
+      if (luma_split) begin
+        luma_cycle[t] = 2'(t);
+      end else begin
+        luma_cycle[t] = {1'b0, (plan.luma_columns_apart && t % 2 == 1) || (plan.luma_rows_apart && t / 2 == 1)};
+      end
+    end
+    for (int k = 0; k < 9; k++) begin
+      logic column_phase;
+      logic row_phase;
+      column_phase = k % 3 != 0 && plan.chroma_column_phase[k % 3 == 0 ? 1 : k % 3];
+      row_phase = k / 3 == 2 || (k / 3 == 1 && plan.chroma_row_phase);
+      if (chroma_split) begin
+        chroma_cycle[k] = {row_phase, column_phase};
+      end else begin
+        chroma_cycle[k] = {1'b0, column_phase || row_phase};
+      end
+    end
+  end
+
+  always_comb begin
+    if (luma_split || chroma_split) begin
+      last = cycle[3];
+    end else if (plan.luma_columns_apart || plan.luma_rows_apart || chroma_column_split || chroma_row_split) begin
+      last = cycle[1];
     end else begin
-      last = three_row ? cycle[1] : cycle[0];
+      last = cycle[0];
     end
   end
 
@@ -150,12 +184,12 @@ module footprint_sequencer
   always_ff @(posedge clk) begin
     if (reset || cache_clear) begin
       busy <= 1'b0;
-      cycle <= SEAM_CYCLES'(1);
+      cycle <= PLAN_CYCLES'(1);
       last_issued <= 1'b0;
     end else begin
       if (issue) begin
         busy <= !last;
-        cycle <= last ? SEAM_CYCLES'(1) : cycle << 1;
+        cycle <= last ? PLAN_CYCLES'(1) : cycle << 1;
       end
       last_issued <= head_pop;
     end
@@ -172,19 +206,15 @@ module footprint_sequencer
   // banks read in this cycle of the plan
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      luma_select[t] = seam ? cycle[t] : cycle[0];
+      luma_select[t] = cycle[luma_cycle[t]];
     end
     for (int k = 0; k < 9; k++) begin
-      if (seam) begin
-        chroma_select[k] = used[k] && cycle[k];
-      end else begin
-        chroma_select[k] = used[k] && cycle[k < 6 ? 0 : 1];
-      end
+      chroma_select[k] = used[k] && cycle[chroma_cycle[k]];
     end
   end
 
-  // bank = 2 * word column parity + row parity; the normal plan gives every
-  // texel that shares a bank the same word
+  // bank = 2 * word column parity + row parity; in each cycle of a plan every
+  // texel that shares a bank reads the same word
   always_comb begin
     luma_bank_read = '0;
     luma_bank_address = '0;

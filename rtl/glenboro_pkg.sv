@@ -41,6 +41,16 @@ package glenboro_pkg;
     logic [1:0] weight;
   } chroma_select_t;
 
+  // a bank supplies one word a cycle, so two words of one bank are read in
+  // different phases; chroma column entry 0 and row entry 0 are phase 0, and
+  // a third row entry is phase 1
+  typedef struct packed {
+    logic       luma_columns_apart;
+    logic       luma_rows_apart;
+    logic [2:1] chroma_column_phase;
+    logic       chroma_row_phase;
+  } read_plan_t;
+
   // footprint unit to tag lookup
   typedef struct packed {
     logic [15:0]             tag;
@@ -57,7 +67,7 @@ package glenboro_pkg;
     logic [1:0]              chroma_y_count;
     chroma_select_t [1:0]    select_x;
     chroma_select_t [1:0]    select_y;
-    logic                    collision;
+    read_plan_t              plan;
     logic                    three_row;
   } footprint_t;
 
@@ -77,12 +87,13 @@ package glenboro_pkg;
   } texel_set_t;
 
   // tag lookup to pixel queue and sequencer; chroma cell k = 3 * row + column,
-  // and the low select of column 0 and of row 0 is always list entry 0
+  // the low select of column 0 and of row 0 is always list entry 0, and
+  // their high select list entry 0 or 1
   typedef struct packed {
     logic [15:0]             tag;
     logic [1:0]              profile;
     logic                    chroma_nearest;
-    logic                    collision;
+    read_plan_t              plan;
     logic [7:0]              weight_x;
     logic [7:0]              weight_y;
     logic [1:0][4:0]         luma_x;
@@ -91,10 +102,10 @@ package glenboro_pkg;
     logic [2:0][3:0]         chroma_x;
     logic [2:0][3:0]         chroma_y;
     logic [8:0][1:0]         chroma_way;
-    logic [1:0]              select_x0_high;
+    logic                    select_x0_high;
     logic [1:0]              select_x0_weight;
     chroma_select_t          select_x1;
-    logic [1:0]              select_y0_high;
+    logic                    select_y0_high;
     logic [1:0]              select_y0_weight;
     chroma_select_t          select_y1;
   } queue_entry_t;

@@ -414,7 +414,9 @@ module glenboro_tex
     .texel_set   (texel_set)
   );
 
-  chroma_filter u_chroma_filter (
+  chroma_filter #(
+    .LANES (LANES)
+  ) u_chroma_filter (
     .clk              (clk),
     .reset            (reset),
     .texel_valid      (texel_valid),

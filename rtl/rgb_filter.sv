@@ -112,25 +112,21 @@ module rgb_filter (
     assign channel[k] = sum[25:11];
   end
 
-  always_ff @(posedge clk) begin
-    if (part_valid) begin
-      result_tag <= part_tag;
-      result_fill_error <= part_fill_error;
-      result_red <= channel[0];
-      result_green <= channel[1];
-      result_blue <= channel[2];
-    end
-  end
+  // the rounding add ends in the result port's output register and buffer
+  assign result_valid = part_valid;
+  assign result_tag = part_tag;
+  assign result_fill_error = part_fill_error;
+  assign result_red = channel[0];
+  assign result_green = channel[1];
+  assign result_blue = channel[2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       row_valid <= 1'b0;
       part_valid <= 1'b0;
-      result_valid <= 1'b0;
     end else begin
       row_valid <= rgb_valid;
       part_valid <= row_valid;
-      result_valid <= part_valid;
     end
   end
 

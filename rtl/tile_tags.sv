@@ -548,7 +548,7 @@ module tile_tags
     entry.tag = resolve_pixel.tag;
     entry.profile = resolve_pixel.profile;
     entry.chroma_nearest = resolve_pixel.chroma_nearest;
-    entry.collision = resolve_pixel.collision;
+    entry.plan = resolve_pixel.plan;
     entry.weight_x = resolve_pixel.weight_x;
     entry.weight_y = resolve_pixel.weight_y;
     for (int i = 0; i < 2; i++) begin
@@ -565,10 +565,10 @@ module tile_tags
     for (int k = 0; k < 9; k++) begin
       entry.chroma_way[k] = way[4 + k];
     end
-    entry.select_x0_high = resolve_pixel.select_x[0].high;
+    entry.select_x0_high = resolve_pixel.select_x[0].high[0];
     entry.select_x0_weight = resolve_pixel.select_x[0].weight;
     entry.select_x1 = resolve_pixel.select_x[1];
-    entry.select_y0_high = resolve_pixel.select_y[0].high;
+    entry.select_y0_high = resolve_pixel.select_y[0].high[0];
     entry.select_y0_weight = resolve_pixel.select_y[0].weight;
     entry.select_y1 = resolve_pixel.select_y[1];
   end
