@@ -196,6 +196,34 @@ module footprint
     return first[11:1] != second[11:1] && first[1] == second[1];
   endfunction
 
+  // phases of column entries 1 and 2: entry 1 is phase 1 when it conflicts
+  // with entry 0, and entry 2 when it conflicts with entry 0 or with an
+  // entry 1 of phase 0; the entries are chosen as in distinct
+  function automatic logic [2:1] column_phases(input logic [3:0][11:0] candidate);
+    logic new_1;
+    logic new_2;
+    logic new_3;
+    logic [2:1] result;
+    new_1 = candidate[1] != candidate[0];
+    new_2 = candidate[2] != candidate[0] && candidate[2] != candidate[1];
+    new_3 = candidate[3] != candidate[0] && candidate[3] != candidate[1] && candidate[3] != candidate[2];
+    if (new_1) begin
+      result[1] = word_conflict(candidate[0], candidate[1]);
+    end else if (new_2) begin
+      result[1] = word_conflict(candidate[0], candidate[2]);
+    end else begin
+      result[1] = new_3 && word_conflict(candidate[0], candidate[3]);
+    end
+    if (new_1 && new_2) begin
+      result[2] = word_conflict(candidate[0], candidate[2]) || (word_conflict(candidate[1], candidate[2]) && !result[1]);
+    end else if ((new_1 || new_2) && new_3) begin
+      result[2] = word_conflict(candidate[0], candidate[3]) || ((new_1 ? word_conflict(candidate[1], candidate[3]) : word_conflict(candidate[2], candidate[3])) && !result[1]);
+    end else begin
+      result[2] = 1'b0;
+    end
+    return result;
+  endfunction
+
   logic advance;
   logic skid_valid;
 
@@ -301,13 +329,13 @@ module footprint
   assign columns = distinct(column_candidate);
   assign rows = distinct(row_candidate);
 
-  // read phases; list entries beyond the count repeat entry 0, so they
-  // never conflict
+  // read phases, formed from the candidates beside the list so that no
+  // compare waits for the list's muxes; a list entry beyond the count
+  // repeats entry 0 and never conflicts
   assign plan.luma_columns_apart = luma_x[0][11:2] != luma_x[1][11:2] && luma_x[0][2] == luma_x[1][2];
   assign plan.luma_rows_apart = luma_y[0] != luma_y[1] && luma_y[0][0] == luma_y[1][0];
-  assign plan.chroma_column_phase[1] = word_conflict(columns.entry[0], columns.entry[1]);
-  assign plan.chroma_column_phase[2] = word_conflict(columns.entry[0], columns.entry[2]) || (word_conflict(columns.entry[1], columns.entry[2]) && !plan.chroma_column_phase[1]);
-  assign plan.chroma_row_phase = rows.entry[0] != rows.entry[1] && rows.entry[0][0] == rows.entry[1][0];
+  assign plan.chroma_column_phase = column_phases(column_candidate);
+  assign plan.chroma_row_phase = rows.count != 2'd1 && rows.entry[0][0] == rows.entry[1][0];
 
   always_comb begin
     computed.tag = luma_texture.tag;
