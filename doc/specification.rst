@@ -27,7 +27,7 @@ Back-pressure from ``res_ready`` is met with credits. The result buffer has 16 e
      - 1
    * - footprint unit
      - ``footprint``
-     - wrap or clamp, scale by the texture size, luma footprint and weights, chroma columns and rows, collision and three-row flags
+     - wrap or clamp, scale by the texture size, luma footprint and weights, chroma columns and rows, read phases and three-row flag
      - 3 to 4
    * - tag lookup
      - ``tile_tags``
@@ -56,15 +56,15 @@ Back-pressure from ``res_ready`` is met with credits. The result buffer has 16 e
    * - chroma filter
      - ``chroma_filter``
      - Cb and Cr of each texel
-     - 1 to 2
+     - 2
    * - conversion lanes
      - ``convert_lane``
      - range expansion, 3x3 matrix with offsets, clamp
-     - 3 to 4
+     - 2 to 3
    * - RGB filter
      - ``rgb_filter``
      - bilinear blend by the luma weights
-     - 2 to 3
+     - 2
    * - result port
      - ``result_port``
      - 16-entry result buffer, output register, credits
@@ -82,7 +82,9 @@ Back-pressure from ``res_ready`` is met with credits. The result buffer has 16 e
      - IEEE 1149.1 controller, IDCODE, BYPASS and the BIST registers
      -
 
-A resident footprint that spans two chroma rows takes about 20 cycles from its request handshake to its result handshake on an idle block, against the limit of 24. The specification's bound is checked by the testbench figure ``resident_latency_cycles``.
+The conversion lanes take the luma in the chroma filter's second stage and Cb and Cr from its last register, and the RGB filter's last add ends in the result port's registers, so these units share a cycle at each boundary. With two lanes the lanes add one cycle, because texels 2 and 3 follow texels 0 and 1.
+
+A resident footprint that spans two chroma rows takes 21 cycles from its request handshake to its result handshake on an idle block with ``res_ready`` high when it is read in one cycle, 22 on a two-cycle plan and 24 on a four-cycle plan, against the limit of 24. With four lanes each figure is one cycle less. These figures were measured in simulation at both values of ``LANES``, one request at a time, at every texel position of eight small textures that cover both formats, both sitings, wrap and clamp. The specification's bound is checked by the testbench figure ``resident_latency_cycles``.
 
 Memories and cache organisation
 -------------------------------
@@ -138,11 +140,13 @@ Read plans
 
 The footprint unit lists the distinct luma columns ``x0``, ``x1`` and rows ``y0``, ``y1`` and up to three distinct chroma columns and rows, and gives each texel the indices of its lower and upper chroma neighbours in those lists. The first list entry along each axis is texel 0's lower neighbour.
 
-The normal plan reads all four luma texels in one cycle and the chroma rows in one cycle (two rows) or two cycles (three rows, the first two rows in the first cycle and the third in the second). It is possible when no bank has to supply two different words in one cycle, that is when the two luma columns lie in one word or in words of different parity, the two luma rows are equal or of different parity, the chroma columns lie in at most two words of different parity, and the first two chroma rows are of different parity. Otherwise the footprint unit sets ``collision`` and the pixel uses the seam plan. The seam plan takes nine cycles. In cycle k it reads luma texel k (k below 4) and chroma cell k of the 3x3 grid in row-major order where that cell exists. The crossbar keeps every word it receives and passes the pixel on after its last cycle.
+Each bank supplies one word a cycle, so two different words of one bank are read in different cycles. The footprint unit gives every pixel read phases for this. The two luma columns are read apart when they lie in different words of the same parity, and the two luma rows when they differ and have the same parity. Chroma column entry 0 and row entry 0 are phase 0. Column entry 1 is phase 1 when its word differs from that of entry 0 and has the same parity, and column entry 2 is phase 1 when its word conflicts in this way with entry 0, or with entry 1 while entry 1 is phase 0. Row entry 1 is phase 1 when it differs from row entry 0 and has the same parity, and row entry 2 is always phase 1. The columns of one parity never lie in more than two words, and the rows of one parity never number more than two, so two phases on each axis suffice.
+
+Each plane is read in one cycle, in two cycles (one axis split) or in four cycles (both axes split, in the order of row phase and then column phase), and the pixel's plan takes the longer of the two. A texel or chroma cell is read in the cycle of its phases, so every bank supplies at most one word in each cycle. The plan therefore takes as many cycles as the busiest bank has words to supply: one for most two-row footprints, two for most three-row footprints, and four at most, for example at the corner of a 12x9 4:2:2 texture with wrap on both axes, where luma columns 11 and 0 and rows 8 and 0 all fall in one bank. The crossbar keeps every word it receives and passes the pixel on after the plan's last cycle.
 
 With two lanes, the lanes take texels 0 and 1 in one cycle and 2 and 3 in the next, and the sequencer issues at most every second cycle.
 
-The sequencer issues the head pixel when all of its ways are ready, a credit is free, and the fill buffer is not full. A normal two-row pixel takes one cycle, a three-row pixel two and a seam pixel nine, so the peak is one pixel per cycle with two-row footprints and one every two cycles with three-row footprints (with four lanes).
+The sequencer issues the head pixel when all of its ways are ready, a credit is free, and the fill buffer is not full. A two-row pixel takes one cycle and a three-row pixel two, except at a seam, where a pixel can take two or four cycles, so the peak is one pixel per cycle with two-row footprints and one every two cycles with three-row footprints (with four lanes).
 
 Clocks, resets and modes
 ------------------------
