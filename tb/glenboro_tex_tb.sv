@@ -23,6 +23,19 @@ module glenboro_tex_tb;
   localparam int BIST_FULL_CYCLES = 17_998;
   localparam int BIST_ZERO_CYCLES = 2_584;
 
+  // the specification's bound from request to result for a resident two-row footprint
+  localparam int RESIDENT_LATENCY_LIMIT = 24;
+
+  // issue cycles of each read plan with four lanes; two lanes issue at most every second cycle
+  localparam int TWO_ROW_PLAN_CYCLES = 1;
+  localparam int THREE_ROW_PLAN_CYCLES = 2;
+  localparam int SEAM_PLAN_CYCLES = 9;
+  localparam int LANE_ISSUE_CYCLES = 4 / LANES;
+
+  // clk cycles from the update of start to req_ready low: the two-stage
+  // synchronizer and the drain's hold, with margin
+  localparam int BIST_START_LIMIT = 20;
+
   typedef struct {
     logic [63:0] request;
     expectation_t old_expectation;
@@ -247,6 +260,10 @@ module glenboro_tex_tb;
   longint      bist_accepts [$];
   longint      bist_results [$];
 
+  // result handshakes of a measured batch
+  bit          record_results;
+  longint      recorded_results [$];
+
 
   // clocks
 
@@ -270,12 +287,18 @@ module glenboro_tex_tb;
     end
   end
 
+  // a stop holds TCK low, and its next rising edge comes when the stop ends
+  bit          tck_stopped;
+
   initial begin
     tap_tck = 1'b0;
     tck_period = 20.0;
     #3.7;
     forever begin
       #(tck_period / 2.0);
+      if (!tap_tck) begin
+        wait (!tck_stopped);
+      end
       tap_tck = ~tap_tck;
     end
   end
@@ -593,6 +616,9 @@ module glenboro_tex_tb;
         last_progress_cycle = cycle;
         if (bist_watch) begin
           bist_results.push_back(cycle);
+        end
+        if (record_results) begin
+          recorded_results.push_back(cycle);
         end
       end else if (pending.size() > 0) begin
         result_idle_cycles++;
@@ -939,6 +965,7 @@ module glenboro_tex_tb;
   logic [63:0] tap_tms_sequence;
   logic [63:0] tap_tdi_sequence;
   logic [63:0] tap_tdo_sequence;
+  bit          tap_stop_at_update;
 
   initial begin
     bit ignored;
@@ -981,6 +1008,10 @@ module glenboro_tex_tb;
           @(negedge tap_tck);
           tap_update_cycle = cycle;
           tap_tms = 1'b0;
+          if (tap_stop_at_update) begin
+            tck_stopped = 1;
+            tap_stop_at_update = 0;
+          end
           @(posedge tap_tck);
         end
       endcase
@@ -1393,6 +1424,198 @@ module glenboro_tex_tb;
     wait_idle(20);
   endtask
 
+  // The read plan by the specification's bank rules: the normal plan needs no
+  // bank to supply two different words in one cycle, and any other footprint
+  // takes the seam plan.
+  function automatic bit on_seam_plan(footprint_t f);
+    int words [3];
+    int word_count;
+    bit seam;
+    seam = 0;
+    if (f.x[0] / 4 != f.x[1] / 4 && (f.x[0] / 4) % 2 == (f.x[1] / 4) % 2) begin
+      seam = 1;
+    end
+    if (f.y[0] != f.y[1] && f.y[0] % 2 == f.y[1] % 2) begin
+      seam = 1;
+    end
+    word_count = 0;
+    for (int c = 0; c < f.chroma_column_count; c++) begin
+      add_distinct(words, word_count, f.chroma_columns[c] / 2);
+    end
+    if (word_count > 2 || (word_count == 2 && words[0] % 2 == words[1] % 2)) begin
+      seam = 1;
+    end
+    if (f.chroma_row_count > 1 && f.chroma_rows[0] % 2 == f.chroma_rows[1] % 2) begin
+      seam = 1;
+    end
+    return seam;
+  endfunction
+
+  // cycles from the issue of a pixel to the issue of the next
+  function automatic int issue_cycles(footprint_t f);
+    int plan;
+    plan = f.chroma_row_count == 3 ? THREE_ROW_PLAN_CYCLES : TWO_ROW_PLAN_CYCLES;
+    if (on_seam_plan(f)) begin
+      plan = SEAM_PLAN_CYCLES;
+    end
+    return plan > LANE_ISSUE_CYCLES ? plan : LANE_ISSUE_CYCLES;
+  endfunction
+
+  function automatic logic [63:0] texel_request(int descriptor, int x, int y, int offset_x, int offset_y);
+    descriptor_t d;
+    d = traffic.descriptors[descriptor];
+    traffic.tag++;
+    return make_request(coordinate_at(x, offset_x, d.width), coordinate_at(y, offset_y, d.height), descriptor, traffic.tag - 1);
+  endfunction
+
+  // a pixel on every fourth texel of every fourth row and one at the far corner make every tile resident
+  task automatic warm_every_fourth(int descriptor);
+    descriptor_t d;
+    d = traffic.descriptors[descriptor];
+    for (int y = 0; y < d.height; y += 4) begin
+      for (int x = 0; x < d.width; x += 4) begin
+        traffic.send_texel(descriptor, x, y, 64, 64);
+      end
+    end
+    traffic.send_texel(descriptor, d.width - 1, d.height - 1, 64, 64);
+    wait_idle(20);
+  endtask
+
+  // resident two-row footprints timed alone, by read plan (0 normal, 1 seam)
+  string       plan_names [2] = '{"normal", "seam"};
+  int          resident_count [2];
+  int          resident_min [2];
+  int          resident_max [2];
+
+  task automatic time_resident_pixel(string name, logic [63:0] request, bit expect_seam);
+    expectation_t expectation;
+    bit seam;
+    int fills;
+    expectation = expect_from(config_now, request);
+    seam = on_seam_plan(expectation.footprint);
+    if (seam != expect_seam || expectation.footprint.chroma_row_count != 2) begin
+      fail($sformatf("latency case %s is not a two-row footprint on the %s plan: %s", name, plan_names[expect_seam],
+                     describe_request(request, expectation, config_now)));
+    end
+    fills = l1_bursts;
+    latency_max = 0;
+    latency_min = 1 << 30;
+    traffic.requests.push_back(request);
+    wait_idle(30);
+    if (l1_bursts != fills) begin
+      fail($sformatf("%0d fills for the footprint of latency case %s, which was resident", l1_bursts - fills, name));
+    end
+    resident_count[seam]++;
+    if (latency_max > resident_max[seam]) begin
+      resident_max[seam] = latency_max;
+    end
+    if (latency_min < resident_min[seam]) begin
+      resident_min[seam] = latency_min;
+    end
+    if (name != "") begin
+      $display("latency %s plan, %s: %0d cycles from request to result", plan_names[seam], name, latency_max);
+    end
+    if (latency_max > RESIDENT_LATENCY_LIMIT) begin
+      fail($sformatf("a resident two-row footprint on the %s plan took %0d cycles from request to result, more than the specification's %0d: %s%s",
+                     plan_names[seam], latency_max, RESIDENT_LATENCY_LIMIT, name == "" ? "" : {name, ", "},
+                     describe_request(request, expectation, config_now)));
+    end
+  endtask
+
+  // Seam-plan footprints from each of the specification's bank rules, and
+  // a normal neighbour, each on its texture made wholly resident just before.
+  task automatic time_seam_footprints();
+    load_descriptor(3, traffic.make_descriptor(3, 9, 32, 0, 0, 0, 1, 0, 0, 0));
+    warm_every_fourth(3);
+    time_resident_pixel("9x32 4:2:0 wrap_u, luma columns 8 and 0 in words of one parity", 64'h1234_3078_000F_8E39, 1);
+    time_resident_pixel("9x32 4:2:0 wrap_u, luma columns 4 and 5", texel_request(3, 4, 3, 64, 64), 0);
+
+    load_descriptor(4, traffic.make_descriptor(4, 12, 9, 1, 0, 0, 1, 1, 0, 0));
+    warm_every_fourth(4);
+    time_resident_pixel("12x9 4:2:2 wrap_u wrap_v, corner at luma columns 11 and 0, rows 8 and 0", texel_request(4, 11, 8, 64, 64), 1);
+
+    load_descriptor(5, traffic.make_descriptor(5, 13, 16, 0, 1, 0, 1, 0, 0, 0));
+    warm_every_fourth(5);
+    time_resident_pixel("13x16 4:2:0 siting_x_mid wrap_u, chroma columns 5, 6 and 0 in three words", texel_request(5, 12, 5, 64, 64), 1);
+
+    load_descriptor(6, traffic.make_descriptor(6, 16, 10, 0, 0, 0, 0, 1, 0, 0));
+    warm_every_fourth(6);
+    time_resident_pixel("16x10 4:2:0 wrap_v, chroma rows 4 and 0 of one parity", texel_request(6, 5, 9, 64, 64), 1);
+
+    load_descriptor(7, traffic.make_descriptor(7, 16, 10, 0, 0, 1, 0, 1, 0, 0));
+    warm_every_fourth(7);
+    time_resident_pixel("16x10 4:2:0 siting_y_mid wrap_v, chroma rows 4 and 0 of one parity", texel_request(7, 5, 9, 200, 130), 1);
+
+    load_descriptor(8, traffic.make_descriptor(8, 16, 11, 0, 0, 0, 0, 1, 0, 0));
+    warm_every_fourth(8);
+    time_resident_pixel("16x11 4:2:0 wrap_v, luma rows 10 and 0 of one parity", texel_request(8, 5, 10, 64, 64), 1);
+  endtask
+
+  // A repeating pattern of read plans (2 two-row, 3 three-row, S seam) on
+  // resident textures, sent as fast as req_ready allows. From the first
+  // repetition's last result to the last one, each repetition may take no
+  // more than its plans' issue cycles.
+  task automatic measure_pattern(string pattern, int count, int rows_descriptor, int seam_descriptor);
+    logic [63:0] batch [$];
+    logic [63:0] request;
+    expectation_t expectation;
+    descriptor_t d;
+    int expected;
+    int fills;
+    int repetitions;
+    longint span;
+    bit found;
+    expected = 0;
+    for (int i = 0; i < count; i++) begin
+      found = 0;
+      while (!found) begin
+        if (pattern[i % pattern.len()] == "S") begin
+          d = traffic.descriptors[seam_descriptor];
+          request = texel_request(seam_descriptor, d.width - 1, traffic.range(2, d.height - 4), traffic.below(256), traffic.below(256));
+        end else begin
+          d = traffic.descriptors[rows_descriptor];
+          request = texel_request(rows_descriptor, traffic.range(2, d.width - 4), traffic.range(2, d.height - 4), traffic.below(256),
+                                  traffic.below(256));
+        end
+        expectation = expect_from(config_now, request);
+        case (pattern[i % pattern.len()])
+          "S": found = on_seam_plan(expectation.footprint);
+          "3": found = !on_seam_plan(expectation.footprint) && expectation.footprint.chroma_row_count == 3;
+          default: found = !on_seam_plan(expectation.footprint) && expectation.footprint.chroma_row_count == 2;
+        endcase
+      end
+      if (i < pattern.len()) begin
+        expected += issue_cycles(expectation.footprint);
+      end
+      batch.push_back(request);
+    end
+    set_stalls(0, 0, 0, 100);
+    request_gap_percent = 0;
+    fills = l1_bursts;
+    recorded_results.delete();
+    record_results = 1;
+    foreach (batch[i]) begin
+      traffic.requests.push_back(batch[i]);
+    end
+    wait_idle(10);
+    record_results = 0;
+    if (l1_bursts != fills) begin
+      fail($sformatf("%0d fills for the pattern %s of resident pixels", l1_bursts - fills, pattern));
+    end
+    if (recorded_results.size() != count) begin
+      fail($sformatf("%0d results for the %0d pixels of the pattern %s", recorded_results.size(), count, pattern));
+      return;
+    end
+    repetitions = count / pattern.len();
+    span = recorded_results[repetitions * pattern.len() - 1] - recorded_results[pattern.len() - 1];
+    $display("latency pattern %s: %0d resident pixels, %0.2f cycles a repetition, the specification's plans give %0d with %0d lanes",
+             pattern, count, real'(span) / real'(repetitions - 1), expected, LANES);
+    if (span > longint'(expected) * (repetitions - 1)) begin
+      fail($sformatf("resident pixels in the pattern %s took %0.2f cycles a repetition, more than the %0d of the specification's plans with %0d lanes",
+                     pattern, real'(span) / real'(repetitions - 1), expected, LANES));
+    end
+  endtask
+
   task automatic test_latency();
     real two_row;
     real three_row;
@@ -1405,18 +1628,15 @@ module glenboro_tex_tb;
     warm_texture(1);
     warm_texture(2);
     fills = l1_bursts;
+    resident_count = '{0, 0};
+    resident_min = '{1 << 30, 1 << 30};
+    resident_max = '{0, 0};
 
     // one request at a time on an idle block
-    latency_max = 0;
-    latency_min = 1 << 30;
     for (int i = 0; i < 64; i++) begin
-      traffic.send(coordinate_at(traffic.range(1, 29), traffic.below(256), 32), coordinate_at(traffic.range(1, 29), traffic.below(256), 32), 1);
-      wait_idle(30);
-    end
-    $display("resident two-row footprints on an idle block: %0d to %0d cycles from request to result", latency_min, latency_max);
-    $display("FIGURE resident_latency_cycles %0d", latency_max);
-    if (latency_max > 24) begin
-      fail($sformatf("a resident two-row footprint took %0d cycles from request to result, more than 24", latency_max));
+      time_resident_pixel("", make_request(coordinate_at(traffic.range(1, 29), traffic.below(256), 32),
+                                           coordinate_at(traffic.range(1, 29), traffic.below(256), 32), 1, traffic.tag), 0);
+      traffic.tag++;
     end
     measure_stream("two chroma rows", 1, 2, 1024, two_row);
     measure_stream("three chroma rows", 2, 3, 1024, three_row);
@@ -1434,6 +1654,21 @@ module glenboro_tex_tb;
     end
     test_fills_at_head();
     test_chroma_entries();
+
+    // the seam plan and its neighbours
+    time_seam_footprints();
+    for (int plan = 0; plan < 2; plan++) begin
+      $display("latency %s plan: %0d resident two-row footprints on an idle block, %0d to %0d cycles from request to result",
+               plan_names[plan], resident_count[plan], resident_min[plan], resident_max[plan]);
+    end
+    $display("FIGURE resident_latency_cycles %0d", resident_max[0] > resident_max[1] ? resident_max[0] : resident_max[1]);
+
+    // issue rate over mixed plans, on a texture with midpoint rows and the 9-wide seam
+    load_descriptor(9, traffic.make_descriptor(9, 32, 32, 0, 0, 1, 0, 0, 0, 0));
+    warm_every_fourth(3);
+    warm_every_fourth(9);
+    measure_pattern("223", 150, 9, 3);
+    measure_pattern("22S", 150, 9, 3);
   endtask
 
   // one pixel on an idle block at luma texel (x, y), with the fills it must cause
@@ -1872,6 +2107,78 @@ module glenboro_tex_tb;
     end
   endtask
 
+  // IEEE 1149.1 loads start at the falling TCK edge in Update-DR, and TCK
+  // may stop at 0 in any state. With TCK held low just after that edge, a
+  // zero-only run must hold off requests, show in STATUS and end.
+  task automatic check_start_with_tck_stopped();
+    logic [3:0] captured;
+    logic [31:0] data;
+    logic [31:0] status;
+    bit previous;
+    int ready_cycles;
+    bit ended;
+    string outcome;
+    write_bist_mode(1, previous);
+    write_bist_start(0, previous);
+    tap_instruction(INSTRUCTION_BIST_CTRL, captured);
+    tap_stop_at_update = 1;
+    ended = 0;
+    fork
+      tap_data(32'd1, 1, data);
+      begin
+        wait (tck_stopped);
+        bist_start_cycle = tap_update_cycle;
+        bist_zero_only = 1;
+        cycle_limit += 2 * BIST_ZERO_CYCLES;
+        ready_cycles = 0;
+        while (req_ready && ready_cycles < 400) begin
+          @(posedge clk);
+          ready_cycles++;
+        end
+        if (req_ready) begin
+          fail($sformatf("req_ready still high %0d cycles after the falling TCK edge in Update-DR that set start, with TCK stopped there",
+                         ready_cycles));
+        end else begin
+          $display("bist start with TCK stopped after the falling edge in Update-DR: req_ready low %0d cycles after that edge", ready_cycles);
+          if (ready_cycles > BIST_START_LIMIT) begin
+            fail($sformatf("req_ready fell %0d cycles after the falling TCK edge in Update-DR that set start, more than %0d",
+                           ready_cycles, BIST_START_LIMIT));
+          end
+        end
+        read_register(12'h004, data);
+        if (!data[1]) begin
+          fail($sformatf("STATUS reads %h with TCK stopped after the falling edge in Update-DR that set start", data));
+        end else begin
+
+          // the run ends with TCK still stopped
+          while (data[1] && cycle - bist_start_cycle <= 2 * BIST_ZERO_CYCLES) begin
+            read_register(12'h004, data);
+          end
+          ended = !data[1];
+          if (!ended) begin
+            fail($sformatf("STATUS still shows the run %0d cycles after its start, with TCK stopped", cycle - bist_start_cycle));
+          end
+        end
+        tck_stopped = 0;
+      end
+    join
+    start_known = 1;
+    start_value = 1;
+
+    // a run that did not start with TCK stopped starts at its next rising edge
+    read_bist_status(status);
+    while (!status[0]) begin
+      if (cycle - bist_start_cycle > 2 * BIST_ZERO_CYCLES + 1000) begin
+        fail("BIST reported no done after the start with TCK stopped");
+        finish_bench();
+      end
+      read_bist_status(status);
+    end
+    check_bist_result("a start with TCK stopped after the falling edge in Update-DR", status, 0, 0, 0);
+    outcome = ended ? "ended before TCK resumed" : "waited for TCK";
+    $display("bist start with TCK stopped: the run %s, BIST_STATUS %h (%0d cycles)", outcome, status, status[24:8]);
+  endtask
+
   task automatic test_bist();
     logic [3:0] captured;
     logic [31:0] data;
@@ -1921,6 +2228,9 @@ module glenboro_tex_tb;
     if (status[2:0] != 3'b000) begin
       fail($sformatf("BIST_STATUS %h after writes of BIST_MODE", status));
     end
+
+    // start loaded at the falling edge in Update-DR
+    check_start_with_tck_stopped();
 
     // a run over every background on an idle block
     load_profile(0, mixing_profile());
@@ -2730,6 +3040,8 @@ module glenboro_tex_tb;
     start_known = 0;
     start_value = 0;
     mode_value = 0;
+    tap_stop_at_update = 0;
+    record_results = 0;
     bist_watch = 0;
     bist_start_cycle = 0;
     bist_zero_only = 0;
