@@ -5,7 +5,7 @@ SIGNOFF_THREADS := 8
 
 include flow.mk
 
-.PHONY: ci bench coverage mutants function bist-faults signoff
+.PHONY: ci bench coverage mutants function bench-lanes4 tap-bench bist-faults signoff
 
 # function checks of the rtl and its testbench
 bench:
@@ -19,6 +19,51 @@ mutants:
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# the bench on a copy of the rtl and bench with four conversion lanes, which
+# the sign-off's bench cannot choose because it overrides no parameter
+LANES4_BUILD := $(CURDIR)/build/lanes4
+LANES4_RUNS := test=latency test=seams test=workload test=random,seed=2
+
+bench-lanes4:
+	rm -rf $(LANES4_BUILD)
+	mkdir -p $(LANES4_BUILD)
+	cp -r rtl tb $(LANES4_BUILD)/
+	sed -i 's/^  parameter int LANES = 2$$/  parameter int LANES = 4/' $(LANES4_BUILD)/rtl/glenboro_tex.sv
+	grep -q '^  parameter int LANES = 4$$' $(LANES4_BUILD)/rtl/glenboro_tex.sv || (echo "bench-lanes4: no default LANES = 2 to set in rtl/glenboro_tex.sv"; exit 1)
+	sed -i 's/^  localparam int LANES = 2;$$/  localparam int LANES = 4;/' $(LANES4_BUILD)/tb/glenboro_tex_tb.sv
+	grep -q '^  localparam int LANES = 4;$$' $(LANES4_BUILD)/tb/glenboro_tex_tb.sv || (echo "bench-lanes4: no LANES = 2 to set in tb/glenboro_tex_tb.sv"; exit 1)
+	verilator --binary --timing --timescale 1ns/1ps -j $(SIGNOFF_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  --Mdir $(LANES4_BUILD)/obj --top-module glenboro_tex_tb -o bench -I$(LANES4_BUILD) \
+	  $(MACRO_MODELS) $(LANES4_BUILD)/tb/clock_gate_cell.sv $(addprefix $(LANES4_BUILD)/,$(BENCH_SOURCES)) \
+	  > $(LANES4_BUILD)/build.log 2>&1 || (tail -n 20 $(LANES4_BUILD)/build.log; exit 1)
+	status=0; \
+	for run in $(LANES4_RUNS); do \
+	  log=$(LANES4_BUILD)/run.$$run.log; \
+	  $(LANES4_BUILD)/obj/bench +$${run//,/ +} +period_ns=0.8889 > $$log 2>&1 || status=1; \
+	  echo "bench-lanes4: $$run"; \
+	  grep "^latency \|^workload\|^FIGURE\|^ERROR\|^BENCH\|%Error" $$log; \
+	  grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL\|%Error" $$log || status=1; \
+	done; \
+	test $$status -eq 0
+
+# the unit bench of the TAP, with the BIST status changing on either side of
+# a TCK edge
+TAP_BENCH_BUILD := $(CURDIR)/build/tap_bench
+TAP_BENCH_SOURCES := rtl/synchronizer.sv rtl/jtag_tap.sv tb/jtag_tap_tb.sv
+
+tap-bench:
+	rm -rf $(TAP_BENCH_BUILD)
+	mkdir -p $(TAP_BENCH_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -j $(SIGNOFF_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(TAP_BENCH_BUILD)/obj --top-module jtag_tap_tb -o tap_bench $(TAP_BENCH_SOURCES) \
+	  > $(TAP_BENCH_BUILD)/build.log 2>&1 || (tail -n 20 $(TAP_BENCH_BUILD)/build.log; exit 1)
+	status=0; \
+	$(TAP_BENCH_BUILD)/obj/tap_bench > $(TAP_BENCH_BUILD)/run.log 2>&1 || status=1; \
+	grep "^update \|^tap \|^ERROR\|^TAP BENCH\|%Error\|%Fatal" $(TAP_BENCH_BUILD)/run.log; \
+	grep -q "^TAP BENCH PASS$$" $(TAP_BENCH_BUILD)/run.log || status=1; \
+	test $$status -eq 0
 
 # the whole BIST fault campaign, every fault class in every macro, as a
 # variant of the bench on the rtl
@@ -54,7 +99,7 @@ bist-faults:
 # the landing checks, in the order of their cost
 ci:
 	@passed=0; failed=0; \
-	for target in function bist-faults place check-floorplan early; do \
+	for target in function bench-lanes4 tap-bench bist-faults place check-floorplan early; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
