@@ -340,3 +340,24 @@ The run ``+test=bist`` makes seven runs of all seven backgrounds: one on the idl
 A two-bit coupling whose forced value is the opposite of the aggressor's new value already fails in background 0, and the rest fail in the first background that gives the two bits different values.
 
 ``+test=bist`` passes on the patched RTL and, through the sign-off's gatesim, on the patched synthesized netlist of run ``eco_bist_backgrounds``. On that run's final netlist it fails: after ``BIST_MODE`` is written to 1 it reads back 0. That layout is not signed off, and the cause is open.
+
+Testbench checks of the latency, the issue rate and the TAP
+-----------------------------------------------------------
+
+The self-checking testbench drives the block at its ports and checks every result against the reference model. The checks below cover the specification's latency bound over every read plan, the issue rate of mixed plans, the TAP's update edge and the crossing of the BIST status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run or target
+     - Check
+   * - ``+test=latency``
+     - Resident two-row footprints are timed alone on an idle block, each on a texture made wholly resident just before by a pixel on every fourth texel of every fourth row and one at the far corner. The cases are 64 normal-plan pixels on a 32x32 4:2:0 texture, a normal-plan pixel beside a seam, and six seam-plan pixels, one for each bank rule of the read plans: luma columns 8 and 0 of a 9-wide 4:2:0 texture wrapped along x, luma rows of one parity, chroma columns in three words with midpoint siting, chroma rows of one parity with cosited and with midpoint siting, and the corner of a 12x9 4:2:2 texture wrapped on both axes. The plan of each footprint follows the rules in the section on read plans of the specification. A footprint that takes more than 24 cycles from request to result fails the run, and ``resident_latency_cycles`` is the largest figure of both plans.
+   * - ``+test=latency``
+     - 150 resident pixels in the repeating pattern two-row, two-row, three-row, and 150 in the pattern two-row, two-row, seam, are sent as fast as ``req_ready`` allows. From the last result of the first repetition to the last result, a repetition may take no more cycles than its plans: 1 for a two-row pixel, 2 for a three-row pixel and 9 for a seam pixel, each at least 2 with two lanes. That is 4 and 11 cycles with four lanes, and 6 and 13 with two.
+   * - ``+test=bist``
+     - A zero-only run is started by an update of ``start`` after which TCK stops at 0 just past the falling edge in Update-DR. ``req_ready`` must fall within 20 ``clk`` cycles of that edge and ``STATUS`` must show the run, which must end while TCK is still stopped and report 2,584 cycles once TCK resumes.
+   * - ``make bench-lanes4``
+     - The runs ``+test=latency``, ``+test=seams``, ``+test=workload`` and ``+test=random +seed=2`` on a copy of the RTL and testbench with ``LANES = 4``, outside the sign-off.
+   * - ``make tap-bench``
+     - A unit testbench of ``jtag_tap``. The instruction, ``start`` and ``zero_only`` must keep their values at the rising TCK edge into Update-IR or Update-DR and take the shifted value at its falling edge. The BIST status inputs then change as at the end and at the start of a run, each net 10 to 60 ps before or after a TCK edge, and ``BIST_STATUS`` is captured in every TCK cycle from 2 cycles before the change to 8 after it. Each capture must read the status before the change or after it, so ``done`` and ``running`` are never both set, and never both clear once a run has started.
