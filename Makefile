@@ -61,7 +61,7 @@ tap-bench:
 	  > $(TAP_BENCH_BUILD)/build.log 2>&1 || (tail -n 20 $(TAP_BENCH_BUILD)/build.log; exit 1)
 	status=0; \
 	$(TAP_BENCH_BUILD)/obj/tap_bench > $(TAP_BENCH_BUILD)/run.log 2>&1 || status=1; \
-	grep "^update \|^tap \|^ERROR\|^TAP BENCH\|%Error\|%Fatal" $(TAP_BENCH_BUILD)/run.log; \
+	grep "^update \|^tap \|^ERROR\|^[0-9]* errors\|^TAP BENCH\|%Error\|%Fatal" $(TAP_BENCH_BUILD)/run.log; \
 	grep -q "^TAP BENCH PASS$$" $(TAP_BENCH_BUILD)/run.log || status=1; \
 	test $$status -eq 0
 
