@@ -31,6 +31,7 @@ module glenboro_tex_tb;
   localparam int THREE_ROW_PLAN_CYCLES = 2;
   localparam int SEAM_PLAN_CYCLES = 9;
   localparam int LANE_ISSUE_CYCLES = 4 / LANES;
+  localparam int PATTERN_PIXELS = 150;
 
   // clk cycles from the update of start to req_ready low: the two-stage
   // synchronizer and the drain's hold, with margin
@@ -1667,8 +1668,8 @@ module glenboro_tex_tb;
     load_descriptor(9, traffic.make_descriptor(9, 32, 32, 0, 0, 1, 0, 0, 0, 0));
     warm_every_fourth(3);
     warm_every_fourth(9);
-    measure_pattern("223", 150, 9, 3);
-    measure_pattern("22S", 150, 9, 3);
+    measure_pattern("223", PATTERN_PIXELS, 9, 3);
+    measure_pattern("22S", PATTERN_PIXELS, 9, 3);
   endtask
 
   // one pixel on an idle block at luma texel (x, y), with the fills it must cause
