@@ -5,7 +5,6 @@ module jtag_tap_tb;
   localparam real TCK_PERIOD = 20.0;
   localparam int MAX_PRINTED = 60;
   localparam logic [31:0] IDCODE = 32'h1A7E_0A5B;
-  localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
   localparam logic [3:0] INSTRUCTION_BIST_CTRL = 4'b1000;
   localparam logic [3:0] INSTRUCTION_BIST_STATUS = 4'b1001;
   localparam logic [3:0] INSTRUCTION_BIST_MODE = 4'b1010;
