@@ -41,12 +41,12 @@ module jtag_tap_tb;
   // the engine's status nets as the TAP receives them, each net with its own arrival
   localparam int STATUS_NETS = 2;
   logic [STATUS_NETS-1:0] status_nets;
-  string       net_names [STATUS_NETS] = '{"done", "running"};
+  string       net_names [STATUS_NETS] = '{"done", "started"};
 
   // The encoding of the engine's state on the status nets. A change of the
   // TAP's status inputs is made here, in net_names and in the connection below.
   function automatic logic [STATUS_NETS-1:0] nets_of(engine_state_t state);
-    return {state == RUNNING, state == DONE};
+    return {state != IDLE, state == DONE};
   endfunction
 
   jtag_tap dut (
@@ -57,8 +57,8 @@ module jtag_tap_tb;
     .tap_tdo           (tap_tdo),
     .bist_start        (bist_start),
     .zero_only         (zero_only),
+    .status_started    (status_nets[1]),
     .status_done       (status_nets[0]),
-    .status_running    (status_nets[1]),
     .status_fail       (status_fail),
     .status_macro      (status_macro),
     .status_cycles     (status_cycles),
