@@ -170,6 +170,16 @@ patch = "tests/cases/bist_highest_macro.patch"
 command = "make bist-faults"
 says = "first failing macro 6, expected 2"
 
+[[fault]]
+patch = "tests/cases/tap_start_rising_edge.patch"
+command = "make tap-bench"
+says = "start is 0 after the falling TCK edge in the Update state"
+
+[[fault]]
+patch = "tests/cases/queue_no_read_ahead.patch"
+command = "make bench-lanes4"
+says = "more than the 4 of the specification's plans with 4 lanes"
+
 # registers that synthesis removes
 [[retimed]]
 registers = ["u_tile_tags.compare_used[0]", "u_tile_tags.compare_used[1]", "u_tile_tags.compare_used[2]", "u_tile_tags.compare_used[3]", "u_tile_tags.compare_used[4]", "u_tile_tags.resolve_used[0]", "u_tile_tags.resolve_used[1]", "u_tile_tags.resolve_used[2]", "u_tile_tags.resolve_used[3]", "u_tile_tags.resolve_used[4]", "u_tile_tags.chroma_same_column[0]", "u_tile_tags.chroma_same_column[4]", "u_tile_tags.chroma_same_column[8]", "u_tile_tags.chroma_same_row[0]", "u_tile_tags.chroma_same_row[4]", "u_tile_tags.chroma_same_row[8]"]
