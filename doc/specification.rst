@@ -280,7 +280,7 @@ Test
 
 Scan uses 16 chains stitched in placement order after global placement. The die is cut into 16 vertical strips of equal flop count, and each chain runs up its strip and back to its pins on the south edge. Chain lengths are within 2% of each other. A lockup latch (``DLLx1``) is placed wherever a chain passes from one clock to another. The TAP and the reset synchronisers stay off the chains. Clock gates (``ICGx1`` behind the wrapper ``clock_gate``) take ``scan_en`` on their test enable. The scan ports are declared in the RTL, with ``scan_out`` driven low until the chains are stitched.
 
-March C- runs on all ten macros at once at the core clock, sweeping 256 addresses (a smaller macro ignores the addresses beyond its depth). Release 1.1 ran it with all-zero and all-one words, about 2,600 cycles. From release 1.2 it runs once for each of seven data backgrounds, 17,998 cycles on an idle block against the limit of 30,000, as the ECO below and the test document describe.
+March C- runs on all ten macros at once at the core clock, sweeping 256 addresses (a smaller macro ignores the addresses beyond its depth). It runs once for each of seven data backgrounds, 17,998 cycles on an idle block against the limit of 30,000, as the test document describes. Each macro's reads are compared by a compare unit (``bist_compare``) that starts at registers beside the macro (the read register and the wrapper's data register) and ends in its ``mismatch`` register, so the 218 ps macro read is not on its path and only the one-bit check and mismatch signals cross the die, each with a full cycle.
 
 Floorplan
 ---------
@@ -331,40 +331,9 @@ The core clock enters on the west edge, and its tree is an H-tree of ``BUFx12`` 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``6da1d0c``, its last change, from which the first full pass was built. Its synthesis gives 101,453 cells (run ``flow_first``), and the routed block holds 106,233 cells without taps or fill, 13,338 of them flops and two of them lockup latches, on 14,903 um2 with taps, beside ten macros of 4,722 um2. Coverage over the testbench's runs is 100% of lines and branches, with three reasoned exclusions. A change to the RTL from here on needs a reason from a report, a review or a failing test, named in its commit. The RTL has not changed since. Synthesis has: it now keeps every flop and its RTL name (run ``rtl_match``), so that the ten macro wrappers keep their own BIST select, address and data registers and the netlist can be matched to the RTL register by register. It gives 105,169 cells, 14,646 of them flops, 1,308 more than before.
+The RTL is frozen as of commit ``6da1d0c``, its last change, from which the first full pass was built. Its synthesis gives 101,453 cells (run ``flow_first``), and the routed block holds 106,233 cells without taps or fill, 13,338 of them flops and two of them lockup latches, on 14,903 um2 with taps, beside ten macros of 4,722 um2. Coverage over the testbench's runs is 100% of lines and branches, with three reasoned exclusions. A change to the RTL from here on needs a reason from a report, a review or a failing test, named in its commit. Release 1.2 changes it twice: it adds the BIST's data backgrounds (design review rows R12 to R16), and it mends four defects at the ports, each named in its commit with the test that failed before it (the resident latency of seam-plan footprints, the TAP's update edge, a lost issue cycle with four lanes, and the crossing of the BIST status). Synthesis has changed too: it now keeps every flop and its RTL name (run ``rtl_match``), so that the ten macro wrappers keep their own BIST select, address and data registers and the netlist can be matched to the RTL register by register. It gives 105,169 cells, 14,646 of them flops, 1,308 more than before.
 
-ECO ``bist_backgrounds``
-------------------------
+ECO scripts
+-----------
 
-Release 1.2 changes the BIST as a functional ECO on the routed database of release 1.1. March C- with all-zero and all-one words cannot detect coupling between two bits of one word, which the test document states as its limit and its fault campaign showed with a coupling from bit 12 to bit 40 that passed. The engine now runs seven data backgrounds and compares each macro's reads next to its read register. The released RTL, testbench and flow scripts stay as they are, so that ``make finish`` still builds release 1.1's layout. The change is two patches in ``eco/bist_backgrounds`` (``rtl.patch`` for the RTL, ``bench.patch`` for the testbench and the macro models), which ``make eco-source`` applies to a copy under ``build/eco/bist_backgrounds``.
-
-The ECO's steps are make targets, each keeping its database and run again only when the content of its inputs changes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Step
-   * - ``eco-synth``
-     - synthesis of the patched copy with the release's script
-   * - ``eco-import``
-     - ``flow/eco_plan.py`` compares the two synthesized netlists register by register, pairing registers that only changed their name by the function of their inputs, and lists each register, macro pin and port whose input function differs: an endpoint whose cone reaches an added or removed register counts as changed, random patterns at six densities of ones tell most others apart, and every endpoint that they do not is compared exactly by ABC's SAT sweep of a miter of both netlists, so that an endpoint counts as unchanged only where it is proved so. A net of a new cone whose function the same sweep proves equal to a net that the routed layout already has under its name is taken from the layout, and the cone stops there. ``flow/eco_import.py`` copies the new netlist's input cones of those endpoints and the added flops into the routed database, connects their leaves to the nets of the registers, macros and ports of the same names, removes the gates and flops that only the old cones used, and stitches each added flop into the shortest chain at its nearest link
-   * - ``eco-place``
-     - ``flow/eco_place.tcl`` legalizes the new cells with every other cell locked and routes the unwired nets globally, which checks the area and the congestion before detailed routing; ``flow/eco_release.py`` takes the wires off every net whose pins the import changed, every net with M1 inside a new cell, and, where a new cell's pin has no M2 track free over it and 50 nm beyond with its two neighbouring tracks free as well, the nets on the track that has the fewest
-   * - ``eco-route``
-     - ``flow/eco_hold.py`` turns every net that keeps its wires into special wiring of the same shapes, the router's patches (read from the DEF) included, and ``flow/eco_scratch_route.tcl`` routes the other nets in a session read from that DEF, where the router cannot move the held wiring
-   * - ``eco-merge``
-     - ``flow/eco_splice.py`` copies the routed nets into the DEF of the ECO's database, and ``flow/eco_route_merge.tcl`` reads it back with the platform's layer resistances and fills; where the router left violations beside held wiring that it cannot move, ``flow/eco_drc_release.py`` takes the wires off every net that its report names, held or new, and they are routed again with all other nets held, in up to three rounds, the last of which must end without violations
-   * - ``eco-slew``
-     - ``flow/eco_slew.tcl`` sizes and buffers for slew on the extracted wiring, and the nets of the changed cells and those whose wires cross them are routed again as above
-   * - ``eco-repair``
-     - ``flow/eco_timing.tcl`` gives faster threshold flavors to cells of paths under 5 ps of setup at SS, then the release's hold repair (``flow/eco.tcl``) gives slower ones for hold, both keeping every wire
-   * - ``eco-finish``
-     - the release's finish step and GDS
-   * - ``eco-signoff``
-     - the ECO's own checks and ``signoff run`` with ``signoff/glenboro_tex_bist_backgrounds.toml``
-
-The ECO keeps the outline, pins, abstract, power grid and clock tree, and only the cells and wires of the change are new. Its sign-off configuration includes the locked limits and a frozen table written from the import's report, which names every added and removed cell and holds M8, M9 and the vias V7 and V8 unchanged. Its own bounds, from the plan of the import, are at most 1,500 cells added, 600 removed, 100 resized, none moved and 3,500 nets routed again. The plan behind the last bound counted the new nets and the nets crossing new cells, not the nets whose pins the change alters: in run ``eco_bist_backgrounds_2`` the import alone touches about 3,600 nets (1,332 new, 551 of removed gates, 1,716 whose pins change), and the bound stays as set, open in ``signoff/pending``.
-
-The core holds 37,021.5 um2, and release 1.1 used 54.61% of it against the bound of 55.0%, so the ECO may add 145 um2 of cells in all. The budget is spent on the ten compare units (640 XNOR gates, ten 64-input AND trees and ten registers, about 125 um2 at synthesis), less the old reduction trees and the engine's 14 compare registers. New flops are only on ``clk`` and have no asynchronous reset, except the TAP's ``zero_only`` register, which stays off the chains like the rest of the TAP. Each compare unit starts at a register next to its macro (the read register and the wrapper's data register) and ends in its ``mismatch`` register beside them, so the 218 ps macro read is not on its path, and only the one-bit check and mismatch signals cross the die, each with a full cycle.
-
+The functional ECO ``bist_backgrounds`` brought the BIST's data backgrounds into release 1.1's routed database cell by cell (``eco.mk``, ``eco/bist_backgrounds``, ``flow/eco_*``). Release 1.2 is built from the RTL by a full run, which no longer needs them, so they stay in the tree outside the build and CI. They run at commit ``a7e0309`` (``make eco-finish`` and ``make eco-signoff``), and the run records ``eco_bist_backgrounds`` give their results.
