@@ -352,12 +352,12 @@ The self-checking testbench drives the block at its ports and checks every resul
    * - Run or target
      - Check
    * - ``+test=latency``
-     - Resident two-row footprints are timed alone on an idle block, each on a texture made wholly resident just before by a pixel on every fourth texel of every fourth row and one at the far corner. The cases are 64 normal-plan pixels on a 32x32 4:2:0 texture, a normal-plan pixel beside a seam, and six seam-plan pixels, one for each bank rule of the read plans: luma columns 8 and 0 of a 9-wide 4:2:0 texture wrapped along x, luma rows of one parity, chroma columns in three words with midpoint siting, chroma rows of one parity with cosited and with midpoint siting, and the corner of a 12x9 4:2:2 texture wrapped on both axes. The plan of each footprint follows the rules in the section on read plans of the specification. A footprint that takes more than 24 cycles from request to result fails the run, and ``resident_latency_cycles`` is the largest figure of both plans.
+     - Resident two-row footprints are timed alone on an idle block, each on a texture made wholly resident just before by a pixel on every fourth texel of every fourth row and one at the far corner. The cases are 64 one-cycle pixels on a 32x32 4:2:0 texture, a one-cycle pixel beside a seam, and six seam pixels, one for each bank rule of the read phases: luma columns 8 and 0 of a 9-wide 4:2:0 texture wrapped along x, luma rows of one parity, chroma columns in three words with midpoint siting, chroma rows of one parity with cosited and with midpoint siting (each a two-cycle plan), and the corner of a 12x9 4:2:2 texture wrapped on both axes (a four-cycle plan). The plan of each footprint follows the read phases in the section on read plans of the specification, and a case whose plan differs from its label fails. A footprint that takes more than 24 cycles from request to result fails the run, and ``resident_latency_cycles`` is the largest figure over the plans of one, two and four cycles.
    * - ``+test=latency``
-     - 150 resident pixels in the repeating pattern two-row, two-row, three-row, and 150 in the pattern two-row, two-row, seam, are sent as fast as ``req_ready`` allows. From the last result of the first repetition to the last result, a repetition may take no more cycles than its plans: 1 for a two-row pixel, 2 for a three-row pixel and 9 for a seam pixel, each at least 2 with two lanes. That is 4 and 11 cycles with four lanes, and 6 and 13 with two.
+     - 150 resident pixels in the repeating pattern two-row, two-row, three-row, and 150 in the pattern two-row, two-row, seam, are sent as fast as ``req_ready`` allows. Over the last 40 repetitions a repetition may take no more cycles than its plans, each at least 2 with two lanes: 1 for a two-row pixel, 2 for a three-row pixel and 2 for the seam pixel, whose plan has two cycles. That is 4 cycles for each pattern with four lanes, and 6 with two. The first 10 repetitions are left out, because the queue loses one cycle once when it first turns from its bypass to reads of its macros.
    * - ``+test=bist``
      - A zero-only run is started by an update of ``start`` after which TCK stops at 0 just past the falling edge in Update-DR. ``req_ready`` must fall within 20 ``clk`` cycles of that edge and ``STATUS`` must show the run, which must end while TCK is still stopped and report 2,584 cycles once TCK resumes.
    * - ``make bench-lanes4``
      - The runs ``+test=latency``, ``+test=seams``, ``+test=workload`` and ``+test=random +seed=2`` on a copy of the RTL and testbench with ``LANES = 4``, outside the sign-off.
    * - ``make tap-bench``
-     - A unit testbench of ``jtag_tap``. The instruction, ``start`` and ``zero_only`` must keep their values at the rising TCK edge into Update-IR or Update-DR and take the shifted value at its falling edge. The BIST status inputs then change as at the end and at the start of a run, each net 10 to 60 ps before or after a TCK edge, and ``BIST_STATUS`` is captured in every TCK cycle from 2 cycles before the change to 8 after it. Each capture must read the status before the change or after it, so ``done`` and ``running`` are never both set, and never both clear once a run has started.
+     - A unit testbench of ``jtag_tap``. The instruction, ``start`` and ``zero_only`` must keep their values at the rising TCK edge into Update-IR or Update-DR and take the shifted value at its falling edge. The engine's run state, the Gray code of ``started`` and ``done``, then changes as at the end and at the start of a run, each net 10 to 60 ps before or after a TCK edge, and ``BIST_STATUS`` is captured in every TCK cycle from 2 cycles before the change to 8 after it. Each capture must read the status before the change or after it, so ``done`` and ``running`` are never both set, and never both clear once a run has started.

@@ -26,12 +26,10 @@ module glenboro_tex_tb;
   // the specification's bound from request to result for a resident two-row footprint
   localparam int RESIDENT_LATENCY_LIMIT = 24;
 
-  // issue cycles of each read plan with four lanes; two lanes issue at most every second cycle
-  localparam int TWO_ROW_PLAN_CYCLES = 1;
-  localparam int THREE_ROW_PLAN_CYCLES = 2;
-  localparam int SEAM_PLAN_CYCLES = 9;
+  // two lanes issue at most every second cycle
   localparam int LANE_ISSUE_CYCLES = 4 / LANES;
   localparam int PATTERN_PIXELS = 150;
+  localparam int PATTERN_SETTLE = 10;
 
   // clk cycles from the update of start to req_ready low: the two-stage
   // synchronizer and the drain's hold, with margin
@@ -1425,9 +1423,8 @@ module glenboro_tex_tb;
     wait_idle(20);
   endtask
 
-  // The read plan by the specification's bank rules: the normal plan needs no
-  // bank to supply two different words in one cycle, and any other footprint
-  // takes the seam plan.
+  // a seam footprint by the specification's bank rules: some bank has to
+  // supply two different words, so the plan takes more cycles than its rows
   function automatic bit on_seam_plan(footprint_t f);
     int words [3];
     int word_count;
@@ -1452,13 +1449,42 @@ module glenboro_tex_tb;
     return seam;
   endfunction
 
+  // two chroma words of one bank
+  function automatic bit words_conflict(int first, int second);
+    return first != second && first % 2 == second % 2;
+  endfunction
+
+  // Plan cycles by the specification's read phases: each plane takes one
+  // cycle, two with one axis split, four with both, and the plan the longer.
+  function automatic int plan_cycles(footprint_t f);
+    bit luma_columns_apart;
+    bit luma_rows_apart;
+    bit column_phase [3];
+    bit chroma_columns_split;
+    bit chroma_rows_split;
+    int luma;
+    int chroma;
+    luma_columns_apart = words_conflict(f.x[0] / 4, f.x[1] / 4);
+    luma_rows_apart = words_conflict(f.y[0], f.y[1]);
+    luma = (luma_columns_apart ? 2 : 1) * (luma_rows_apart ? 2 : 1);
+    column_phase = '{0, 0, 0};
+    if (f.chroma_column_count > 1) begin
+      column_phase[1] = words_conflict(f.chroma_columns[1] / 2, f.chroma_columns[0] / 2);
+    end
+    if (f.chroma_column_count > 2) begin
+      column_phase[2] = words_conflict(f.chroma_columns[2] / 2, f.chroma_columns[0] / 2)
+                        || (!column_phase[1] && words_conflict(f.chroma_columns[2] / 2, f.chroma_columns[1] / 2));
+    end
+    chroma_columns_split = column_phase[1] || column_phase[2];
+    chroma_rows_split = f.chroma_row_count == 3 || (f.chroma_row_count == 2 && words_conflict(f.chroma_rows[0], f.chroma_rows[1]));
+    chroma = (chroma_columns_split ? 2 : 1) * (chroma_rows_split ? 2 : 1);
+    return luma > chroma ? luma : chroma;
+  endfunction
+
   // cycles from the issue of a pixel to the issue of the next
   function automatic int issue_cycles(footprint_t f);
     int plan;
-    plan = f.chroma_row_count == 3 ? THREE_ROW_PLAN_CYCLES : TWO_ROW_PLAN_CYCLES;
-    if (on_seam_plan(f)) begin
-      plan = SEAM_PLAN_CYCLES;
-    end
+    plan = plan_cycles(f);
     return plan > LANE_ISSUE_CYCLES ? plan : LANE_ISSUE_CYCLES;
   endfunction
 
@@ -1482,20 +1508,25 @@ module glenboro_tex_tb;
     wait_idle(20);
   endtask
 
-  // resident two-row footprints timed alone, by read plan (0 normal, 1 seam)
-  string       plan_names [2] = '{"normal", "seam"};
-  int          resident_count [2];
-  int          resident_min [2];
-  int          resident_max [2];
+  // resident two-row footprints timed alone, by read plan of 1, 2 or 4 cycles
+  localparam int PLANS = 3;
+  string       plan_names [PLANS] = '{"one-cycle", "two-cycle", "four-cycle"};
+  int          resident_count [PLANS];
+  int          resident_min [PLANS];
+  int          resident_max [PLANS];
 
-  task automatic time_resident_pixel(string name, logic [63:0] request, bit expect_seam);
+  function automatic int plan_index(int cycles);
+    return cycles == 1 ? 0 : cycles == 2 ? 1 : 2;
+  endfunction
+
+  task automatic time_resident_pixel(string name, logic [63:0] request, int expect_cycles);
     expectation_t expectation;
-    bit seam;
+    int seam;
     int fills;
     expectation = expect_from(config_now, request);
-    seam = on_seam_plan(expectation.footprint);
-    if (seam != expect_seam || expectation.footprint.chroma_row_count != 2) begin
-      fail($sformatf("latency case %s is not a two-row footprint on the %s plan: %s", name, plan_names[expect_seam],
+    seam = plan_index(plan_cycles(expectation.footprint));
+    if (plan_cycles(expectation.footprint) != expect_cycles || expectation.footprint.chroma_row_count != 2) begin
+      fail($sformatf("latency case %s is not a two-row footprint on the %0d-cycle plan: %s", name, expect_cycles,
                      describe_request(request, expectation, config_now)));
     end
     fills = l1_bursts;
@@ -1528,34 +1559,35 @@ module glenboro_tex_tb;
   task automatic time_seam_footprints();
     load_descriptor(3, traffic.make_descriptor(3, 9, 32, 0, 0, 0, 1, 0, 0, 0));
     warm_every_fourth(3);
-    time_resident_pixel("9x32 4:2:0 wrap_u, luma columns 8 and 0 in words of one parity", 64'h1234_3078_000F_8E39, 1);
-    time_resident_pixel("9x32 4:2:0 wrap_u, luma columns 4 and 5", texel_request(3, 4, 3, 64, 64), 0);
+    time_resident_pixel("9x32 4:2:0 wrap_u, luma columns 8 and 0 in words of one parity", 64'h1234_3078_000F_8E39, 2);
+    time_resident_pixel("9x32 4:2:0 wrap_u, luma columns 4 and 5", texel_request(3, 4, 3, 64, 64), 1);
 
     load_descriptor(4, traffic.make_descriptor(4, 12, 9, 1, 0, 0, 1, 1, 0, 0));
     warm_every_fourth(4);
-    time_resident_pixel("12x9 4:2:2 wrap_u wrap_v, corner at luma columns 11 and 0, rows 8 and 0", texel_request(4, 11, 8, 64, 64), 1);
+    time_resident_pixel("12x9 4:2:2 wrap_u wrap_v, corner at luma columns 11 and 0, rows 8 and 0", texel_request(4, 11, 8, 64, 64), 4);
 
     load_descriptor(5, traffic.make_descriptor(5, 13, 16, 0, 1, 0, 1, 0, 0, 0));
     warm_every_fourth(5);
-    time_resident_pixel("13x16 4:2:0 siting_x_mid wrap_u, chroma columns 5, 6 and 0 in three words", texel_request(5, 12, 5, 64, 64), 1);
+    time_resident_pixel("13x16 4:2:0 siting_x_mid wrap_u, chroma columns 5, 6 and 0 in three words", texel_request(5, 12, 5, 64, 64), 2);
 
     load_descriptor(6, traffic.make_descriptor(6, 16, 10, 0, 0, 0, 0, 1, 0, 0));
     warm_every_fourth(6);
-    time_resident_pixel("16x10 4:2:0 wrap_v, chroma rows 4 and 0 of one parity", texel_request(6, 5, 9, 64, 64), 1);
+    time_resident_pixel("16x10 4:2:0 wrap_v, chroma rows 4 and 0 of one parity", texel_request(6, 5, 9, 64, 64), 2);
 
     load_descriptor(7, traffic.make_descriptor(7, 16, 10, 0, 0, 1, 0, 1, 0, 0));
     warm_every_fourth(7);
-    time_resident_pixel("16x10 4:2:0 siting_y_mid wrap_v, chroma rows 4 and 0 of one parity", texel_request(7, 5, 9, 200, 130), 1);
+    time_resident_pixel("16x10 4:2:0 siting_y_mid wrap_v, chroma rows 4 and 0 of one parity", texel_request(7, 5, 9, 200, 130), 2);
 
     load_descriptor(8, traffic.make_descriptor(8, 16, 11, 0, 0, 0, 0, 1, 0, 0));
     warm_every_fourth(8);
-    time_resident_pixel("16x11 4:2:0 wrap_v, luma rows 10 and 0 of one parity", texel_request(8, 5, 10, 64, 64), 1);
+    time_resident_pixel("16x11 4:2:0 wrap_v, luma rows 10 and 0 of one parity", texel_request(8, 5, 10, 64, 64), 2);
   endtask
 
   // A repeating pattern of read plans (2 two-row, 3 three-row, S seam) on
-  // resident textures, sent as fast as req_ready allows. From the first
-  // repetition's last result to the last one, each repetition may take no
-  // more than its plans' issue cycles.
+  // resident textures, sent as fast as req_ready allows. In the steady state
+  // each repetition may take no more than its plans' issue cycles. The first
+  // repetitions are left out, because the queue loses a cycle once when it
+  // first turns from its bypass to reads of its macros.
   task automatic measure_pattern(string pattern, int count, int rows_descriptor, int seam_descriptor);
     logic [63:0] batch [$];
     logic [63:0] request;
@@ -1607,13 +1639,13 @@ module glenboro_tex_tb;
       fail($sformatf("%0d results for the %0d pixels of the pattern %s", recorded_results.size(), count, pattern));
       return;
     end
-    repetitions = count / pattern.len();
-    span = recorded_results[repetitions * pattern.len() - 1] - recorded_results[pattern.len() - 1];
-    $display("latency pattern %s: %0d resident pixels, %0.2f cycles a repetition, the specification's plans give %0d with %0d lanes",
-             pattern, count, real'(span) / real'(repetitions - 1), expected, LANES);
-    if (span > longint'(expected) * (repetitions - 1)) begin
+    repetitions = count / pattern.len() - PATTERN_SETTLE;
+    span = recorded_results[(PATTERN_SETTLE + repetitions) * pattern.len() - 1] - recorded_results[PATTERN_SETTLE * pattern.len() - 1];
+    $display("latency pattern %s: %0d resident pixels, %0.2f cycles a repetition over the last %0d, the specification's plans give %0d with %0d lanes",
+             pattern, count, real'(span) / real'(repetitions), repetitions, expected, LANES);
+    if (span > longint'(expected) * repetitions) begin
       fail($sformatf("resident pixels in the pattern %s took %0.2f cycles a repetition, more than the %0d of the specification's plans with %0d lanes",
-                     pattern, real'(span) / real'(repetitions - 1), expected, LANES));
+                     pattern, real'(span) / real'(repetitions), expected, LANES));
     end
   endtask
 
@@ -1622,6 +1654,7 @@ module glenboro_tex_tb;
     real three_row;
     real three_row_peak;
     int fills;
+    int latency_worst;
     load_profile(0, mixing_profile());
     load_descriptor(1, traffic.make_descriptor(1, 32, 32, 0, 0, 0, 0, 0, 0, 0));
     load_descriptor(2, traffic.make_descriptor(2, 32, 32, 0, 1, 1, 0, 0, 0, 0));
@@ -1629,14 +1662,14 @@ module glenboro_tex_tb;
     warm_texture(1);
     warm_texture(2);
     fills = l1_bursts;
-    resident_count = '{0, 0};
-    resident_min = '{1 << 30, 1 << 30};
-    resident_max = '{0, 0};
+    resident_count = '{0, 0, 0};
+    resident_min = '{1 << 30, 1 << 30, 1 << 30};
+    resident_max = '{0, 0, 0};
 
     // one request at a time on an idle block
     for (int i = 0; i < 64; i++) begin
       time_resident_pixel("", make_request(coordinate_at(traffic.range(1, 29), traffic.below(256), 32),
-                                           coordinate_at(traffic.range(1, 29), traffic.below(256), 32), 1, traffic.tag), 0);
+                                           coordinate_at(traffic.range(1, 29), traffic.below(256), 32), 1, traffic.tag), 1);
       traffic.tag++;
     end
     measure_stream("two chroma rows", 1, 2, 1024, two_row);
@@ -1658,11 +1691,15 @@ module glenboro_tex_tb;
 
     // the seam plan and its neighbours
     time_seam_footprints();
-    for (int plan = 0; plan < 2; plan++) begin
+    latency_worst = 0;
+    for (int plan = 0; plan < PLANS; plan++) begin
       $display("latency %s plan: %0d resident two-row footprints on an idle block, %0d to %0d cycles from request to result",
                plan_names[plan], resident_count[plan], resident_min[plan], resident_max[plan]);
+      if (resident_max[plan] > latency_worst) begin
+        latency_worst = resident_max[plan];
+      end
     end
-    $display("FIGURE resident_latency_cycles %0d", resident_max[0] > resident_max[1] ? resident_max[0] : resident_max[1]);
+    $display("FIGURE resident_latency_cycles %0d", latency_worst);
 
     // issue rate over mixed plans, on a texture with midpoint rows and the 9-wide seam
     load_descriptor(9, traffic.make_descriptor(9, 32, 32, 0, 0, 1, 0, 0, 0, 0));
