@@ -5,7 +5,7 @@ Glenboro-TEX is the YCbCr sampler of a GPU texture unit. It takes pixel requests
 
 The block is one flat level named ``glenboro_tex`` with ten SRAM macros. The parameter ``LANES`` sets the number of conversion lanes, 2 or 4, and the peak rate is ``LANES / 4`` pixels per cycle. Three lanes are not offered, because a pixel's four texels would then take two cycles and give no more than two lanes.
 
-The plan estimated 50,000 standard cells. The first synthesis gave 127,362 cells with four lanes and 111,168 with two, so ``LANES`` is 2, the nearer of the two. After the changes that shortened the long stages the block synthesizes to 101,463 cells and places as 112,375 without taps (run ``place_pass5``). The four conversion lanes alone held a third of the gates, and the tags, the register file and the result buffer 6,300 of the 13,000 flops. The hardened configuration is ``LANES = 2``, and only it is verified and signed off. ``LANES = 4`` is neither verified nor signed off, since the testbench does not override parameters. An early bench of the cache unit alone, on an approximation of the workload, reached about 51% of peak with four lanes against 92% with two, so four lanes would likely miss the 55% workload target as built.
+The plan estimated 50,000 standard cells. The first synthesis gave 127,362 cells with four lanes and 111,168 with two, so ``LANES`` is 2, the nearer of the two. After the changes that shortened the long stages the block synthesizes to 101,463 cells and places as 112,375 without taps (run ``place_pass5``). The four conversion lanes alone held a third of the gates, and the tags, the register file and the result buffer 6,300 of the 13,000 flops. The hardened configuration is ``LANES = 2``, and only it is synthesized and signed off. ``LANES = 4`` is simulated by the testbench in a build of its own (``make bench-lanes4``), whose workload run reaches 59% of the four-lane peak.
 
 Data flow
 ---------
@@ -84,7 +84,7 @@ Back-pressure from ``res_ready`` is met with credits. The result buffer has 16 e
 
 The conversion lanes take the luma in the chroma filter's second stage and Cb and Cr from its last register, and the RGB filter's last add ends in the result port's registers, so these units share a cycle at each boundary. With two lanes the lanes add one cycle, because texels 2 and 3 follow texels 0 and 1.
 
-A resident footprint that spans two chroma rows takes 21 cycles from its request handshake to its result handshake on an idle block with ``res_ready`` high when it is read in one cycle, 22 on a two-cycle plan and 24 on a four-cycle plan, against the limit of 24. With four lanes each figure is one cycle less. These figures were measured in simulation at both values of ``LANES``, one request at a time, at every texel position of eight small textures that cover both formats, both sitings, wrap and clamp. The specification's bound is checked by the testbench figure ``resident_latency_cycles``.
+A resident footprint that spans two chroma rows takes 21 cycles from its request handshake to its result handshake on an idle block with ``res_ready`` high when it is read in one cycle, 22 on a two-cycle plan and 24 on a four-cycle plan, against the limit of 24. With four lanes each figure is one cycle less. The testbench's ``+test=latency`` measures these figures with both values of ``LANES`` and gives the largest as ``resident_latency_cycles``.
 
 Memories and cache organisation
 -------------------------------
