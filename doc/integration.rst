@@ -238,7 +238,7 @@ Test
 Release 1.2
 -----------
 
-Release 1.2 changes the memory BIST by the ECO ``bist_backgrounds`` on the routed layout of release 1.1. The outline, the pins and their order, the supply pins, the power grid on M8 and M9 and the clock tree are those of release 1.1, so a copy stays where it is placed. The abstract's outline and pins are compared with release 1.1's by ``make eco-lef-compare``.
+Release 1.2 is built from its RTL by a full run of the flow (run ``release_1_2``). Its outline, its pins and their order, its supply pins and its power grid on M8 and M9 come from the same floorplan scripts as release 1.1's, so a copy stays where it is placed. Its cells, wiring and clock tree are new.
 
 .. list-table::
    :header-rows: 1
@@ -246,19 +246,23 @@ Release 1.2 changes the memory BIST by the ECO ``bist_backgrounds`` on the route
    * - View
      - Release 1.2
    * - GDS, netlist, SPEF at each corner
-     - take again: new cells, wires and flavor swaps of the ECO
+     - take again: a new layout
    * - timing models at each corner and mode
      - take again, since the block's internal paths changed; the port budgets are unchanged
    * - SDC of each mode
      - take again: the files name the final database by its SHA-256, and their constraints are unchanged
    * - scan chain description
-     - take again: 23 flops were added to the chains and 14 removed, and the chains hold 904 to 914 flops (run ``eco_bist_backgrounds``)
+     - take again: the chains are stitched anew
    * - BIST description (test document)
-     - take again: seven data backgrounds, the instruction ``BIST_MODE`` and the status field ``background``; ``BIST_CTRL`` and its one-bit write are unchanged
-   * - LEF, pin table, bump phase, placement rules
+     - take again: seven data backgrounds, the instruction ``BIST_MODE`` and the status field ``background``, and the updates of the TAP's registers at the falling edge of ``tap_tck``; ``BIST_CTRL`` and its one-bit write are unchanged
+   * - LEF, pin table
+     - take again: written from the new layout with the same outline and pin placement
+   * - bump phase, placement rules
      - unchanged
 
-A test program written for release 1.1 runs unchanged and gets the full run of all seven backgrounds, 17,998 cycles on an idle block instead of 2,582, so its wait for ``done`` must allow for that. It can limit a run to the all-zero background, 2,584 cycles, through ``BIST_MODE``.
+A test program written for release 1.1 runs unchanged and gets the full run of all seven backgrounds, 17,998 cycles on an idle block instead of 2,582, so its wait for ``done`` must allow for that. It can limit a run to the all-zero background, 2,584 cycles, through ``BIST_MODE``. A run now starts at the falling edge of ``tap_tck`` in Update-DR, so it no longer needs a further TCK edge.
+
+A resident two-row footprint takes at most 24 cycles from request to result on every read plan, so the shader's return queue sized for 24 entries holds.
 
 Routing and keep-outs
 ---------------------
