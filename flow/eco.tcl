@@ -1,5 +1,5 @@
-# Post-route repair of the last hold misses at the fast corner, on the routed
-# database and without new routing.
+# Post-route repair of the last hold misses at the fast corner and of pins
+# over their slew limit, on the routed database and without new routing.
 #
 # A hold miss left after detailed routing is mended by giving a cell on its
 # path a slower threshold flavor (SLVT to LVT, LVT to RVT): the launching
@@ -60,6 +60,20 @@ proc report_figures {label} {
             [worst_slack $corner max] [worst_slack $corner min]]
     }
     puts "eco: $label pins over their slew limit [sta::max_slew_violation_count]"
+}
+
+# A pin over its slew limit is mended by giving the driver of its net the
+# next faster flavor (RVT to LVT, LVT to SLVT) under the same checks, the
+# setup check turned into keeping the slack that the pins had.
+
+# The next faster flavor of a master, or "" when it has none.
+proc faster_master {name} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name -> base flavor]} { return "" }
+    set next [dict get {R L L SL SL {}} $flavor]
+    if {$next eq ""} { return "" }
+    set master [$::db findMaster ${base}_ASAP7_75t_$next]
+    if {$master eq "NULL"} { return "" }
+    return $master
 }
 
 # The next slower flavor of a master, or "" when it has none.
@@ -195,6 +209,53 @@ foreach name $left {
     puts "eco: no swap mends the hold of $name"
 }
 report_figures repaired
+
+# pins over their slew limit at any corner, as the timer lists them
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin] && [lsearch -exact $pins $pin] < 0} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set faster {}
+foreach pin [slew_violators] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+    if {$driver eq ""} {
+        puts "eco: the net of $pin has no driving cell"
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[lsearch -exact $faster $name] >= 0} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set old [$inst getMaster]
+    set new [faster_master [$old getName]]
+    if {$new eq "" || [pin_shapes $old] ne [pin_shapes $new]} {
+        puts "eco: no faster flavor of [$old getName] for $name, driving $pin"
+        continue
+    }
+    lassign [pin_slacks $cell] setup_before hold_before
+    replace_cell $cell [$new getName]
+    lassign [pin_slacks $cell] setup_after hold_after
+    if {$setup_after < min($setup_before, $setup_keep) || $hold_after < min($hold_before, $hold_margin)} {
+        replace_cell $cell [$old getName]
+        puts [format "eco: %s to %s refused: setup %.2f to %.2f, hold %.2f to %.2f" \
+            $name [$new getName] $setup_before $setup_after $hold_before $hold_after]
+        continue
+    }
+    puts [format "eco: %s %s to %s for the slew at %s, setup %.2f to %.2f, hold %.2f to %.2f" \
+        $name [$old getName] [$new getName] $pin $setup_before $setup_after $hold_before $hold_after]
+    lappend faster $name
+}
+puts "eco: faster flavors for slew [llength $faster]"
+report_figures "slew repaired"
 
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
