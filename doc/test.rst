@@ -8,47 +8,27 @@ Scan chains
 
 The chains are stitched in placement order. The die is cut into 16 vertical strips of equal flop count, and chain i runs up strip i and back to its pins on the south edge. Every flop is an ``SDFHx*`` scan flop whose shift path goes from ``QN`` to the next flop's ``SI``, so a chain of odd length delivers its ``scan_in`` bits inverted. A ``DLLx1`` lockup latch is placed wherever a chain passes from one clock to the other, and is not counted in the length.
 
-.. list-table:: Chains of the release pass (run ``release_1_1``)
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table:: Chains of run ``release_1_2``
    :header-rows: 1
 
    * - Chain
-     - Scan-in
-     - Scan-out
      - Flops
      - Inverted
      - Lockups
    * - 0
-     - ``scan_in[0]``
-     - ``scan_out[0]``
-     - 907
-     - yes
+     - 894
+     - no
      - 2 (``clk`` to ``cfg_clk`` and back)
-   * - 1 to 6
-     - ``scan_in[1]`` to ``[6]``
-     - ``scan_out[1]`` to ``[6]``
-     - 907
-     - yes
-     - 0
-   * - 7
-     - ``scan_in[7]``
-     - ``scan_out[7]``
-     - 908
+   * - 1, 3, 5, 7, 8, 10, 12, 14
+     - 894
      - no
      - 0
-   * - 8 to 14
-     - ``scan_in[8]`` to ``[14]``
-     - ``scan_out[8]`` to ``[14]``
-     - 907
+   * - 2, 4, 6, 9, 11, 13, 15
+     - 895
      - yes
      - 0
-   * - 15
-     - ``scan_in[15]``
-     - ``scan_out[15]``
-     - 908
-     - no
-     - 0
-
-The ECO of release 1.2 removes 14 flops from the chains and adds 23, each at the nearest link of a chain that stays within 2% of the shortest, so its chains hold 904 to 914 flops (run ``eco_bist_backgrounds``, chains 0 to 15: 907, 910, 906, 904, 908, 914, 909, 908, 907, 907, 907, 907, 907, 907, 907, 908). Its chain file is written by the ECO's import in the same format.
 
 Chain file
 ~~~~~~~~~~
@@ -82,7 +62,7 @@ Shift
 2. Pulse ``clk`` and ``cfg_clk`` together, in phase, at up to 100 MHz. ``scan_in`` is changed and ``scan_out`` is strobed at the falling edge.
 3. Stop the clocks before ``scan_en`` changes.
 
-Every clock gate is open while ``scan_en`` is high. The shift mode times the chains with both clocks at 10 ns and the test ports at 40% of the period. The shift simulation on the routed netlist of run ``release_1_1`` passed all 16 chains over 1,068 shift cycles with exactly this setup.
+Every clock gate is open while ``scan_en`` is high. The shift mode times the chains with both clocks at 10 ns and the test ports at 40% of the period. The shift simulation on the routed netlist of run ``release_1_2`` passed all 16 chains over 1,055 shift cycles with exactly this setup.
 
 Capture
 ~~~~~~~
@@ -307,9 +287,9 @@ The macro models take faults that the testbench plants by macro number, word and
 
 The run ``+test=bist`` makes seven runs of all seven backgrounds: one on the idle block, and one for each of backgrounds 1 to 6 with a coupling fault between two bits of one word that only that background detects. The one for background 6 is a rise of bit 0 that sets bit 32 to 1, in macro 3. During each of these runs ``zero_only`` is written to 1, and the run must still take the full count. The other faulty runs choose background 0 alone: one fault in each of the ten macros, the classes taken in turn, and then the same stuck-at-1 word in macros 2 and 6, which fail in the same cycle. Every faulty run is followed by a run with the fault removed and a burst of 16 pixels checked against the reference model. After the run with macros 2 and 6, ``BIST_STATUS`` is also read across a core reset, in the two TCK cycles in which the TAP still sees ``done``. That read must show ``done`` and the failing run, and a read after the lag must be all zero.
 
-``make eco-bist-faults`` runs the testbench with ``+test=bist_faults``, in full runs only. It plants every class above in every macro, with coupling to the word above or below for both transitions, two pairs of macros that fail in the same cycle (2 and 6, 0 and 9), a pair in which macro 7 fails before macro 1, the coupling between bits 12 and 40 of one word that release 1.1 passed, and coupling between two bits of one word in every macro for the pairs at distance 1, 2, 4, 8, 16 and 32 and for bits 0 and 63, with the aggressor below and above the victim, for both forced values and for a rise and a fall of the aggressor. The expected background of each case comes from a model of the March in the testbench. The cases are dealt round-robin to ``+parts`` runs of the testbench side by side (``+part`` selects one).
+``make bist-faults`` runs the testbench with ``+test=bist_faults``, in full runs only. It plants every class above in every macro, with coupling to the word above or below for both transitions, two pairs of macros that fail in the same cycle (2 and 6, 0 and 9), a pair in which macro 7 fails before macro 1, the coupling between bits 12 and 40 of one word that the all-zero and all-one words of release 1.1 passed, and coupling between two bits of one word in every macro for the pairs at distance 1, 2, 4, 8, 16 and 32 and for bits 0 and 63, with the aggressor below and above the victim, for both forced values and for a rise and a fall of the aggressor. The expected background of each case comes from a model of the March in the testbench. The cases are dealt round-robin to ``+parts`` runs of the testbench side by side (``+part`` selects one).
 
-.. list-table:: Results of ``make eco-bist-faults`` on the patched RTL (run ``eco_bist_backgrounds``)
+.. list-table:: Results of ``make bist-faults`` on the RTL (run ``release_1_2``)
    :header-rows: 1
 
    * - Case
