@@ -133,7 +133,7 @@ Clocks
 
 ``clk``, ``cfg_clk`` and ``tap_tck`` are asynchronous to each other. Each enters on the west edge and has its own tree. The insertion delay below is the mean arrival of the clock's rising edge at its registers, counted from the block's pin with a sharp edge, as the timing model sees it.
 
-.. list-table:: Mean clock arrival at the registers, the views of run ``release_1_1``
+.. list-table:: Mean clock arrival at the registers, the views of run ``release_1_2``
    :header-rows: 1
 
    * - Clock
@@ -143,21 +143,21 @@ Clocks
      - FF
    * - ``clk``
      - 888.9 ps
-     - 306.4 ps
-     - 235.6 ps
-     - 194.6 ps
+     - 303.5 ps
+     - 235.1 ps
+     - 195.8 ps
    * - ``cfg_clk``
      - 5 ns
-     - 56.9 ps
-     - 43.1 ps
-     - 35.2 ps
+     - 56.3 ps
+     - 42.6 ps
+     - 34.9 ps
    * - ``tap_tck``
      - 20 ns
-     - 73.6 ps
-     - 59.5 ps
-     - 50.8 ps
+     - 76.5 ps
+     - 61.5 ps
+     - 52.5 ps
 
-The block's sign-off constraints drive every input, clocks included, from a ``BUFx4_ASAP7_75t_R``, whose delay raises the same mean for ``clk`` by about 20 ps at SS. The timing models carry the spread of each tree, macro clock pins included, as ``min_clock_tree_path`` and ``max_clock_tree_path`` on its clock pin (``clk`` at SS from 236.7 to 339.9 ps in run ``release_1_1``).
+The block's sign-off constraints drive every input, clocks included, from a ``BUFx4_ASAP7_75t_R``, whose delay raises the same mean for ``clk`` by about 20 ps at SS. The timing models carry the spread of each tree, macro clock pins included, as ``min_clock_tree_path`` and ``max_clock_tree_path`` on its clock pin (``clk`` at SS from 244.3 to 327.2 ps in run ``release_1_2``).
 
 The models are meant to be timed with propagated clocks, the clock reaching the block's pin at its own latency. With an ideal clock, OpenSTA puts the block's clock pin ahead of the ideal edge by the model's shortest clock tree path for setup and its longest for hold, which differ from the mean that the budgets count from by up to 58 ps at SS.
 
@@ -201,7 +201,7 @@ Port budgets count from the mean arrival at the registers. In the hand-off const
      - 40% of the period
      - 40% of the period
 
-Read back against these budgets with propagated clocks, the models of the release layout (run ``release_1_1``) leave at least 77.3 ps of setup slack (``req_ready`` at SS) and 21.0 ps of hold slack (the register port inputs at FF) at every port with a budget. The resets are bounded inside the block and have no budget.
+Read back against these budgets with propagated clocks, the models of the release layout (run ``release_1_2``) leave at least 99.5 ps of setup slack (the AXI read-data inputs at SS) and 19.6 ps of hold slack (the register port inputs at FF) at every port with a budget. The resets are bounded inside the block and have no budget.
 
 Every budget is at least 40% of its clock's period, which binds in shift mode, where ``clk`` and ``cfg_clk`` run at 10 ns and their budgets become 4 ns. ``tap_tdo`` changes on the falling edge of ``tap_tck``. The block is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output (10 fF on the AXI outputs), with 27 ps of setup and 8 ps of hold uncertainty. The timing models are written without the driving cell, because write_timing_model would otherwise count its delay into every arc, the clock's included.
 
