@@ -161,7 +161,7 @@ The block's sign-off constraints drive every input, clocks included, from a ``BU
 
 The models are meant to be timed with propagated clocks, the clock reaching the block's pin at its own latency. With an ideal clock, OpenSTA puts the block's clock pin ahead of the ideal edge by the model's shortest clock tree path for setup and its longest for hold, which differ from the mean that the budgets count from by up to 58 ps at SS.
 
-Inside the block, the signed-off layout (run ``release_1_1``) has at least +7.4 ps of setup slack at SS and +3.06 ps of hold slack at FF, on top of the 27 ps of setup and 8 ps of hold uncertainty that the block's constraints carry. The paths with the least hold slack are scan links, a flop's ``QN`` wired to the next flop's ``SI``. These figures hold for the block timed alone with its own parasitics. A top level that times the block flat, with its netlist and SPEF, drives the block's clock pins from its own tree and may read the internal hold slack some picoseconds apart from these figures, so such a top should keep at least the block's hold uncertainty on the block's clocks and time its internal hold paths again.
+Inside the block, the layout of run ``release_1_2`` has at least +9.67 ps of setup slack at SS and +3.19 ps of hold slack at FF, on top of the 27 ps of setup and 8 ps of hold uncertainty that the block's constraints carry. The paths with the least hold slack are scan links, a flop's ``QN`` wired to the next flop's ``SI``. These figures hold for the block timed alone with its own parasitics. A top level that times the block flat, with its netlist and SPEF, drives the block's clock pins from its own tree and may read the internal hold slack some picoseconds apart from these figures, so such a top should keep at least the block's hold uncertainty on the block's clocks and time its internal hold paths again.
 
 Port budgets count from the mean arrival at the registers. In the hand-off constraints each budget names, with ``-reference_pin``, the clock pin of the register whose arrival lies nearest its clock's mean at SS, TT and FF together, so one file serves every corner. An input budget is the latest time after that arrival at which the input may still change, and an output budget is the time before the next such arrival that the receiver may keep for itself. The minimum is 0 throughout, so an input may change and an output is held from the mean arrival on. A neighbour therefore meets the budgets when its own registers are clocked at the block's pin arrival plus the insertion delay above, and the chip's clock tree must balance to that point.
 

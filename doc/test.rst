@@ -319,7 +319,7 @@ The run ``+test=bist`` makes seven runs of all seven backgrounds: one on the idl
 
 A two-bit coupling whose forced value is the opposite of the aggressor's new value already fails in background 0, and the rest fail in the first background that gives the two bits different values.
 
-``+test=bist`` passes on the patched RTL and, through the sign-off's gatesim, on the patched synthesized netlist of run ``eco_bist_backgrounds``. On that run's final netlist it fails: after ``BIST_MODE`` is written to 1 it reads back 0. That layout is not signed off, and the cause is open.
+``+test=bist`` passes on the RTL and, through the sign-off's gatesim, on the synthesized and the routed netlist of run ``release_1_2``.
 
 Testbench checks of the latency, the issue rate and the TAP
 -----------------------------------------------------------
