@@ -141,7 +141,7 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - Editing the frozen RTL in place would break the rebuild of release 1.1 and the requirements' rule for an ECO, and a new pass of the whole flow could not keep the released layout.
      - serious
      - The RTL and testbench change is a patch in ``eco/bist_backgrounds`` applied to a copy; the ECO is a scripted stage on release 1.1's routed database, with its own sign-off configuration and a frozen table.
-     - run ``eco_bist_backgrounds``: the patches, the ECO stages and ``signoff/glenboro_tex_bist_backgrounds.toml`` are in place, and ``make finish`` keeps building release 1.1; the first run's sign-off failed on open nets, register names and spacing markers, whose causes run ``eco_bist_backgrounds_2`` fixed; its final layout is not yet judged and the release pass stopped after rebuilding and signing off release 1.1 (``release_1_2_base``), so release 1.2 is not signed off (``signoff/pending``)
+     - run ``eco_bist_backgrounds``: the patches, the ECO stages and ``signoff/glenboro_tex_bist_backgrounds.toml`` are in place, and ``make finish`` keeps building release 1.1; the first run's sign-off failed on open nets, register names and spacing markers, whose causes run ``eco_bist_backgrounds_2`` fixed; its final layout was not judged, and the release pass stopped after rebuilding and signing off release 1.1 (``release_1_2_base``); release 1.2 then took the backgrounds into the RTL and went through the whole flow (run ``release_1_2``, SIGNOFF PASS), and the ECO scripts run only at commit ``a7e0309``
    * - R27
      - The ECO's plan compared each endpoint's input function by random patterns only, and the TAP's new capture of ``zero_only`` under ``BIST_MODE`` differs in about one state in 512, which none of its 384 patterns reached, so the layout kept the release's capture.
      - serious
@@ -156,7 +156,7 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - The ECO's bound of 3,500 nets routed again came from a plan that counted new nets and nets crossing new cells, not the nets whose pins the change itself alters.
      - minor
      - The bound stays as set; the record counts the nets that the import touches before any routing choice.
-     - run ``eco_bist_backgrounds_2``: about 3,600 nets touched by the import alone (1,332 new, 551 of removed gates, 1,716 whose pins change); open in ``signoff/pending``
+     - run ``eco_bist_backgrounds_2``: about 3,600 nets touched by the import alone (1,332 new, 551 of removed gates, 1,716 whose pins change); the ECO's sign-off configuration is no longer run, since release 1.2 left the ECO for a whole run
    * - R30
      - A resident two-row footprint on the seam plan took 31 cycles from request to result (30 with four lanes), against the specification's 24: the plan took nine cycles however few words its banks supplied, and the corner of a 12x9 4:2:2 texture with wrap needs four words from one luma bank, so shortening the plan alone could not reach 24 on the 23-cycle path.
      - serious

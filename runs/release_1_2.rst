@@ -4,7 +4,8 @@ Release 1.2 run
 Run ``release_1_2``. The RTL with the BIST's data backgrounds and the mends
 of four defects at the ports was taken through the whole flow and the
 sign-off with ``--record`` on this machine, in a build folder that began
-empty. It was not a release pass from a fresh clone.
+empty. Its first sign-off failed one check, ``faults``; a second one, on the
+same layout after the fault row's patch was rewritten, passed every check.
 
 How it was run
 --------------
@@ -83,6 +84,9 @@ layout-report`` on the views just written.
 Sign-off
 --------
 
+First sign-off
+~~~~~~~~~~~~~~
+
 ``signoff run --record`` on the final layout (TT and the corners of each
 mode, 8 threads, 65 min beside the own checks)::
 
@@ -114,8 +118,30 @@ faults          fail     17 of 18: the patch of ``bist_highest_macro`` no longer
 
 The patch of ``bist_highest_macro`` was written for release 1.1's BIST
 engine, whose macro priority moved when the backgrounds were taken into the
-RTL. It is rewritten for the present file, and ``signoff/pending`` holds the
-row until a sign-off run judges it.
+RTL. It was rewritten for the present file (commit ``67e1305``).
 
-Not run: a release pass from a fresh clone with the release bars, and the
-further DRC window draws that run ``drc_seeds`` made on release 1.1's layout.
+Second sign-off
+~~~~~~~~~~~~~~~
+
+The same build folder and layout; no file that the flow reads changed.
+``signoff run --only faults`` at commit ``73717c3`` first (8 threads,
+1,139 s)::
+
+   FAIL  faults       18 of 19 items passed, 1139 s
+           fail pending/*: nothing fails under the pending row glenboro_tex:faults: remove the row
+
+Every planted fault was caught, ``bist_highest_macro`` among them; the one
+failing item asked for the pending row to be removed. With the row removed
+(commit ``8c6c104``), ``signoff run --record`` on the whole design (8 threads, 64 min, beside a
+fresh clone's synthesis to global route on 6 threads)::
+
+   PASS  faults       18 of 18 items passed, 1125 s
+   SIGNOFF PASS glenboro_tex: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, record
+
+Its 18 recorded figures equal those of the first sign-off, so
+``runs/signoff.csv`` did not change (setup 9.669 ps, hold 3.188 ps, power
+66.984 mW, 105,110 synthesized cells, 119,150 timed endpoints).
+
+Not run on this layout: a release pass from a fresh clone under the
+release bars, and the further DRC window draws that run ``drc_seeds`` made on release 1.1's layout.

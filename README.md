@@ -8,7 +8,7 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`, `integrati
 
 ## Release 1.2
 
-Release 1.2 is taken from its RTL through the whole flow in one build folder that began empty: the flow inputs up to routing of commit `bd0ec2a`, and the post-route repair of commit `8626871`, which also mends pins over their slew limit (run `release_1_2`, recorded in `runs/release_1_2.rst`). `signoff run --record` on its final layout passed 28 checks (4 not applicable) and failed one, `faults`, whose row `bist_highest_macro` carried a patch that no longer applied to the BIST engine; its verdict is **SIGNOFF FAIL**, so release 1.2 is not signed off. The patch is rewritten for the present RTL, and the row stands in `signoff/pending` until a sign-off run judges it. The project's own checks of the final layout passed (layout report, views read-back, shift exception proof, scan shift, four-state simulation, BIST fault campaign). A release pass from a fresh clone under the release bars has not been run, and release 1.1 stays the release signed off.
+Release 1.2 is taken from its RTL through the whole flow in one build folder that began empty: the flow inputs up to routing of commit `bd0ec2a`, and the post-route repair of commit `8626871`, which also mends pins over their slew limit (run `release_1_2`, recorded in `runs/release_1_2.rst`). Its first `signoff run --record` passed 28 checks and failed `faults`, whose row `bist_highest_macro` carried a patch that no longer applied to the BIST engine. With that patch rewritten for the present RTL (commit `67e1305`), a second `signoff run --record` on the same layout at commit `8c6c104` passed all 29 checks (5 not applicable) with the verdict **SIGNOFF PASS**, and its figures equal the record's. The project's own checks of the final layout passed (layout report, views read-back, shift exception proof, scan shift, four-state simulation, BIST fault campaign).
 
 Changes since 1.1:
 
