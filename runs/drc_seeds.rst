@@ -81,3 +81,57 @@ Not covered
 87 windows, 39 of them mostly outside the macros, have not been through
 the deck. The deck does not judge the 17 stock rules, and the macros are
 black boxes taken as their LEF pins.
+
+Release 1.2's layout
+--------------------
+
+Run ``drc_seeds_1_2``. The layout of run ``release_1_2`` is new, so the
+draws above do not hold for it. ``signoff run signoff/glenboro_tex.toml
+--only drc --seed N -j 2`` ran for seeds 1 to 8 on it, each with its own
+``--out``, two at a time beside the release pass ``release_1_2_clone``
+(31 to 33 minutes each). Seeds 3 and 4 were first started beside that run's
+detailed routing and stopped when the machine's free memory fell to 1 GB;
+they ran again after routing. ``scripts/drc_windows.py`` over the sign-off's
+own draw and the eight seeds:
+
+============== ========= ========== ============ ==================
+draw           windows   new        violations   stock markers
+============== ========= ========== ============ ==================
+release_1_2    82        82         0            50,507
+seed 1         82        67         0            50,072
+seed 2         82        47         0            49,787
+seed 3         82        30         0            49,822
+seed 4         82        19         0            51,985
+seed 5         82        22         0            51,559
+seed 6         82        14         0            49,777
+seed 7         82        14         0            51,837
+seed 8         82        11         0            50,195
+============== ========= ========== ============ ==================
+
+Together the nine draws judged 306 of the 408 windows (75.0% of the die),
+and 303 of the 356 windows that lie less than half under a macro (85.1%).
+No draw found a marker in a rule that the sign-off judges. Each draw left
+49,777 to 51,985 markers in 16 to 19 stock rules. The number of draws that
+judged each window, north up (``--map``)::
+
+   ..1232112..1.....1.2111.
+   21331221112231.221111442
+   333322223643133432333322
+   114322243412332454322331
+   .132143233.3141232522112
+   1532244434333242541125.3
+   212323443424233242124532
+   .1422222.33452232421331.
+   ...22442534532211231.1..
+   ..17442342154133...12...
+   ..2233324312233132132...
+   ..1111153322.231.142.11.
+   ....31252332.2212152.2..
+   ..2.1.12323...222241....
+   ....12131.234421..12....
+   ..1.....213434312.1..1..
+   .....1..21.411....1.....
+
+Seeds 9 to 13 were not run on this layout; on release 1.1's they added 15
+windows between them. 102 windows of release 1.2's layout, 53 of them
+mostly outside the macros, have not been through the deck.

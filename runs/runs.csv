@@ -39,3 +39,4 @@ backgrounds_grt,2026-12-27,3def6b1,global route,20.1,,10.0,0,,15663.9,110607,RTL
 mends_grt,2026-12-27,bd0ec2a,global route,20.0,,10.0,0,,15491.3,109315,RTL with the backgrounds and the four mends (read plans of 1 2 or 4 cycles and two cycles out of the resident path; queue read-ahead; TAP falling-edge update; Gray-coded BIST state); 6 threads; setup -65.5 ps before repair and +20.0 ps after; utilization 54.60% at global route and 54.61% projected at placement; the layout of release_1_2 continues from this database
 release_1_2,2026-12-27,8626871,GDS and sign-off with --record,9.67,,3.19,0,0,15491.3,109315,RTL of bd0ec2a (backgrounds and the four mends) from synthesis to routing and the post-route repair of 8626871 (slew by a faster flavor: 11 pins at FF to 0; one hold swap); one build folder begun empty; 6 threads to global route and 8 after; DRT 1 h 55 min 39.0 GiB 0 violations after 7 iterations; utilization 54.60%; own checks 6 of 6 pass; signoff run --record: 28 passed and faults failed (bist_highest_macro's patch no longer applied); SIGNOFF FAIL
 release_1_2_signoff,2026-12-27,8c6c104,sign-off with --record on the layout of release_1_2,9.67,,3.19,0,0,15491.3,109315,same build folder and layout as release_1_2 (no flow input changed); signoff run --only faults at 73717c3: 18 of 18 planted faults caught and the pending row to be removed; after its removal signoff run --record: 29 passed (faults 18 of 18) and 5 not applicable; SIGNOFF PASS; the 18 recorded figures equal release_1_2's
+drc_seeds_1_2,2026-12-27,8c6c104,DRC window draws on the layout of release_1_2,,,,,0,,,signoff run --only drc --seed 1 to 8 with 2 threads each two at a time; 0 violations in the judged rules in every draw; with the sign-off's own draw 306 of 408 windows (75.0%) and 303 of 356 windows mostly outside macros (85.1%) judged; seeds 3 and 4 stopped once beside detailed routing at 1 GB free memory and run again after it
