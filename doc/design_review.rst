@@ -116,7 +116,7 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - The sign-off's DRC judges a fifth of the die's 10 um windows in one run, so most of the layout was never checked by the deck.
      - minor
      - Further draws of windows (``--seed``) on the release layout, tallied by ``scripts/drc_windows.py``.
-     - run ``drc_seeds``: no marker in a judged rule in any of fourteen draws, which together judged 321 of the 408 windows (78.7%) and 317 of the 356 windows mostly outside the macros; 87 windows are still unjudged, and the last draws add almost none
+     - run ``drc_seeds``: no marker in a judged rule in any of fourteen draws, which together judged 321 of the 408 windows (78.7%) and 317 of the 356 windows mostly outside the macros; 87 windows are still unjudged, and the last draws add almost none (release 1.1's layout); run ``drc_seeds_1_2``: nine draws on release 1.2's layout, no marker in a judged rule, 306 of 408 windows (75.0%) and 303 of 356 mostly outside the macros judged, 102 unjudged
    * - R22
      - Seven backgrounds make a run about seven times longer, which breaks the testbench as it stood (a 600,000-cycle watchdog, a fixed wait of 3,500 cycles after a TAP reset, 21 status polls of about 1,000 cycles), and ``+test=bist`` with all its runs over every background would take the sign-off's twelve runs over 40 s.
      - serious

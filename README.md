@@ -33,7 +33,7 @@ Figures come from the runs named, each recorded in `runs/`. `release_1_2` is the
 | hold | no negative slack in four modes | +3.19 ps at FF, +7.35 ps at TT, +10.59 ps at SS in all four modes, after one threshold-flavor swap on the routed layout | `release_1_2` |
 | slew, capacitance | Liberty's limits (0.32 ns) | no pin over at SS, TT and FF, after one faster flavor on the routed layout (11 pins at FF before) | `release_1_2` |
 | static IR drop | 2.4% at the workload power (3% at 1.25 times) | 1.40% on VDD and 1.31% on VSS (1.75% and 1.63% at 1.25 times) | `release_1_2` |
-| DRC, LVS | clean | 0 violations in the judged rules on 82 of 408 windows, LVS clean (0 shorts, 0 of 109,162 nets open); router 0 violations; the kit has no antenna rules | `release_1_2` |
+| DRC, LVS | clean | 0 violations in the judged rules on 82 of 408 windows, and on 306 of 408 over nine draws; LVS clean (0 shorts, 0 of 109,162 nets open); router 0 violations; the kit has no antenna rules | `release_1_2`, `drc_seeds_1_2` |
 | RTL against netlist, equivalence | registers match | every register and macro input matches the RTL (constant registers that synthesis ties off listed under `[[retimed]]`); equiv passes on 14,378 registers and 884 macro inputs | `release_1_2` |
 | sustained workload | at least 55% of peak | 93% (0.469 pixels a cycle with two lanes) | bench `+test=workload` |
 | resident latency | at most 24 cycles for every resident two-row footprint | 21 on one-cycle plans, 22 on two-cycle plans, 24 on four-cycle plans (20, 21 and 23 with four lanes) | bench `+test=latency`, `make bench-lanes4` |
@@ -54,7 +54,7 @@ Figures come from the runs named, each recorded in `runs/`. `release_1_2` is the
 
 Closed and kept: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route); hold, whose last misses at FF the post-route repair closes by giving cells a slower threshold flavor, and slew, where it gives the driver of a pin over its limit a faster one, both keeping every wire (`flow/eco.tcl`); shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); static IR drop (centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views).
 
-Known limits: a resident two-row footprint on a four-cycle plan takes exactly the specification's 24 cycles, so the path has no cycle to spare; with four lanes the pixel queue loses one cycle once when it first turns from its bypass to reads of its macros; the hand-off SDC names one reference register for all corners, where the sign-off picks one for each, which moved core port slack at SS by about 2 ps in release 1.1; the further DRC window draws of run `drc_seeds` were made on release 1.1's layout and not repeated on release 1.2's.
+Known limits: a resident two-row footprint on a four-cycle plan takes exactly the specification's 24 cycles, so the path has no cycle to spare; with four lanes the pixel queue loses one cycle once when it first turns from its bypass to reads of its macros; the hand-off SDC names one reference register for all corners, where the sign-off picks one for each, which moved core port slack at SS by about 2 ps in release 1.1; the DRC deck has judged 306 of the 408 windows of release 1.2's layout (nine draws, run `drc_seeds_1_2`), and 102 windows, 53 of them mostly outside the macros, have not been through it.
 
 Deviations to know: the plan's 50,000 cells were an estimate, and the design is twice that; only `LANES = 2` is synthesized and signed off, and `LANES = 4` is simulated by `make bench-lanes4`.
 
