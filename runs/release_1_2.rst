@@ -143,5 +143,6 @@ Its 18 recorded figures equal those of the first sign-off, so
 ``runs/signoff.csv`` did not change (setup 9.669 ps, hold 3.188 ps, power
 66.984 mW, 105,110 synthesized cells, 119,150 timed endpoints).
 
-Not run on this layout: a release pass from a fresh clone under the
-release bars, and the further DRC window draws that run ``drc_seeds`` made on release 1.1's layout.
+The release pass from a fresh clone under the release bars is run
+``release_1_2_clone``, and further DRC window draws on this layout are run
+``drc_seeds_1_2``; each is recorded on its own.

@@ -8,7 +8,7 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`, `integrati
 
 ## Release 1.2
 
-Release 1.2 is taken from its RTL through the whole flow in one build folder that began empty: the flow inputs up to routing of commit `bd0ec2a`, and the post-route repair of commit `8626871`, which also mends pins over their slew limit (run `release_1_2`, recorded in `runs/release_1_2.rst`). Its first `signoff run --record` passed 28 checks and failed `faults`, whose row `bist_highest_macro` carried a patch that no longer applied to the BIST engine. With that patch rewritten for the present RTL (commit `67e1305`), a second `signoff run --record` on the same layout at commit `8c6c104` passed all 29 checks (5 not applicable) with the verdict **SIGNOFF PASS**, and its figures equal the record's. The project's own checks of the final layout passed (layout report, views read-back, shift exception proof, scan shift, four-state simulation, BIST fault campaign).
+Release 1.2 is taken from its RTL through the whole flow in one build folder that began empty: the flow inputs up to routing of commit `bd0ec2a`, and the post-route repair of commit `8626871`, which also mends pins over their slew limit (run `release_1_2`, recorded in `runs/release_1_2.rst`). Its first `signoff run --record` passed 28 checks and failed `faults`, whose row `bist_highest_macro` carried a patch that no longer applied to the BIST engine. With that patch rewritten for the present RTL (commit `67e1305`), a second `signoff run --record` on the same layout at commit `8c6c104` passed all 29 checks (5 not applicable) with the verdict **SIGNOFF PASS**, and its figures equal the record's. The project's own checks of the final layout passed (layout report, views read-back, shift exception proof, scan shift, four-state simulation, BIST fault campaign). Release 1.2 is commit `8c6c104`, signed off with **SIGNOFF PASS** under the release bars by one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone (run `release_1_2_clone`, recorded in `runs/release_1_2_clone.rst`): it rebuilt the same layout (routed database equal byte for byte, GDS equal by `strmcmp`), and all six own checks and 30 sign-off checks passed.
 
 Changes since 1.1:
 
