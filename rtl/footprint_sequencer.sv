@@ -9,8 +9,8 @@ module footprint_sequencer
   input  queue_entry_t    head_entry,
   input  logic            next_valid,
   input  queue_entry_t    next_entry,
-  input  logic            head_from_input,
-  input  queue_entry_t    entry,
+  input  logic            head_arriving,
+  input  queue_entry_t    arriving_entry,
   output logic            head_pop,
   input  logic [63:0]     luma_ready,
   input  logic [63:0]     luma_error,
@@ -118,15 +118,17 @@ module footprint_sequencer
   logic [63:0]     used_luma;
   logic [15:0]     used_chroma;
 
-  // residency, registered for the pixel that is head in the next cycle
-  assign candidate = next_valid ? next_entry : entry;
+  // residency, registered for the pixel that is head in the next cycle: the
+  // head itself, the next entry of the head registers, or the entry that
+  // arrives at an empty head from the input or from the macros
+  assign candidate = next_valid ? next_entry : arriving_entry;
 
   always_ff @(posedge clk) begin
     if (reset || cache_clear) begin
       head_resident <= 1'b0;
     end else if (head_valid && !head_pop) begin
       head_resident <= resident(head_entry, luma_ready, chroma_ready);
-    end else if ((head_pop && next_valid) || head_from_input) begin
+    end else if ((head_pop && next_valid) || head_arriving) begin
       head_resident <= resident(candidate, luma_ready, chroma_ready);
     end else begin
       head_resident <= 1'b0;

@@ -103,7 +103,8 @@ module glenboro_tex
   queue_entry_t head_entry;
   logic         next_valid;
   queue_entry_t next_entry;
-  logic         head_from_input;
+  logic         head_arriving;
+  queue_entry_t arriving_entry;
   logic         head_pop;
   logic [3:0]       luma_read_enable;
   logic [3:0][7:0]  luma_read_address;
@@ -323,7 +324,8 @@ module glenboro_tex
     .head_entry      (head_entry),
     .next_valid      (next_valid),
     .next_entry      (next_entry),
-    .head_from_input (head_from_input),
+    .head_arriving   (head_arriving),
+    .arriving_entry  (arriving_entry),
     .head_pop        (head_pop),
     .cache_clear     (cache_clear),
     .bist_active     (bist_active),
@@ -344,8 +346,8 @@ module glenboro_tex
     .head_entry          (head_entry),
     .next_valid          (next_valid),
     .next_entry          (next_entry),
-    .head_from_input     (head_from_input),
-    .entry               (entry),
+    .head_arriving       (head_arriving),
+    .arriving_entry      (arriving_entry),
     .head_pop            (head_pop),
     .luma_ready          (luma_ready),
     .luma_error          (luma_error),

@@ -10,7 +10,8 @@ module pixel_queue
   output queue_entry_t      head_entry,
   output logic              next_valid,
   output queue_entry_t      next_entry,
-  output logic              head_from_input,
+  output logic              head_arriving,
+  output queue_entry_t      arriving_entry,
   input  logic              head_pop,
   input  logic              cache_clear,
   input  logic              bist_active,
@@ -78,7 +79,10 @@ module pixel_queue
   assign head_entry = queue_entry_t'(held[0][$bits(queue_entry_t)-1:0]);
   assign next_valid = held_valid[1];
   assign next_entry = queue_entry_t'(held[1][$bits(queue_entry_t)-1:0]);
-  assign head_from_input = bypass && kept_count == '0;
+  // the entry that is head in the next cycle arrives in this one, from the
+  // input or from the macros
+  assign head_arriving = append && kept_count == '0;
+  assign arriving_entry = queue_entry_t'(append_data[$bits(queue_entry_t)-1:0]);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < HEADS; i++) begin

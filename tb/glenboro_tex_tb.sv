@@ -29,7 +29,7 @@ module glenboro_tex_tb;
   // two lanes issue at most every second cycle
   localparam int LANE_ISSUE_CYCLES = 4 / LANES;
   localparam int PATTERN_PIXELS = 150;
-  localparam int PATTERN_SETTLE = 10;
+  localparam int PATTERN_BURSTS = 12;
 
   // clk cycles from the update of start to req_ready low: the two-stage
   // synchronizer and the drain's hold, with margin
@@ -1584,18 +1584,17 @@ module glenboro_tex_tb;
   endtask
 
   // A repeating pattern of read plans (2 two-row, 3 three-row, S seam) on
-  // resident textures, sent as fast as req_ready allows. In the steady state
-  // each repetition may take no more than its plans' issue cycles. The first
-  // repetitions are left out, because the queue loses a cycle once when it
-  // first turns from its bypass to reads of its macros.
-  task automatic measure_pattern(string pattern, int count, int rows_descriptor, int seam_descriptor);
+  // resident textures, sent from an idle block as fast as req_ready allows.
+  // From the first result to the last, the pixels may take no more cycles than
+  // the issue cycles of every pixel after the first.
+  task automatic measure_pattern(string name, string pattern, int count, int rows_descriptor, int seam_descriptor,
+                                 output real cycles_per_repetition, output real planned_per_repetition);
     logic [63:0] batch [$];
     logic [63:0] request;
     expectation_t expectation;
     descriptor_t d;
-    int expected;
+    longint expected;
     int fills;
-    int repetitions;
     longint span;
     bit found;
     expected = 0;
@@ -1617,13 +1616,14 @@ module glenboro_tex_tb;
           default: found = !on_seam_plan(expectation.footprint) && expectation.footprint.chroma_row_count == 2;
         endcase
       end
-      if (i < pattern.len()) begin
+      if (i > 0) begin
         expected += issue_cycles(expectation.footprint);
       end
       batch.push_back(request);
     end
     set_stalls(0, 0, 0, 100);
     request_gap_percent = 0;
+    wait_idle(10);
     fills = l1_bursts;
     recorded_results.delete();
     record_results = 1;
@@ -1632,21 +1632,47 @@ module glenboro_tex_tb;
     end
     wait_idle(10);
     record_results = 0;
+    cycles_per_repetition = 0.0;
+    planned_per_repetition = real'(expected) * real'(pattern.len()) / real'(count - 1);
     if (l1_bursts != fills) begin
-      fail($sformatf("%0d fills for the pattern %s of resident pixels", l1_bursts - fills, pattern));
+      fail($sformatf("%0d fills for %s of resident pixels", l1_bursts - fills, name));
     end
     if (recorded_results.size() != count) begin
-      fail($sformatf("%0d results for the %0d pixels of the pattern %s", recorded_results.size(), count, pattern));
+      fail($sformatf("%0d results for the %0d pixels of %s", recorded_results.size(), count, name));
       return;
     end
-    repetitions = count / pattern.len() - PATTERN_SETTLE;
-    span = recorded_results[(PATTERN_SETTLE + repetitions) * pattern.len() - 1] - recorded_results[PATTERN_SETTLE * pattern.len() - 1];
-    $display("latency pattern %s: %0d resident pixels, %0.2f cycles a repetition over the last %0d, the specification's plans give %0d with %0d lanes",
-             pattern, count, real'(span) / real'(repetitions), repetitions, expected, LANES);
-    if (span > longint'(expected) * repetitions) begin
-      fail($sformatf("resident pixels in the pattern %s took %0.2f cycles a repetition, more than the %0d of the specification's plans with %0d lanes",
-                     pattern, real'(span) / real'(repetitions), expected, LANES));
+    span = recorded_results[count - 1] - recorded_results[0];
+    cycles_per_repetition = real'(span) * real'(pattern.len()) / real'(count - 1);
+    if (span > expected) begin
+      fail($sformatf("%s: %0d resident pixels took %0d cycles from the first result to the last, more than the %0d of the specification's plans with %0d lanes",
+                     name, count, span, expected, LANES));
     end
+  endtask
+
+  // one pattern of 50 repetitions, then bursts of 6 to 15 repetitions, each
+  // from an idle block
+  task automatic measure_patterns(string pattern, int bursts, int rows_descriptor, int seam_descriptor);
+    real rate;
+    real planned;
+    real worst;
+    real worst_planned;
+    measure_pattern($sformatf("the pattern %s", pattern), pattern, PATTERN_PIXELS, rows_descriptor, seam_descriptor, rate, planned);
+    $display("latency pattern %s: %0d resident pixels, %0.2f cycles a repetition from the first result to the last, the specification's plans give %0.2f with %0d lanes",
+             pattern, PATTERN_PIXELS, rate, planned, LANES);
+    worst = 0.0;
+    worst_planned = 0.0;
+    for (int b = 0; b < bursts; b++) begin
+      int repetitions;
+      repetitions = traffic.range(6, 15);
+      measure_pattern($sformatf("burst %0d of the pattern %s (%0d repetitions)", b, pattern, repetitions), pattern,
+                      repetitions * pattern.len(), rows_descriptor, seam_descriptor, rate, planned);
+      if (rate - planned > worst - worst_planned) begin
+        worst = rate;
+        worst_planned = planned;
+      end
+    end
+    $display("latency pattern %s: %0d bursts of 6 to 15 repetitions from an idle block, at worst %0.2f cycles a repetition from the first result to the last where the plans give %0.2f",
+             pattern, bursts, worst, worst_planned);
   endtask
 
   task automatic test_latency();
@@ -1705,8 +1731,8 @@ module glenboro_tex_tb;
     load_descriptor(9, traffic.make_descriptor(9, 32, 32, 0, 0, 1, 0, 0, 0, 0));
     warm_every_fourth(3);
     warm_every_fourth(9);
-    measure_pattern("223", PATTERN_PIXELS, 9, 3);
-    measure_pattern("22S", PATTERN_PIXELS, 9, 3);
+    measure_patterns("223", PATTERN_BURSTS, 9, 3);
+    measure_patterns("22S", PATTERN_BURSTS, 9, 3);
   endtask
 
   // one pixel on an idle block at luma texel (x, y), with the fills it must cause
