@@ -177,3 +177,8 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - minor
      - The engine sends its run state as the Gray code of ``done`` and ``started`` (idle 00, running 01, done 11), in which one bit changes at each step, and the TAP decodes running as started and not done.
      - ``make tap-bench``: 803 captures across a change of state, none a mixture; 36 of 803 were mixtures before the mend
+   * - R34
+     - With four lanes a pixel waited one cycle where the queue first turned from its bypass to its macros: the sequencer registered readiness only for the next head register's entry after a pop or for an input that bypassed an empty queue, and the first macro read of a backlog arrived in the cycle of a pop after two pops had drained the head registers, so that entry became head with its readiness clear (a burst of 6 repetitions of two-row, two-row, three-row: 24 cycles from the first result to the last, where its plans take 23).
+     - minor
+     - The queue names every entry that becomes head in the next cycle from the input or from the macros, and the sequencer registers its readiness.
+     - ``make bench-lanes4``, ``+test=latency``: every repetition of the patterns 223 and 22S, and 12 bursts of 6 to 15 repetitions of each from an idle block, take no more cycles from the first result to the last than their plans; with four lanes, before the mend, the 150 pixels of 223 and each of its first nine bursts took one cycle more than their plans, and the bench stopped at its tenth error

@@ -146,7 +146,7 @@ Each plane is read in one cycle, in two cycles (one axis split) or in four cycle
 
 With two lanes, the lanes take texels 0 and 1 in one cycle and 2 and 3 in the next, and the sequencer issues at most every second cycle.
 
-The sequencer issues the head pixel when all of its ways are ready, a credit is free, and the fill buffer is not full. A two-row pixel takes one cycle and a three-row pixel two, except at a seam, where a pixel can take two or four cycles, so the peak is one pixel per cycle with two-row footprints and one every two cycles with three-row footprints (with four lanes).
+The sequencer issues the head pixel when all of its ways are ready, a credit is free, and the fill buffer is not full. It registers the readiness of the pixel that is head in the next cycle, whether that is the head itself, the next entry of the queue's head registers, or an entry that reaches an empty head from the input or from the queue macros, so a resident pixel can issue in the first cycle in which it is head. A two-row pixel takes one cycle and a three-row pixel two, except at a seam, where a pixel can take two or four cycles, so the peak is one pixel per cycle with two-row footprints and one every two cycles with three-row footprints (with four lanes).
 
 Clocks, resets and modes
 ------------------------

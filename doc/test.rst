@@ -334,7 +334,7 @@ The self-checking testbench drives the block at its ports and checks every resul
    * - ``+test=latency``
      - Resident two-row footprints are timed alone on an idle block, each on a texture made wholly resident just before by a pixel on every fourth texel of every fourth row and one at the far corner. The cases are 64 one-cycle pixels on a 32x32 4:2:0 texture, a one-cycle pixel beside a seam, and six seam pixels, one for each bank rule of the read phases: luma columns 8 and 0 of a 9-wide 4:2:0 texture wrapped along x, luma rows of one parity, chroma columns in three words with midpoint siting, chroma rows of one parity with cosited and with midpoint siting (each a two-cycle plan), and the corner of a 12x9 4:2:2 texture wrapped on both axes (a four-cycle plan). The plan of each footprint follows the read phases in the section on read plans of the specification, and a case whose plan differs from its label fails. A footprint that takes more than 24 cycles from request to result fails the run, and ``resident_latency_cycles`` is the largest figure over the plans of one, two and four cycles.
    * - ``+test=latency``
-     - 150 resident pixels in the repeating pattern two-row, two-row, three-row, and 150 in the pattern two-row, two-row, seam, are sent as fast as ``req_ready`` allows. Over the last 40 repetitions a repetition may take no more cycles than its plans, each at least 2 with two lanes: 1 for a two-row pixel, 2 for a three-row pixel and 2 for the seam pixel, whose plan has two cycles. That is 4 cycles for each pattern with four lanes, and 6 with two. The first 10 repetitions are left out, because the queue loses one cycle once when it first turns from its bypass to reads of its macros.
+     - 150 resident pixels in the repeating pattern two-row, two-row, three-row, and 150 in the pattern two-row, two-row, seam, are sent from an idle block as fast as ``req_ready`` allows, and then 12 bursts of 6 to 15 repetitions of each pattern, each burst from an idle block. In every run of pixels the time from the first result to the last may be no more cycles than the plans of every pixel after the first, each at least 2 with two lanes: 1 for a two-row pixel, 2 for a three-row pixel and 2 for the seam pixel, whose plan has two cycles. That is 4 cycles for each pattern with four lanes, and 6 with two, and 23 cycles for six repetitions of two-row, two-row, three-row with four lanes.
    * - ``+test=bist``
      - A zero-only run is started by an update of ``start`` after which TCK stops at 0 just past the falling edge in Update-DR. ``req_ready`` must fall within 20 ``clk`` cycles of that edge and ``STATUS`` must show the run, which must end while TCK is still stopped and report 2,584 cycles once TCK resumes.
    * - ``make bench-lanes4``

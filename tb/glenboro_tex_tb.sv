@@ -1659,14 +1659,14 @@ module glenboro_tex_tb;
     measure_pattern($sformatf("the pattern %s", pattern), pattern, PATTERN_PIXELS, rows_descriptor, seam_descriptor, rate, planned);
     $display("latency pattern %s: %0d resident pixels, %0.2f cycles a repetition from the first result to the last, the specification's plans give %0.2f with %0d lanes",
              pattern, PATTERN_PIXELS, rate, planned, LANES);
-    worst = 0.0;
+    worst = -1.0;
     worst_planned = 0.0;
     for (int b = 0; b < bursts; b++) begin
       int repetitions;
       repetitions = traffic.range(6, 15);
       measure_pattern($sformatf("burst %0d of the pattern %s (%0d repetitions)", b, pattern, repetitions), pattern,
                       repetitions * pattern.len(), rows_descriptor, seam_descriptor, rate, planned);
-      if (rate - planned > worst - worst_planned) begin
+      if (worst < 0.0 || rate - planned > worst - worst_planned) begin
         worst = rate;
         worst_planned = planned;
       end
