@@ -42,7 +42,7 @@ SYNTH_INPUTS := $(wildcard rtl/*.sv) flow/setup.tcl flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/power.tcl flow/scan_replace.tcl
 PLACE_INPUTS := flow/place.mk flow/place_report.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl
-ROUTE_INPUTS := flow/route.mk
+ROUTE_INPUTS := flow/route.mk flow/grt_flops.tcl
 ECO_INPUTS := flow/eco.tcl $(FLOW_BUILD)/glenboro_tex.sdc
 FINISH_INPUTS := flow/finish.mk flow/finish.tcl
 
