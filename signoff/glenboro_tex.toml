@@ -178,7 +178,7 @@ says = "start is 0 after the falling TCK edge in the Update state"
 [[fault]]
 patch = "tests/cases/queue_no_read_ahead.patch"
 command = "make bench-lanes4"
-says = "more than the 4 of the specification's plans with 4 lanes"
+says = "cycles from the first result to the last, more than the"
 
 # registers that synthesis removes
 [[retimed]]

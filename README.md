@@ -6,6 +6,15 @@ Glenboro-TEX is the YCbCr sampler of a GPU texture unit. It takes pixel requests
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`, `integration.rst`, `design_review.rst`, `test.rst`), the RTL in `rtl/`, the macro models in `models/`, the testbench and its reference model in `tb/`, the constraints by mode in `constraints/`, the flow in `flow/` and `flow.mk`, the project's own checks in `scripts/`, and the run records in `runs/`.
 
+## Present layout (run `release_1_3`, not signed off)
+
+The present RTL and flow are taken through the whole flow and `signoff run --record` in one build folder (run `release_1_3`, recorded in `runs/release_1_3.rst`): the RTL of commit `a120cb2` and the flow of commit `d0533c4`, 8 threads at every stage. The sign-off passed 27 checks and failed two, so this layout is **not signed off**: `electrical`, where 22 pins at FF on two nets of about 100 loads each exceed the 320 ps slew limit by up to 6.9 ps, and `faults`, whose planted fault `queue_no_read_ahead` the bench no longer tells apart from the design. Both stand in `signoff/pending` with their cause. Release 1.2 (commit `8c6c104`) is the last layout signed off, and `runs/signoff.csv` is its record.
+
+Changes since 1.2:
+
+- With four lanes no pixel waits a cycle where the pixel queue first turns from its bypass to reads of its macros: the sequencer registers the residency of every entry that becomes head in the next cycle, an entry arriving at an empty head from the macros among them. The latency test counts every repetition of its two plan patterns and times 12 bursts of each from an idle block.
+- After the stock repair at global routing, a last setup repair may give flops a faster flavor or size (`flow/grt_flops.tcl`); the flow's dont-use list, which keeps scan flops out of synthesis, had kept every flop out of every repair.
+
 ## Release 1.2
 
 Release 1.2 is taken from its RTL through the whole flow in one build folder that began empty: the flow inputs up to routing of commit `bd0ec2a`, and the post-route repair of commit `8626871`, which also mends pins over their slew limit (run `release_1_2`, recorded in `runs/release_1_2.rst`). Its first `signoff run --record` passed 28 checks and failed `faults`, whose row `bist_highest_macro` carried a patch that no longer applied to the BIST engine. With that patch rewritten for the present RTL (commit `67e1305`), a second `signoff run --record` on the same layout at commit `8c6c104` passed all 29 checks (5 not applicable) with the verdict **SIGNOFF PASS**, and its figures equal the record's. The project's own checks of the final layout passed (layout report, views read-back, shift exception proof, scan shift, four-state simulation, BIST fault campaign). Release 1.2 is commit `8c6c104`, signed off with **SIGNOFF PASS** under the release bars by one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone (run `release_1_2_clone`, recorded in `runs/release_1_2_clone.rst`): it rebuilt the same layout (routed database equal byte for byte, GDS equal by `strmcmp`), and all six own checks and 30 sign-off checks passed.
@@ -25,36 +34,36 @@ Release 1.1 is commit `37e6d72`, signed off with **SIGNOFF PASS** under the rele
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. `release_1_2` is the run of release 1.2 above, read by the layout report and by `signoff` at SS, TT and FF; `bench` is the testbench's `FIGURE` lines through `signoff`.
+Figures come from the runs named, each recorded in `runs/`. `release_1_3` is the run of the present layout above, read by the layout report and by `signoff` at SS, TT and FF; `bench` is the testbench's `FIGURE` lines through `signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 888.9 ps, no negative slack at SS and FF in four modes | +9.67 ps at SS; met in all four modes at SS, TT and FF | `release_1_2` |
-| hold | no negative slack in four modes | +3.19 ps at FF, +7.35 ps at TT, +10.59 ps at SS in all four modes, after one threshold-flavor swap on the routed layout | `release_1_2` |
-| slew, capacitance | Liberty's limits (0.32 ns) | no pin over at SS, TT and FF, after one faster flavor on the routed layout (11 pins at FF before) | `release_1_2` |
-| static IR drop | 2.4% at the workload power (3% at 1.25 times) | 1.40% on VDD and 1.31% on VSS (1.75% and 1.63% at 1.25 times) | `release_1_2` |
-| DRC, LVS | clean | 0 violations in the judged rules on 82 of 408 windows, and on 306 of 408 over nine draws; LVS clean (0 shorts, 0 of 109,162 nets open); router 0 violations; the kit has no antenna rules | `release_1_2`, `drc_seeds_1_2` |
-| RTL against netlist, equivalence | registers match | every register and macro input matches the RTL (constant registers that synthesis ties off listed under `[[retimed]]`); equiv passes on 14,378 registers and 884 macro inputs | `release_1_2` |
+| core clock, setup | 888.9 ps, no negative slack at SS and FF in four modes | +15.06 ps at SS; met in all four modes at SS, TT and FF | `release_1_3` |
+| hold | no negative slack in four modes | +3.04 ps at FF, +6.37 ps at TT, +9.89 ps at SS in all four modes, after 21 threshold-flavor swaps on the routed layout | `release_1_3` |
+| slew, capacitance | Liberty's limits (0.32 ns) | **not met**: 22 pins over at FF in every mode, worst 326.9 ps, on two nets of 101 and 96 loads after a faster flavor on both drivers (25 pins before); none over at SS and TT | `release_1_3` |
+| static IR drop | 2.4% at the workload power (3% at 1.25 times) | 1.38% on VDD and 1.24% on VSS | `release_1_3` |
+| DRC, LVS | clean | 0 violations in the judged rules on 82 of 408 windows; LVS clean (0 shorts, 0 of 109,892 nets open); router 0 violations; the kit has no antenna rules | `release_1_3` |
+| RTL against netlist, equivalence | registers match | every register and macro input matches the RTL (constant registers that synthesis ties off listed under `[[retimed]]`); equiv passes on 14,391 registers and 884 macro inputs | `release_1_3` |
 | sustained workload | at least 55% of peak | 93% (0.469 pixels a cycle with two lanes) | bench `+test=workload` |
 | resident latency | at most 24 cycles for every resident two-row footprint | 21 on one-cycle plans, 22 on two-cycle plans, 24 on four-cycle plans (20, 21 and 23 with four lanes) | bench `+test=latency`, `make bench-lanes4` |
 | two-row and three-row peak | 100% and 50% of lanes/4 pixels a cycle | 100% and 100% of 0.5 | bench `+test=latency` |
-| BIST run | under 30,000 cycles on the final netlist | 17,998 over seven backgrounds (2,584 over the all-zero word alone) on the RTL, the synthesized and the routed netlist, failing or not; every planted fault class reported with its macro and background | bench `+test=bist`, `gatesim` in `release_1_2`, `make bist-faults` |
-| cells | about 50,000 planned | 105,110 synthesized, 109,315 routed without taps or fill | `release_1_2` |
-| die | 1.4 times wider than tall, 38,650 to 38,800 um2 | 232.848 x 166.320 um, 1.4000, 38,727 um2 | `release_1_2` |
-| utilization | 53% within 2 points | 54.60% | `release_1_2` |
-| SLVT share | at most 28% of cells | 9.46% | `release_1_2` |
-| hold buffers | under 8% of cell area | 1.94% (4,122 buffers) | `release_1_2` |
-| clock tree | macro clocks ahead of the registers | clk registers 297.6 to 341.7 ps at SS (spread 44.1 ps); all ten macros 26.3 to 55.5 ps ahead | `release_1_2` |
-| scan chains | 16, lengths within 2%, lockups at clock changes | 16 of 894 or 895 flops, 2 lockups; all shift on the routed netlist | `release_1_2` |
-| coverage | 90% of lines and branches | 100% and 100% (1,625 lines, 606 branches, two reasoned exclusions) | `release_1_2` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `release_1_2` |
-| power | estimate | 66.98 mW at TT on the workload | `release_1_2` |
+| BIST run | under 30,000 cycles on the final netlist | 17,998 over seven backgrounds (2,584 over the all-zero word alone) on the RTL, the synthesized and the routed netlist, failing or not; every planted fault class reported with its macro and background | bench `+test=bist`, `gatesim` in `release_1_3`, `make bist-faults` |
+| cells | about 50,000 planned | 104,716 synthesized, 110,047 routed without taps or fill | `release_1_3` |
+| die | 1.4 times wider than tall, 38,650 to 38,800 um2 | 232.848 x 166.320 um, 1.4000, 38,727 um2 | `release_1_3` |
+| utilization | 53% within 2 points | 54.82% | `release_1_3` |
+| SLVT share | at most 28% of cells | 8.28% | `release_1_3` |
+| hold buffers | under 8% of cell area | 1.99% (4,242 buffers) | `release_1_3` |
+| clock tree | macro clocks ahead of the registers | clk registers 291.6 to 347.8 ps at SS (spread 56.2 ps); all ten macros 28.9 to 55.8 ps ahead | `release_1_3` |
+| scan chains | 16, lengths within 2%, lockups at clock changes | 16 of 894 or 895 flops, 2 lockups; all shift on the routed netlist | `release_1_3` |
+| coverage | 90% of lines and branches | 100% and 100% (1,625 lines, 606 branches, two reasoned exclusions) | `release_1_3` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `release_1_3` |
+| power | estimate | 67.11 mW at TT on the workload | `release_1_3` |
 
 ## State
 
-Closed and kept: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route); hold, whose last misses at FF the post-route repair closes by giving cells a slower threshold flavor, and slew, where it gives the driver of a pin over its limit a faster one, both keeping every wire (`flow/eco.tcl`); shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); static IR drop (centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views).
+Closed and kept: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route, where a last repair may also give flops a faster flavor or size); hold, whose last misses at FF the post-route repair closes by giving cells a slower threshold flavor, and slew, where it gives the driver of a pin over its limit a faster one, both keeping every wire (`flow/eco.tcl`), which leaves 22 pins at FF open on the present layout; shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); static IR drop (centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views).
 
-Known limits: a resident two-row footprint on a four-cycle plan takes exactly the specification's 24 cycles, so the path has no cycle to spare; the hand-off SDC names one reference register for all corners, where the sign-off picks one for each, which moved core port slack at SS by about 2 ps in release 1.1; the DRC deck has judged 306 of the 408 windows of release 1.2's layout (nine draws, run `drc_seeds_1_2`), and 102 windows, 53 of them mostly outside the macros, have not been through it.
+Known limits: a resident two-row footprint on a four-cycle plan takes exactly the specification's 24 cycles, so the path has no cycle to spare; the hand-off SDC names one reference register for all corners, where the sign-off picks one for each, which moved core port slack at SS by about 2 ps in release 1.1; the DRC deck has judged 82 of the 408 windows of the present layout (the sign-off's own draw; the nine draws of run `drc_seeds_1_2` judged 306 windows of release 1.2's layout, not of this one); with the residency registered for an entry arriving from the macros, the queue's read-ahead no longer changes any cycle count that the bench measures, so its planted fault goes uncaught.
 
 Deviations to know: the plan's 50,000 cells were an estimate, and the design is twice that; only `LANES = 2` is synthesized and signed off, and `LANES = 4` is simulated by `make bench-lanes4`.
 
