@@ -132,7 +132,11 @@ pins; the routed wiring gives 327 and 322 ps. The post-route repair gave
 both drivers the SLVT flavor, which has no faster one; a flavor swap of
 the drivers' own drivers moved nothing (tried on the final database). A
 split of the nets or a stronger driver needs routing before or after
-detailed routing, and neither has run.
+detailed routing, and neither has run. One rough trial on the second
+global route's database set a fanout limit of 64 for the whole design and
+ran the design repair: 65 signal nets were over it, 80 buffers went in, and
+setup read -269 ps with the new nets not routed again, so a limit for all
+nets is no fix as it stands.
 
 The read-ahead fault. The planted fault takes the queue's read-ahead away.
 With the residency registered for an entry that arrives at an empty head
@@ -142,6 +146,12 @@ pattern and burst meets its plans), so the row's command exits 0. Its
 expected text was also changed to the latency test's new message. No test
 yet tells the two apart.
 
-Both items stand in ``signoff/pending``. The 18 recorded figures that
-``--record`` wrote to ``runs/signoff.csv`` were not committed, since the
-layout is not signed off; the record stays that of release 1.2.
+Both items stand in ``signoff/pending``. ``signoff run --only
+lock,electrical,faults`` with those rows (8 threads) reads both as open::
+
+   SIGNOFF PARTIAL glenboro_tex (not signed off): 1 passed; open:
+   electrical, faults
+
+The 18 recorded figures that ``--record`` wrote to ``runs/signoff.csv``
+were not committed, since the layout is not signed off; the record stays
+that of release 1.2.
