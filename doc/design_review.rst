@@ -171,7 +171,7 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - With four lanes a pixel that followed two pixels issued in consecutive cycles waited one cycle, because the queue read its macros only as far ahead as its head registers could take, so the next entry was not yet in a head register at the second pop (pattern two-row, two-row, three-row: 4.92 cycles a repetition against 4).
      - minor
      - The queue reads one entry more than its free head registers can take, and a word that arrives while they are full and none leaves is dropped and read again from the same address. No flop is added.
-     - ``make bench-lanes4``, ``+test=latency``: 4.00 cycles a repetition for the patterns 223 and 22S, and the workload rises from 53% to 59% of the four-lane peak; 5.00 with the read-ahead removed
+     - ``make bench-lanes4``, ``+test=latency``: 4.00 cycles a repetition for the patterns 223 and 22S, and the workload rises from 53% to 59% of the four-lane peak; 5.00 with the read-ahead removed before the mend of R34, and the same cycle counts as with it since that mend (run ``release_1_3``, fault ``queue_no_read_ahead``, open)
    * - R33
      - ``BIST_STATUS`` could read ``done`` and ``running`` both set, or both clear, for one TCK cycle, because the two bits crossed into ``tap_tck`` through separate synchronizers.
      - minor
