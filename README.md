@@ -13,7 +13,7 @@ The present RTL and flow are taken through the whole flow and `signoff run --rec
 Changes since 1.2:
 
 - With four lanes no pixel waits a cycle where the pixel queue first turns from its bypass to reads of its macros: the sequencer registers the residency of every entry that becomes head in the next cycle, an entry arriving at an empty head from the macros among them. The latency test counts every repetition of its two plan patterns and times 12 bursts of each from an idle block.
-- After the stock repair at global routing, a last setup repair may give flops a faster flavor or size (`flow/grt_flops.tcl`); the flow's dont-use list, which keeps scan flops out of synthesis, had kept every flop out of every repair.
+- After the stock repair at global routing, a last setup repair may give flops a faster flavor or size (`flow/grt_flops.tcl`); the flow's dont-use list, which keeps scan flops out of synthesis, keeps every flop out of the platform's own repairs.
 
 ## Release 1.2
 
