@@ -7,21 +7,40 @@
 # the paths that it left under the margin, and the moved cells are legalized
 # and their nets routed again before the guides are written once more.
 #
-# Before it, a slew repair with a wider margin than the flow's SLEW_MARGIN.
-# On nets of about a hundred loads, the extracted wiring after detailed
-# routing gave up to 1.5 times the far-end slew that the global route's
-# estimate gave (217 ps estimated and 327 ps extracted at FF on one net, in
-# run release_1_3; most of it the wire's own delay, on 88 um of M2 to M4).
-# Repairing to GRT_SLEW_MARGIN percent under the 320 ps limit keeps 1.5 times
-# the estimate under it.
+# Before it, the nets of more than GRT_SLEW_FANOUT pins are repaired to
+# GRT_SLEW_MARGIN percent under the slew limit. On such nets the extracted
+# wiring read up to 1.6 times the far-end slew that the global route gives
+# (run grt_slew_wide; in run release_1_3, 327 ps at FF against 217 ps
+# estimated on a net of 101 loads). Smaller nets read up to 1.46 times, but
+# the flow's own SLEW_MARGIN kept each of them under 272 ps in release_1_3,
+# and the wide margin on every net added 576 buffers and too much area.
 set margin $::env(SETUP_SLACK_MARGIN)
 set flops [get_lib_cells {*/SDFH*}]
-puts "grt_flops: before slew repair: [sta::max_slew_violation_count] pins over their slew limit"
+set block [ord::get_db_block]
+set large {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] > $::env(GRT_SLEW_FANOUT)} {
+        lappend large [$net getName]
+    }
+}
+puts "grt_flops: slew repair of [llength $large] nets of more than $::env(GRT_SLEW_FANOUT) loads"
+set before [llength [$block getInsts]]
 global_route -start_incremental
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# the per-net repair crashes in its legalizer unless a full repair has run in
+# the session, so the stage's own repair is repeated first (nothing is left
+# for it to do)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach name $large {
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} {
+        error "grt_flops: no timing net for $name"
+    }
+    rsz::repair_net_cmd $net 0 $::env(GRT_SLEW_MARGIN) $::env(CAP_MARGIN)
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+puts "grt_flops: slew repair added [expr {[llength [$block getInsts]] - $before}] cells"
 puts "grt_flops: before setup wns [sta::format_time [sta::worst_slack_cmd max] 2] hold wns [sta::format_time [sta::worst_slack_cmd min] 2]"
 global_route -start_incremental
 unset_dont_use $flops
@@ -37,4 +56,5 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts "grt_flops: final setup wns [sta::format_time [sta::worst_slack_cmd max] 2] hold wns [sta::format_time [sta::worst_slack_cmd min] 2] pins over their slew limit [sta::max_slew_violation_count]"
+report_design_area
 write_guides $::env(RESULTS_DIR)/route.guide
