@@ -171,7 +171,7 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - With four lanes a pixel that followed two pixels issued in consecutive cycles waited one cycle, because the queue read its macros only as far ahead as its head registers could take, so the next entry was not yet in a head register at the second pop (pattern two-row, two-row, three-row: 4.92 cycles a repetition against 4).
      - minor
      - The queue reads one entry more than its free head registers can take, and a word that arrives while they are full and none leaves is dropped and read again from the same address. No flop is added.
-     - ``make bench-lanes4``, ``+test=latency``: 4.00 cycles a repetition for the patterns 223 and 22S, and the workload rises from 53% to 59% of the four-lane peak; 5.00 with the read-ahead removed before the mend of R34, and the same cycle counts as with it since that mend (run ``release_1_3``, fault ``queue_no_read_ahead``, open)
+     - ``make bench-lanes4``, ``+test=latency``: 4.00 cycles a repetition for the patterns 223 and 22S, and the workload rises from 53% to 59% of the four-lane peak; 5.00 with the read-ahead removed before the mend of R34; since that mend the patterns take the same cycles without it, and the queue-drain case of ``+test=latency`` tells the two apart: a fifth pixel that reaches the queue at the third issue of four pixels released by their fills gives its result 3 cycles after the fourth without the read-ahead, against 1 (fault ``queue_no_read_ahead``)
    * - R33
      - ``BIST_STATUS`` could read ``done`` and ``running`` both set, or both clear, for one TCK cycle, because the two bits crossed into ``tap_tck`` through separate synchronizers.
      - minor
@@ -182,3 +182,8 @@ The plan was reviewed twice against the requirements by reading concrete cases t
      - minor
      - The queue names every entry that becomes head in the next cycle from the input or from the macros, and the sequencer registers its readiness.
      - ``make bench-lanes4``, ``+test=latency``: every repetition of the patterns 223 and 22S, and 12 bursts of 6 to 15 repetitions of each from an idle block, take no more cycles from the first result to the last than their plans; with four lanes, before the mend, the 150 pixels of 223 and each of its first nine bursts took one cycle more than their plans, and the bench stopped at its tenth error
+   * - R35
+     - With four lanes a pixel that reaches the queue in the cycle in which an older entry's word arrives from the queue macros is written to the macros, because the queue appends one entry a cycle, and it can become head a cycle after a pop has left the head registers empty. In the queue-drain case of ``+test=latency`` (four pixels released by their fills, a fifth arriving at the second issue) its result comes 2 cycles after the fourth at an L1 latency of 25, where 1 is allowed, and on time at 24.
+     - minor
+     - None in this release. Two appends in one cycle would add a write port to the head registers and a second path from the input to them.
+     - ``make bench-lanes4``, ``+test=latency``: the queue-drain sweep prints the figure at that alignment and does not judge it

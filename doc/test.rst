@@ -324,7 +324,7 @@ A two-bit coupling whose forced value is the opposite of the aggressor's new val
 Testbench checks of the latency, the issue rate and the TAP
 -----------------------------------------------------------
 
-The self-checking testbench drives the block at its ports and checks every result against the reference model. The checks below cover the specification's latency bound over every read plan, the issue rate of mixed plans, the TAP's update edge and the crossing of the BIST status.
+The self-checking testbench drives the block at its ports and checks every result against the reference model. The checks below cover the specification's latency bound over every read plan, the issue rate of mixed plans and of pixels that their fills release together, the TAP's update edge and the crossing of the BIST status.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +335,8 @@ The self-checking testbench drives the block at its ports and checks every resul
      - Resident two-row footprints are timed alone on an idle block, each on a texture made wholly resident just before by a pixel on every fourth texel of every fourth row and one at the far corner. The cases are 64 one-cycle pixels on a 32x32 4:2:0 texture, a one-cycle pixel beside a seam, and six seam pixels, one for each bank rule of the read phases: luma columns 8 and 0 of a 9-wide 4:2:0 texture wrapped along x, luma rows of one parity, chroma columns in three words with midpoint siting, chroma rows of one parity with cosited and with midpoint siting (each a two-cycle plan), and the corner of a 12x9 4:2:2 texture wrapped on both axes (a four-cycle plan). The plan of each footprint follows the read phases in the section on read plans of the specification, and a case whose plan differs from its label fails. A footprint that takes more than 24 cycles from request to result fails the run, and ``resident_latency_cycles`` is the largest figure over the plans of one, two and four cycles.
    * - ``+test=latency``
      - 150 resident pixels in the repeating pattern two-row, two-row, three-row, and 150 in the pattern two-row, two-row, seam, are sent from an idle block as fast as ``req_ready`` allows, and then 12 bursts of 6 to 15 repetitions of each pattern, each burst from an idle block. In every run of pixels the time from the first result to the last may be no more cycles than the plans of every pixel after the first, each at least 2 with two lanes: 1 for a two-row pixel, 2 for a three-row pixel and 2 for the seam pixel, whose plan has two cycles. That is 4 cycles for each pattern with four lanes, and 6 with two, and 23 cycles for six repetitions of two-row, two-row, three-row with four lanes.
+   * - ``+test=latency``
+     - Four one-cycle two-row pixels on one fresh luma tile and one fresh chroma tile of a 1024x64 4:2:0 texture are sent in consecutive cycles and wait at the head for the same two fills, which release them one issue apart. A fifth pixel on the same tiles follows the fourth request by every gap from one cycle before the one at which its resident result would fall on the first result to three cycles after the fourth result, each case on fresh tiles. The sweep runs at L1 latencies of 24 and 25 cycles, because the queue reads its next entry again every second cycle while its head registers are full, and the release can meet either phase. The fifth result may come no later than the fourth result plus the issue cycles of one pixel, or than the fifth request plus the resident latency of one pixel timed alone on the same tiles, whichever is later. With four lanes one alignment is printed and not judged. Where the fifth's resident result falls on the third result, the fourth entry's word can arrive from the queue macros in the cycle in which the fifth reaches the queue, and since the queue appends one entry a cycle the fifth goes through the macros. Its result then comes 2 cycles after the fourth against 1 at an L1 latency of 25, and on time at 24. With the queue's read-ahead removed the fifth result comes 3 cycles after the fourth at the next gap, against 1. With two lanes every alignment is judged.
    * - ``+test=bist``
      - A zero-only run is started by an update of ``start`` after which TCK stops at 0 just past the falling edge in Update-DR. ``req_ready`` must fall within 20 ``clk`` cycles of that edge and ``STATUS`` must show the run, which must end while TCK is still stopped and report 2,584 cycles once TCK resumes.
    * - ``make bench-lanes4``

@@ -178,7 +178,7 @@ says = "start is 0 after the falling TCK edge in the Update state"
 [[fault]]
 patch = "tests/cases/queue_no_read_ahead.patch"
 command = "make bench-lanes4"
-says = "cycles from the first result to the last, more than the"
+says = "that the later of its issue cycles and its own resident latency"
 
 # registers that synthesis removes
 [[retimed]]

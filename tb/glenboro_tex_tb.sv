@@ -259,8 +259,9 @@ module glenboro_tex_tb;
   longint      bist_accepts [$];
   longint      bist_results [$];
 
-  // result handshakes of a measured batch
+  // request and result handshakes of a measured batch
   bit          record_results;
+  longint      recorded_accepts [$];
   longint      recorded_results [$];
 
 
@@ -594,6 +595,9 @@ module glenboro_tex_tb;
       end
       if (req_valid && req_ready) begin
         accept_request(req_data);
+        if (record_results) begin
+          recorded_accepts.push_back(cycle);
+        end
       end
       if (req_valid && !req_ready) begin
         request_stall_cycles++;
@@ -1733,6 +1737,7 @@ module glenboro_tex_tb;
     warm_every_fourth(9);
     measure_patterns("223", PATTERN_BURSTS, 9, 3);
     measure_patterns("22S", PATTERN_BURSTS, 9, 3);
+    test_queue_drain();
   endtask
 
   // one pixel on an idle block at luma texel (x, y), with the fills it must cause
@@ -1803,6 +1808,176 @@ module glenboro_tex_tb;
       send_head_pixel(4, 16 * corner_x - 1, 16 * corner_y - 1, 4, 4);
     end
     l1_slow_latency = 0;
+  endtask
+
+  // Four one-cycle pixels on one fresh luma tile and one fresh chroma tile wait at the head for the same two
+  // fills, which release them one issue apart. A fifth on the same tiles follows the fourth by gap cycles.
+  localparam int DRAIN_DESCRIPTOR = 10;
+  localparam int DRAIN_PIXELS = 4;
+
+  task automatic send_drain_case(int tile, bit fifth, int gap, output bit complete);
+    logic [63:0] request;
+    expectation_t expectation;
+    int luma;
+    int chroma;
+    int pixels;
+    request = texel_request(DRAIN_DESCRIPTOR, 16 * tile + 4, 20, 64, 64);
+    expectation = expect_from(config_now, request);
+    if (plan_cycles(expectation.footprint) != 1 || expectation.footprint.chroma_row_count != 2) begin
+      fail($sformatf("queue drain case on chroma tile %0d is not a two-row footprint on the one-cycle plan: %s", tile,
+                     describe_request(request, expectation, config_now)));
+    end
+    pixels = fifth ? DRAIN_PIXELS + 1 : DRAIN_PIXELS;
+    luma = l1_luma_bursts;
+    chroma = l1_chroma_bursts;
+    recorded_accepts.delete();
+    recorded_results.delete();
+    record_results = 1;
+    traffic.requests.push_back(request);
+    for (int i = 1; i < DRAIN_PIXELS; i++) begin
+      traffic.requests.push_back(texel_request(DRAIN_DESCRIPTOR, 16 * tile + 4, 20, 64, 64));
+    end
+    while (recorded_accepts.size() < DRAIN_PIXELS) begin
+      @(posedge clk);
+    end
+
+    // a request queued at a falling edge is driven after the next rising edge and taken at the one after
+    if (fifth) begin
+      while (cycle < recorded_accepts[DRAIN_PIXELS - 1] + gap - 2) begin
+        @(negedge clk);
+      end
+      traffic.requests.push_back(texel_request(DRAIN_DESCRIPTOR, 16 * tile + 4, 20, 64, 64));
+    end
+    wait_idle(10);
+    record_results = 0;
+    complete = 0;
+    if (l1_luma_bursts - luma != 1 || l1_chroma_bursts - chroma != 1) begin
+      fail($sformatf("queue drain case on chroma tile %0d caused %0d luma and %0d chroma fills, expected 1 and 1",
+                     tile, l1_luma_bursts - luma, l1_chroma_bursts - chroma));
+      return;
+    end
+    if (recorded_accepts.size() != pixels || recorded_results.size() != pixels) begin
+      fail($sformatf("queue drain case on chroma tile %0d: %0d requests and %0d results for %0d pixels", tile,
+                     recorded_accepts.size(), recorded_results.size(), pixels));
+      return;
+    end
+    if (recorded_results[DRAIN_PIXELS - 1] - recorded_results[0] > (DRAIN_PIXELS - 1) * LANE_ISSUE_CYCLES) begin
+      fail($sformatf("queue drain case on chroma tile %0d: the %0d pixels released by their fills took %0d cycles from the first result to the last, more than the %0d of their plans with %0d lanes",
+                     tile, DRAIN_PIXELS, recorded_results[DRAIN_PIXELS - 1] - recorded_results[0],
+                     (DRAIN_PIXELS - 1) * LANE_ISSUE_CYCLES, LANES));
+      return;
+    end
+    complete = 1;
+  endtask
+
+  // The fifth result may come no later than the fourth's plus the issue cycles of one pixel, or than the
+  // fifth's own resident latency after its request, whichever is later. The fills are timed at two L1
+  // latencies a cycle apart, because the queue reads its next entry again every second cycle while its head
+  // registers are full, and the release can meet either phase of that.
+  task automatic test_queue_drain();
+    int fills;
+    int tile;
+    int alone;
+    int released;
+    int last_offset;
+    int fourth;
+    int offset;
+    int spacing;
+    int allowed;
+    int first_gap;
+    int last_gap;
+    bit complete;
+    bit seen [int];
+    string spacings;
+    string allowances;
+    load_descriptor(DRAIN_DESCRIPTOR, traffic.make_descriptor(DRAIN_DESCRIPTOR, 1024, 64, 0, 0, 0, 0, 0, 0, 0));
+    set_stalls(0, 0, 0, 100);
+    request_gap_percent = 0;
+    last_offset = (DRAIN_PIXELS - 1) * LANE_ISSUE_CYCLES + 3;
+
+    // resident latency of one pixel on an idle block
+    traffic.send_texel(DRAIN_DESCRIPTOR, 4, 20, 64, 64);
+    wait_idle(10);
+    fills = l1_bursts;
+    recorded_accepts.delete();
+    recorded_results.delete();
+    record_results = 1;
+    traffic.send_texel(DRAIN_DESCRIPTOR, 4, 20, 64, 64);
+    wait_idle(10);
+    record_results = 0;
+    if (l1_bursts != fills || recorded_accepts.size() != 1 || recorded_results.size() != 1) begin
+      fail($sformatf("queue drain: the resident pixel timed alone caused %0d fills and gave %0d results", l1_bursts - fills,
+                     recorded_results.size()));
+      return;
+    end
+    alone = int'(recorded_results[0] - recorded_accepts[0]);
+
+    tile = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      l1_latency = L1_LATENCY + phase;
+
+      // the four pixels alone
+      tile++;
+      send_drain_case(tile, 0, 0, complete);
+      if (!complete) begin
+        continue;
+      end
+      released = int'(recorded_results[0] - recorded_accepts[DRAIN_PIXELS - 1]);
+      if (released <= alone) begin
+        fail($sformatf("queue drain, L1 latency %0d: the first result came %0d cycles after the fourth request, no later than the %0d of a resident pixel, so the pixels did not wait for their fills",
+                       l1_latency, released, alone));
+        continue;
+      end
+
+      // the fifth from before the release to after the drain
+      seen.delete();
+      spacings = "";
+      allowances = "";
+      first_gap = -1;
+      last_gap = -1;
+      for (int gap = released - alone - 1; gap <= released - alone + last_offset; gap++) begin
+        tile++;
+        send_drain_case(tile, 1, gap, complete);
+        if (!complete) begin
+          continue;
+        end
+        last_gap = int'(recorded_accepts[DRAIN_PIXELS] - recorded_accepts[DRAIN_PIXELS - 1]);
+        if (first_gap < 0) begin
+          first_gap = last_gap;
+        end
+        fourth = int'(recorded_results[DRAIN_PIXELS - 1]);
+        offset = int'(recorded_accepts[DRAIN_PIXELS] + alone - recorded_results[0]);
+        spacing = int'(recorded_results[DRAIN_PIXELS]) - fourth;
+        allowed = int'(recorded_accepts[DRAIN_PIXELS]) + alone - fourth;
+        if (allowed < LANE_ISSUE_CYCLES) begin
+          allowed = LANE_ISSUE_CYCLES;
+        end
+        seen[offset] = 1;
+        spacings = {spacings, $sformatf(" %0d", spacing)};
+        allowances = {allowances, $sformatf(" %0d", allowed)};
+
+        // With four lanes the fourth entry's word can arrive from the queue macros in the cycle in which the
+        // fifth reaches the queue, which appends one entry a cycle, so the fifth goes through the macros and
+        // comes a cycle late. That alignment, where the fifth's resident result falls on the third result, is
+        // printed and not judged.
+        if (LANES == 4 && recorded_accepts[DRAIN_PIXELS] + alone == recorded_results[2]) begin
+          $display("latency queue drain, L1 latency %0d, fifth request %0d cycles after the fourth: the fifth result came %0d after the fourth with %0d allowed, which is not judged, because the fourth entry's word from the queue macros can take the queue's one append in the cycle in which the fifth arrives",
+                   l1_latency, last_gap, spacing, allowed);
+        end else if (spacing > allowed) begin
+          fail($sformatf("queue drain, L1 latency %0d, fifth request %0d cycles after the fourth: the fifth result came %0d cycles after the fourth, more than the %0d that the later of its issue cycles and its own resident latency of %0d cycles allow",
+                         l1_latency, last_gap, spacing, allowed, alone));
+        end
+      end
+      for (int o = 0; o < last_offset; o++) begin
+        if (!seen.exists(o)) begin
+          fail($sformatf("queue drain, L1 latency %0d: no case put the fifth pixel's resident result %0d cycles after the first result",
+                         l1_latency, o));
+        end
+      end
+      $display("latency queue drain, L1 latency %0d: for the fifth request %0d to %0d cycles after the fourth, the fifth result came%s cycles after the fourth, where the plans and its resident latency of %0d cycles allow%s",
+               l1_latency, first_gap, last_gap, spacings, alone, allowances);
+    end
+    l1_latency = L1_LATENCY;
   endtask
 
   task automatic test_formats();

@@ -63,7 +63,7 @@ Figures come from the runs named, each recorded in `runs/`. `release_1_3` is the
 
 Closed and kept: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route, where a last repair may also give flops a faster flavor or size); hold, whose last misses at FF the post-route repair closes by giving cells a slower threshold flavor, and slew, where it gives the driver of a pin over its limit a faster one, both keeping every wire (`flow/eco.tcl`), which leaves 22 pins at FF open on the present layout; shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); static IR drop (centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views).
 
-Known limits: a resident two-row footprint on a four-cycle plan takes exactly the specification's 24 cycles, so the path has no cycle to spare; the hand-off SDC names one reference register for all corners, where the sign-off picks one for each, which moved core port slack at SS by about 2 ps in release 1.1; the DRC deck has judged 82 of the 408 windows of the present layout (the sign-off's own draw; the nine draws of run `drc_seeds_1_2` judged 306 windows of release 1.2's layout, not of this one); with the residency registered for an entry arriving from the macros, the queue's read-ahead no longer changes any cycle count that the bench measures, so its planted fault goes uncaught.
+Known limits: a resident two-row footprint on a four-cycle plan takes exactly the specification's 24 cycles, so the path has no cycle to spare; the hand-off SDC names one reference register for all corners, where the sign-off picks one for each, which moved core port slack at SS by about 2 ps in release 1.1; the DRC deck has judged 82 of the 408 windows of the present layout (the sign-off's own draw; the nine draws of run `drc_seeds_1_2` judged 306 windows of release 1.2's layout, not of this one); with four lanes a pixel that reaches the pixel queue in the cycle in which an older entry's word arrives from the queue macros goes through the macros, since the queue appends one entry a cycle, and its result can come one cycle late (2 cycles after the previous result where 1 is allowed, in the queue-drain case of `+test=latency` at an L1 latency of 25, which the bench prints and does not judge).
 
 Deviations to know: the plan's 50,000 cells were an estimate, and the design is twice that; only `LANES = 2` is synthesized and signed off, and `LANES = 4` is simulated by `make bench-lanes4`.
 
