@@ -42,3 +42,5 @@ release_1_2_signoff,2026-12-27,8c6c104,sign-off with --record on the layout of r
 drc_seeds_1_2,2026-12-27,8c6c104,DRC window draws on the layout of release_1_2,,,,,0,,,signoff run --only drc --seed 1 to 8 with 2 threads each two at a time; 0 violations in the judged rules in every draw; with the sign-off's own draw 306 of 408 windows (75.0%) and 303 of 356 windows mostly outside macros (85.1%) judged; seeds 3 and 4 stopped once beside detailed routing at 1 GB free memory and run again after it
 release_1_2_clone,2026-12-27,8c6c104,fresh clone: GDS and sign-off with the release bars,9.67,,3.19,0,0,15491.3,109315,make signoff SIGNOFF_FLAGS=--release from a fresh clone with an empty build folder; 6 threads to global route (51 min) and 8 after; DRT 2 h 4 min 38.7 GiB 0 violations after 7 iterations with the counts of release_1_2; 3_place.odb and 5_2_route.odb equal byte for byte to release_1_2 and GDS equal by strmcmp; same two post-route swaps; own checks 6 of 6 (626 faulty BIST runs); signoff 30 passed and 4 not applicable incl. record 20 of 20 and faults 18 of 18; SIGNOFF PASS; 5 h 13 min in all
 release_1_3,2026-12-27,d0533c4,GDS and sign-off with --record,15.06,,3.04,0,0,15442.6,110047,RTL of a120cb2 (residency registered for an entry arriving at an empty head from the queue macros) and flow of d0533c4 (last setup repair at global route with the flops free); one build folder; 8 threads throughout; first global route -15.8 ps and second +19.71 ps; DRT 1 h 16 min 39.3 GiB 0 violations after 7 iterations; 21 hold swaps and 2 slew swaps after routing with 22 pins still over at FF; utilization 54.82%; own checks 6 of 6 pass; signoff run --record: 27 passed and electrical (slew at FF) and faults (queue_no_read_ahead survives) failed; SIGNOFF FAIL; signoff.csv not committed
+grt_slew_wide,2026-12-27,2cd575d,GDS and sign-off with --record,5.77,,3.08,0,0,15565.5,110633,synthesis to the tree kept from release_1_3; slew repair of every net to 40% under the limit at global route: 576 buffers in 342 nets and setup +19.71 to +11.19 ps at global route; DRT 1 h 19 min 40.5 GiB 0 violations after 7 iterations; 18 hold swaps; no pin over its slew limit (worst 271.6 ps at FF); layout report failed on utilization 55.16%; signoff run --record 27 passed with electrical failing on its stale pending row and faults open; figures not committed
+release_1_4,2026-12-28,aa87aa0,GDS and sign-off with --record,9.37,,3.07,0,0,15451,110074,synthesis to the tree kept from release_1_3; flow of 036888a (slew repair of 79 nets of more than 64 pins at global route: 27 buffers); testbench of aa87aa0 (queue-drain case); 8 threads; DRT 1 h 15 min 39.5 GiB 0 violations after 7 iterations; 25 hold swaps; utilization 54.85%; worst slew 293.5 ps at FF; own checks 6 of 6; signoff run --record 29 passed; SIGNOFF PASS

@@ -6,14 +6,15 @@ Glenboro-TEX is the YCbCr sampler of a GPU texture unit. It takes pixel requests
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`, `integration.rst`, `design_review.rst`, `test.rst`), the RTL in `rtl/`, the macro models in `models/`, the testbench and its reference model in `tb/`, the constraints by mode in `constraints/`, the flow in `flow/` and `flow.mk`, the project's own checks in `scripts/`, and the run records in `runs/`.
 
-## Present layout (run `release_1_3`, not signed off)
+## Present layout (run `release_1_4`)
 
-The present RTL and flow are taken through the whole flow and `signoff run --record` in one build folder (run `release_1_3`, recorded in `runs/release_1_3.rst`): the RTL of commit `a120cb2` and the flow of commit `d0533c4`, 8 threads at every stage. The sign-off passed 27 checks and failed two, so this layout is **not signed off**: `electrical`, where 22 pins at FF on two nets of about 100 loads each exceed the 320 ps slew limit by up to 6.9 ps, and `faults`, whose planted fault `queue_no_read_ahead` the bench no longer tells apart from the design. Both stand in `signoff/pending` with their cause. Release 1.2 (commit `8c6c104`) is the last layout signed off, and `runs/signoff.csv` is its record.
+The present RTL and flow are taken through the whole flow and `signoff run --record` on this machine (run `release_1_4`, recorded in `runs/release_1_4.rst`): the RTL of commit `a120cb2`, the flow of commit `036888a` and the testbench of commit `aa87aa0`, 8 threads at every stage. Synthesis, the floorplan, placement and the tree are those of run `release_1_3`, whose inputs are unchanged, and routing and every later stage ran again. The sign-off passed all 29 checks (5 not applicable) with the verdict **SIGNOFF PASS**, and `runs/signoff.csv` is its record. The project's own checks of the final layout passed (layout report, views read-back, shift exception proof, scan shift, four-state simulation, BIST fault campaign). No release pass from a fresh clone has been run on it yet.
 
 Changes since 1.2:
 
 - With four lanes no pixel waits a cycle where the pixel queue first turns from its bypass to reads of its macros: the sequencer registers the residency of every entry that becomes head in the next cycle, an entry arriving at an empty head from the macros among them. The latency test counts every repetition of its two plan patterns and times 12 bursts of each from an idle block.
-- After the stock repair at global routing, a last setup repair may give flops a faster flavor or size (`flow/grt_flops.tcl`); the flow's dont-use list, which keeps scan flops out of synthesis, keeps every flop out of the platform's own repairs.
+- The latency test also times a fifth pixel across the drain of four pixels that their fills release together, which tells the queue's read-ahead apart from its removal.
+- After the stock repair at global routing, the nets of more than 64 pins are repaired to 40% under the slew limit, since routed wiring on them read up to 1.6 times the estimated slew, and a last setup repair may give flops a faster flavor or size (`flow/grt_flops.tcl`); the flow's dont-use list, which keeps scan flops out of synthesis, keeps every flop out of the platform's own repairs.
 
 ## Release 1.2
 
@@ -34,34 +35,34 @@ Release 1.1 is commit `37e6d72`, signed off with **SIGNOFF PASS** under the rele
 
 ## Targets and results
 
-Figures come from the runs named, each recorded in `runs/`. `release_1_3` is the run of the present layout above, read by the layout report and by `signoff` at SS, TT and FF; `bench` is the testbench's `FIGURE` lines through `signoff`.
+Figures come from the runs named, each recorded in `runs/`. `release_1_4` is the run of the present layout above, read by the layout report and by `signoff` at SS, TT and FF; `bench` is the testbench's `FIGURE` lines through `signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 888.9 ps, no negative slack at SS and FF in four modes | +15.06 ps at SS; met in all four modes at SS, TT and FF | `release_1_3` |
-| hold | no negative slack in four modes | +3.04 ps at FF, +6.37 ps at TT, +9.89 ps at SS in all four modes, after 21 threshold-flavor swaps on the routed layout | `release_1_3` |
-| slew, capacitance | Liberty's limits (0.32 ns) | **not met**: 22 pins over at FF in every mode, worst 326.9 ps, on two nets of 101 and 96 loads after a faster flavor on both drivers (25 pins before); none over at SS and TT | `release_1_3` |
-| static IR drop | 2.4% at the workload power (3% at 1.25 times) | 1.38% on VDD and 1.24% on VSS | `release_1_3` |
-| DRC, LVS | clean | 0 violations in the judged rules on 82 of 408 windows; LVS clean (0 shorts, 0 of 109,892 nets open); router 0 violations; the kit has no antenna rules | `release_1_3` |
-| RTL against netlist, equivalence | registers match | every register and macro input matches the RTL (constant registers that synthesis ties off listed under `[[retimed]]`); equiv passes on 14,391 registers and 884 macro inputs | `release_1_3` |
+| core clock, setup | 888.9 ps, no negative slack at SS and FF in four modes | +9.37 ps at SS; met in all four modes at SS, TT and FF | `release_1_4` |
+| hold | no negative slack in four modes | +3.07 ps at FF, +6.00 ps at TT, +9.26 ps at SS in all four modes, after 25 threshold-flavor swaps on the routed layout | `release_1_4` |
+| slew, capacitance | Liberty's limits (0.32 ns) | met in every mode at SS, TT and FF; worst 293.5 ps at FF | `release_1_4` |
+| static IR drop | 2.4% at the workload power (3% at 1.25 times) | 1.38% on VDD and 1.24% on VSS | `release_1_4` |
+| DRC, LVS | clean | 0 violations in the judged rules on 82 of 408 windows; LVS clean (0 shorts, 0 of 109,919 nets open); router 0 violations; the kit has no antenna rules | `release_1_4` |
+| RTL against netlist, equivalence | registers match | every register and macro input matches the RTL (constant registers that synthesis ties off listed under `[[retimed]]`); equiv passes on 14,391 registers and 884 macro inputs | `release_1_4` |
 | sustained workload | at least 55% of peak | 93% (0.469 pixels a cycle with two lanes) | bench `+test=workload` |
 | resident latency | at most 24 cycles for every resident two-row footprint | 21 on one-cycle plans, 22 on two-cycle plans, 24 on four-cycle plans (20, 21 and 23 with four lanes) | bench `+test=latency`, `make bench-lanes4` |
 | two-row and three-row peak | 100% and 50% of lanes/4 pixels a cycle | 100% and 100% of 0.5 | bench `+test=latency` |
-| BIST run | under 30,000 cycles on the final netlist | 17,998 over seven backgrounds (2,584 over the all-zero word alone) on the RTL, the synthesized and the routed netlist, failing or not; every planted fault class reported with its macro and background | bench `+test=bist`, `gatesim` in `release_1_3`, `make bist-faults` |
-| cells | about 50,000 planned | 104,716 synthesized, 110,047 routed without taps or fill | `release_1_3` |
-| die | 1.4 times wider than tall, 38,650 to 38,800 um2 | 232.848 x 166.320 um, 1.4000, 38,727 um2 | `release_1_3` |
-| utilization | 53% within 2 points | 54.82% | `release_1_3` |
-| SLVT share | at most 28% of cells | 8.28% | `release_1_3` |
-| hold buffers | under 8% of cell area | 1.99% (4,242 buffers) | `release_1_3` |
-| clock tree | macro clocks ahead of the registers | clk registers 291.6 to 347.8 ps at SS (spread 56.2 ps); all ten macros 28.9 to 55.8 ps ahead | `release_1_3` |
-| scan chains | 16, lengths within 2%, lockups at clock changes | 16 of 894 or 895 flops, 2 lockups; all shift on the routed netlist | `release_1_3` |
-| coverage | 90% of lines and branches | 100% and 100% (1,625 lines, 606 branches, two reasoned exclusions) | `release_1_3` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `release_1_3` |
-| power | estimate | 67.11 mW at TT on the workload | `release_1_3` |
+| BIST run | under 30,000 cycles on the final netlist | 17,998 over seven backgrounds (2,584 over the all-zero word alone) on the RTL, the synthesized and the routed netlist, failing or not; every planted fault class reported with its macro and background | bench `+test=bist`, `gatesim` in `release_1_4`, `make bist-faults` |
+| cells | about 50,000 planned | 104,716 synthesized, 110,074 routed without taps or fill | `release_1_4` |
+| die | 1.4 times wider than tall, 38,650 to 38,800 um2 | 232.848 x 166.320 um, 1.4000, 38,727 um2 | `release_1_4` |
+| utilization | 53% within 2 points | 54.85% | `release_1_4` |
+| SLVT share | at most 28% of cells | 8.28% | `release_1_4` |
+| hold buffers | under 8% of cell area | 1.98% (4,242 buffers) | `release_1_4` |
+| clock tree | macro clocks ahead of the registers | clk registers 291.8 to 348.3 ps at SS (spread 56.5 ps); all ten macros 29.2 to 55.8 ps ahead | `release_1_4` |
+| scan chains | 16, lengths within 2%, lockups at clock changes | 16 of 894 or 895 flops, 2 lockups; all shift on the routed netlist | `release_1_4` |
+| coverage | 90% of lines and branches | 100% and 100% (1,625 lines, 606 branches, two reasoned exclusions) | `release_1_4` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `release_1_4` |
+| power | estimate | 67.12 mW at TT on the workload | `release_1_4` |
 
 ## State
 
-Closed and kept: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route, where a last repair may also give flops a faster flavor or size); hold, whose last misses at FF the post-route repair closes by giving cells a slower threshold flavor, and slew, where it gives the driver of a pin over its limit a faster one, both keeping every wire (`flow/eco.tcl`), which leaves 22 pins at FF open on the present layout; shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); static IR drop (centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views).
+Closed and kept: setup in all four modes at SS, TT and FF (the flow repairs with a 20 ps margin at the tree and global route, where a last repair may also give flops a faster flavor or size); hold, whose last misses at FF the post-route repair closes by giving cells a slower threshold flavor, and slew, where it gives the driver of a pin over its limit a faster one, both keeping every wire (`flow/eco.tcl`); slew on nets of more than 64 pins, repaired at global route with a wider margin; shift-mode hold on the synchronizer first stages and access registers, whose capture no chain observes (constraint exceptions with a proof from the netlist and chain description, `make check-shift-exceptions`); static IR drop (centred bump phase with 20 bumps and an M8/M9 mesh); the register-by-register match of the netlist to the RTL, with flop names and the ten wrappers' own BIST registers kept through synthesis; the macros' power (leakage left out of the run-time views).
 
 Known limits: a resident two-row footprint on a four-cycle plan takes exactly the specification's 24 cycles, so the path has no cycle to spare; the hand-off SDC names one reference register for all corners, where the sign-off picks one for each, which moved core port slack at SS by about 2 ps in release 1.1; the DRC deck has judged 82 of the 408 windows of the present layout (the sign-off's own draw; the nine draws of run `drc_seeds_1_2` judged 306 windows of release 1.2's layout, not of this one); with four lanes a pixel that reaches the pixel queue in the cycle in which an older entry's word arrives from the queue macros goes through the macros, since the queue appends one entry a cycle, and its result can come one cycle late (2 cycles after the previous result where 1 is allowed, in the queue-drain case of `+test=latency` at an L1 latency of 25, which the bench prints and does not judge).
 
